@@ -1,0 +1,51 @@
+include = "signoff/sce_engine.limits.toml"
+design = "designs/sce_engine.json"
+
+[files]
+synth = "build/sce_engine/1_synth.v"
+odb = "build/sce_engine/7_final.odb"
+gds = "build/sce_engine/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sce_engine.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sce_engine.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# every port is registered at its pin, so half the period is left to the top on each side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# scan ports in shift: 45% of the shift period outside, as at the top
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# the top's logic drives and loads every pin
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
