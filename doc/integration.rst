@@ -1,0 +1,211 @@
+Gooseberry-SCE integration notes
+================================
+
+Gooseberry-SCE is delivered as one hardened block, ``sce_top``, with its four
+``sce_engine`` partitions and all 25 SRAM macros inside. The chip carries eight
+copies. These notes cover what you need to place, connect, power and time the
+block on the chip. The ports, registers and reset behaviour are specified in
+*Gooseberry-SCE interface*, and the derivations behind the figures below are
+in *Gooseberry-SCE plan*.
+
+Outline
+-------
+
+The block is an L. Its bounding box is about 425 x 430 um, and the northeast
+corner of the box, about 212 x 200 um, is a notch left free for the video
+decoder. The hand-off LEF gives the bounding box as the macro's size and
+declares the L with shapes on the OVERLAP layer, so the chip-level placer can
+put the decoder in the notch without an overlap. The notch holds no cell,
+wire, strap, pin or obstruction of the block, on any layer.
+
+The exact outline and the notch corner are in the hand-off LEF, and the
+placement run under ``runs/`` records how they were derived. The pin sides
+below hold for the block in its drawn orientation. If you mirror or rotate a
+copy, the notch and the pin edges move with it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``load_*`` and ``unload_*`` (519 pins)
+   * - South
+     - ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``, the other ``apb_*``
+       ports, ``irq``, ``test_mode``, ``scan_en``, ``scan_in`` and
+       ``scan_out`` (170 pins)
+   * - North, east and the two inner edges that face the notch
+     - none
+
+The west pins are planned on M4 and the south pins on M5, and the hand-off
+LEF records the layers actually used. The block routes its signals on M1 to
+M7 and its power mesh on M8 and M9, so it leaves no routing layer free for
+chip wiring over it. Each output comes from a register, except ``scan_out``
+in shift mode. Sign-off times every port with a BUFx4 driver and a 10 fF
+load.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+   * - ``clk``
+     - 1.02 GHz (base), 1.06 GHz (ECO database)
+     - 100 MHz
+   * - ``apb_pclk``
+     - 100 MHz
+     - 100 MHz
+
+The two clocks are asynchronous to each other in both modes. Both must run
+while either reset is asserted, because the resets are sampled by their own
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Active
+     - Minimum assertion
+   * - ``rst_n``
+     - low
+     - 16 ``clk`` cycles and 3 ``apb_pclk`` cycles, whichever is longer
+       (30 ns in function mode)
+   * - ``apb_presetn``
+     - low
+     - 4 ``apb_pclk`` cycles (40 ns)
+
+You can assert either reset at any time, without regard to its clock. The
+block's outputs still change only on edges of their own clock. The stream ports
+reopen at most 24 ``clk`` cycles after ``rst_n`` rises, and ``apb_pready``
+at most 4 ``apb_pclk`` cycles after ``apb_presetn`` rises.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay left outside the block
+   * - ``load_*``, ``unload_*`` and the other ``clk`` ports
+     - 45% of the ``clk`` period (441 ps at 1.02 GHz, 425 ps at 1.06 GHz)
+   * - ``apb_*`` and ``irq``
+     - 4.5 ns
+   * - Scan ports in shift mode
+     - 4.5 ns
+
+The delays count from the mean arrival of the clock at the block's port
+registers. The Liberty arcs are measured from the block's clock pins and
+include its clock tree.
+
+Scan
+----
+
+The block has 41 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 31
+belong to the engines (eight each, engine ``e`` on bits ``8e`` to
+``8e + 7``), chains 32 to 39 to the top's ``clk`` domain, and chain 40 to the
+``apb_pclk`` domain. No chain mixes the two clock domains or holds more than
+1,500 flops. The scan flops have only an inverted output, so a chain inverts
+at each flop. The flow writes the chain order with the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - Function
+     - 0
+     - 0
+     - ``clk`` and ``apb_pclk`` at speed
+   * - Shift
+     - 1
+     - 1
+     - both at 100 MHz
+   * - Capture
+     - 1
+     - 0
+     - both at 100 MHz
+
+Sign-off times the function and shift modes. Capture is listed for your
+test program. With ``test_mode`` at 1 the reset pins drive the domains'
+resets directly, bypassing the reset synchronizers. The synchronizers' own stages are the only
+flops outside the chains. Clock gates open while ``scan_en`` is 1.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with pins on the M9 straps
+of its M8 and M9 mesh. The static drop figures assume that each rail is fed by
+bumps on a 50 um grid, with the other rail's bumps staggered by half a pitch,
+and that the feed point of each bump lies on the M9 strap under it. If your
+bump map differs, the block's drop has to be checked again with your feed
+points. The block's share of the 2% limit is 1.6% from the bumps to the
+partition pins and 0.4% inside each partition.
+
+Hand-off views
+--------------
+
+The Makefile builds each view from a clean checkout with one target per view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the block with the partitions and macros merged
+   * - LEF
+     - abstract with the L outline (OVERLAP), pins and obstructions
+   * - Liberty
+     - one timing model per corner (SS, FF and typical), each written in a
+       session with only that corner loaded
+   * - Netlist
+     - final Verilog netlist with the scan chains
+   * - SPEF
+     - extracted parasitics per corner
+   * - SDC
+     - constraints by mode (``func`` and ``shift``)
+
+The Liberty views are written without ``set_driving_cell`` in their SDC,
+because the timing model would otherwise count the driver's delay into every
+arc. Add your own drive on the block's inputs at chip level.
+
+Two databases are shipped together and share the outline, pins, macros, power
+grid and clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``clk``
+     - Content
+   * - Base
+     - 1.02 GHz
+     - frozen netlist, as built by make
+   * - ECO
+     - 1.06 GHz
+     - the base after the timing ECO rounds, proved equivalent to the frozen
+       netlist
+
+Since the LEF is the same for both, your floorplan does not change when you
+swap one database for the other. Only the GDS, Liberty, netlist and SPEF
+differ. Whether each database is signed off at every level is stated in the
+README and in ``runs/``.
+
+SRAM estimates
+--------------
+
+The kit provides the SRAM macros with typical views only. Timing through them
+is derated by 10% instead of 5%, and their power is taken from the
+specification (4 mW for each 256x128, 5 mW for each 64x256, 2 mW for the
+128x64 and 1 mW for the 256x32). Every timing and power figure that passes
+through an SRAM, including the static drop, is therefore an estimate.
