@@ -1,0 +1,282 @@
+// Requantizer and result port
+module sce_engine_requant (
+  input  logic clk,
+  input  logic reset,
+
+  // partial-sum memory
+  input  logic psum_write,
+  input  logic [5:0] psum_address,
+  input  logic psum_write_next,
+  input  logic [255:0] psum_rdata,
+  output logic psum_read,
+  output logic [5:0] psum_read_address,
+  output logic [7:0] row_full,
+
+  // rows started by the MAC array
+  input  logic row_start,
+  input  logic [2:0] row_start_row,
+  input  logic [4:0] row_start_tile,
+
+  // parameters
+  input  logic [8*16-1:0] multiplier,
+  input  logic [8*6-1:0] shift,
+  input  logic relu,
+
+  // result port
+  input  logic credit,
+  output logic res_valid,
+  output logic [4:0] res_tile,
+  output logic [2:0] res_row,
+  output logic [2:0] res_chan,
+  output logic [63:0] res_data,
+  output logic busy
+);
+
+  logic [4:0] row_tile [8];
+  logic [2:0] read_row;
+  logic [2:0] read_chan;
+  logic [2:0] read_pixel;
+  logic [3:0] credits;
+  logic issue;
+  logic reserve;
+
+  logic [2:0] read_chan_q;
+  logic read_last;
+  logic [2:0] read_row_q;
+  logic [4:0] read_tile;
+
+  logic q1_valid;
+  logic q1_last;
+  logic [2:0] q1_chan;
+  logic [2:0] q1_row;
+  logic [4:0] q1_tile;
+  logic [15:0] q1_multiplier;
+  logic [5:0] q1_shift;
+
+  logic q2_valid;
+  logic q2_last;
+  logic [2:0] q2_chan;
+  logic [2:0] q2_row;
+  logic [4:0] q2_tile;
+  logic [31:0] q2_value;
+  logic [15:0] q2_multiplier;
+  logic [5:0] q2_shift;
+
+  logic q3_valid;
+  logic q3_last;
+  logic [2:0] q3_chan;
+  logic [2:0] q3_row;
+  logic [4:0] q3_tile;
+  logic signed [39:0] q3_low;
+  logic signed [39:0] q3_high;
+  logic [5:0] q3_shift;
+
+  logic q4_valid;
+  logic q4_last;
+  logic [2:0] q4_chan;
+  logic [2:0] q4_row;
+  logic [4:0] q4_tile;
+  logic signed [47:0] q4_product;
+  logic [5:0] q4_shift;
+
+  logic q5_valid;
+  logic q5_last;
+  logic [2:0] q5_chan;
+  logic [2:0] q5_row;
+  logic [4:0] q5_tile;
+  logic [10:0] q5_low;
+  logic q5_inside;
+  logic q5_negative;
+
+  logic signed [48:0] scaled;
+  logic signed [11:0] incremented;
+  logic signed [10:0] rounded;
+  logic [7:0] clamped;
+  logic [7:0] value;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] assembly;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // read a row once the MAC array has written all of it
+  // A beat's credit is taken with its first read, so a started beat always
+  // completes and the pipeline never stalls.
+  assign reserve = read_pixel == 3'd0;
+  assign issue = !reset && row_full[read_row] && !psum_write_next && (!reserve || credits != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_row <= '0;
+      read_chan <= '0;
+      read_pixel <= '0;
+    end else if (issue) begin
+      read_pixel <= read_pixel + 3'd1;
+      if (read_pixel == 3'd7) begin
+        read_chan <= read_chan + 3'd1;
+        if (read_chan == 3'd7)
+          read_row <= read_row + 3'd1;
+      end
+    end
+  end
+
+  // track rows held in the partial-sum memory
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_full <= '0;
+    end else begin
+      if (psum_write && psum_address[2:0] == 3'd7)
+        row_full[psum_address[5:3]] <= 1'b1;
+      if (issue && read_pixel == 3'd7 && read_chan == 3'd7)
+        row_full[read_row] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_start)
+      row_tile[row_start_row] <= row_start_tile;
+  end
+
+  // result credits
+  always_ff @(posedge clk) begin
+    if (reset)
+      credits <= 4'd8;
+    else
+      credits <= credits - 4'(issue && reserve) + 4'(credit);
+  end
+
+  // read stage
+  always_ff @(posedge clk) begin
+    if (reset)
+      psum_read <= 1'b0;
+    else
+      psum_read <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    psum_read_address <= {read_row, read_pixel};
+    read_chan_q <= read_chan;
+    read_last <= read_pixel == 3'd7;
+    read_row_q <= read_row;
+    read_tile <= row_tile[read_row];
+  end
+
+  // select the channel and its parameters
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      q1_valid <= 1'b0;
+      q2_valid <= 1'b0;
+      q3_valid <= 1'b0;
+      q4_valid <= 1'b0;
+      q5_valid <= 1'b0;
+    end else begin
+      q1_valid <= psum_read;
+      q2_valid <= q1_valid;
+      q3_valid <= q2_valid;
+      q4_valid <= q3_valid;
+      q5_valid <= q4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q1_last <= read_last;
+    q1_chan <= read_chan_q;
+    q1_row <= read_row_q;
+    q1_tile <= read_tile;
+    q1_multiplier <= multiplier[16 * read_chan_q +: 16];
+    q1_shift <= shift[6 * read_chan_q +: 6];
+
+    q2_last <= q1_last;
+    q2_chan <= q1_chan;
+    q2_row <= q1_row;
+    q2_tile <= q1_tile;
+    q2_value <= psum_rdata[32 * q1_chan +: 32];
+    q2_multiplier <= q1_multiplier;
+    q2_shift <= q1_shift;
+  end
+
+  // multiply in two halves of the multiplier, then add them
+  always_ff @(posedge clk) begin
+    q3_last <= q2_last;
+    q3_chan <= q2_chan;
+    q3_row <= q2_row;
+    q3_tile <= q2_tile;
+    q3_low <= $signed(q2_value) * $signed({1'b0, q2_multiplier[7:0]});
+    q3_high <= $signed(q2_value) * $signed({1'b0, q2_multiplier[15:8]});
+    q3_shift <= q2_shift;
+
+    q4_last <= q3_last;
+    q4_chan <= q3_chan;
+    q4_row <= q3_row;
+    q4_tile <= q3_tile;
+    q4_product <= 48'(q3_low) + (48'(q3_high) <<< 8);
+    q4_shift <= q3_shift;
+  end
+
+  // shift to one bit below the result
+  // floor((p + 2^(s-1)) / 2^s) equals floor((floor(2p / 2^s) + 1) / 2), and
+  // the same form gives p itself for s = 0.
+  assign scaled = $signed({q4_product, 1'b0}) >>> q4_shift;
+
+  always_ff @(posedge clk) begin
+    q5_last <= q4_last;
+    q5_chan <= q4_chan;
+    q5_row <= q4_row;
+    q5_tile <= q4_tile;
+    q5_low <= scaled[10:0];
+    q5_inside <= &scaled[48:10] || !(|scaled[48:10]);
+    q5_negative <= scaled[48];
+  end
+
+  // round, clamp and apply ReLU
+  assign incremented = 12'($signed(q5_low)) + 12'sd1;
+  assign rounded = 11'(incremented >>> 1);
+
+  always_comb begin
+    if (!q5_inside)
+      clamped = q5_negative ? 8'h80 : 8'h7f;
+    else if (rounded > 11'sd127)
+      clamped = 8'h7f;
+    else if (rounded < -11'sd128)
+      clamped = 8'h80;
+    else
+      clamped = rounded[7:0];
+  end
+
+  assign value = (relu && clamped[7]) ? 8'h00 : clamped;
+
+  // gather eight pixels into one beat
+  always_ff @(posedge clk) begin
+    if (q5_valid)
+      assembly <= {value, assembly[63:8]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      res_valid <= 1'b0;
+    else
+      res_valid <= q5_valid && q5_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (q5_valid && q5_last) begin
+      res_data <= {value, assembly[63:8]};
+      res_tile <= q5_tile;
+      res_row <= q5_row;
+      res_chan <= q5_chan;
+    end
+  end
+
+  assign busy = |row_full || psum_read || q1_valid || q2_valid || q3_valid || q4_valid || q5_valid;
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (credits <= 4'd8)
+        else $error("sce_engine: result credits exceed 8");
+      assert (!(psum_write && row_full[psum_address[5:3]]))
+        else $error("sce_engine: partial-sum row %0d overwritten before it was read", psum_address[5:3]);
+      assert (!(psum_write && psum_read))
+        else $error("sce_engine: partial-sum write and read in one cycle");
+    end
+  end
+
+endmodule
