@@ -1,0 +1,158 @@
+# OpenROAD stage set-up
+
+source flow/common/kit.tcl
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+source $::env(SETTINGS)
+set stage_start [clock seconds]
+set_thread_count $::env(NUM_THREADS)
+suppress_message STA 1212
+file mkdir $level_dir/reports
+
+# Load the kit, a checkpoint and the level's constraints
+# Repair may pick any flavour, so every corner reads R, L and SL.
+proc open_checkpoint {checkpoint} {
+    global level level_dir flow_corners flow_macros
+
+    define_corners {*}$flow_corners
+    foreach corner $flow_corners {
+        foreach vt {R L SL} {
+            foreach lib [kit_cell_libs $corner $vt] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach macro $flow_macros {
+            read_liberty -corner $corner [kit_macro_lib $macro]
+        }
+    }
+
+    if {[file extension $checkpoint] eq ".v"} {
+        read_lef $::kit_tech_lef
+        foreach vt {R L SL} {
+            read_lef [kit_cell_lef $vt]
+        }
+        foreach macro $flow_macros {
+            read_lef [kit_macro_lef $macro]
+        }
+        foreach lef $::flow_block_lefs {
+            read_lef $lef
+        }
+        read_verilog $checkpoint
+        link_design $level
+    } else {
+        read_db $checkpoint
+    }
+
+    read_constraints
+    source $::kit_rc_script
+    set_dont_use $::kit_dont_use
+}
+
+# Read the SDC and stop on a name that matches nothing
+proc read_constraints {} {
+    global level
+    tee -variable messages -quiet [list read_sdc constraints/$level.sdc]
+    set misses [regexp -all -line -inline {^.*(not found|matches nothing|no .* match).*$} $messages]
+    if {[llength $misses]} {
+        puts $messages
+        error "constraints/$level.sdc names objects that do not exist"
+    }
+}
+
+# Stop on unconstrained endpoints, unclocked registers and loops
+proc check_constraints {} {
+    tee -variable messages -quiet [list check_setup -verbose]
+    if {[string trim $messages] ne ""} {
+        puts $messages
+        error "check_setup is not clean"
+    }
+    puts "constraints: check_setup clean"
+}
+
+# Slack and cell mix at the end of a stage
+proc report_stage {stage} {
+    global level_dir
+    set report $level_dir/reports/$stage.txt
+    set setup_wns [sta::format_time [sta::worst_slack_cmd max] 1]
+    set setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+    set hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
+    set cells 0
+    set by_vt [dict create R 0 L 0 SL 0]
+    set area 0.0
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+            continue
+        }
+        if {![$master isCore]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        if {[string match TAPCELL* [$master getName]]} continue
+        incr cells
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+            dict incr by_vt $vt
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set util [expr {$core_area > 0 ? 100.0 * $area / $core_area : 0}]
+    set seconds [expr {[clock seconds] - $::stage_start}]
+    set lines [list \
+        "stage $stage" \
+        "setup_wns_ps $setup_wns" \
+        "setup_tns_ps $setup_tns" \
+        "hold_wns_ps $hold_wns" \
+        "cells $cells" \
+        [format "vt R %d L %d SL %d (SL %.1f%%)" [dict get $by_vt R] [dict get $by_vt L] \
+             [dict get $by_vt SL] [expr {100.0 * [dict get $by_vt SL] / max($cells, 1)}]] \
+        [format "utilization_pct %.1f" $util] \
+        "seconds $seconds"]
+    set file [open $report w]
+    puts $file [join $lines "\n"]
+    close $file
+    puts "== $stage: [join $lines {, }]"
+}
+
+# Write the stage's checkpoint under a temporary name first
+proc write_checkpoint {name} {
+    global level_dir
+    write_db $level_dir/$name.part
+    file rename -force $level_dir/$name.part $level_dir/$name
+}
+
+# Stop on a macro outside the core, off the grid, overlapping or not fixed
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+                && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $faults]} {
+        error "macros: [join $faults {; }]"
+    }
+    puts "macros: [expr {[llength $boxes] / 2}] legal"
+}

@@ -1,0 +1,50 @@
+# sce_engine settings
+
+# Implementation period in ps, tighter than sign-off's 980.4
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 943}]
+
+# Synthesis
+set synth_vts {R L}
+set synth_flop_vt R
+set synth_macros {fakeram7_64x256 fakeram7_128x64}
+set synth_blackboxes {}
+set synth_dont_use {*_ASAP7_75t_SL}
+set synth_delay_target $clk_period
+set synth_abc_driver BUFx2_ASAP7_75t_R
+set synth_abc_load 3.9
+set synth_tie_high {TIEHIx1_ASAP7_75t_R H}
+set synth_tie_low {TIELOx1_ASAP7_75t_R L}
+set synth_buffer {BUFx2_ASAP7_75t_R A Y}
+
+# Every OpenROAD stage
+set flow_corners {SS FF}
+set flow_macros $synth_macros
+set flow_block_lefs {}
+set flow_tap_cell TAPCELL_ASAP7_75t_R
+set flow_signal_layers M2-M5
+set flow_clock_layers M2-M5
+
+# Floorplan
+set floorplan_utilization 0.54
+set floorplan_growth 0.16
+set floorplan_aspect 0.5
+set floorplan_margin 1.08
+set floorplan_macro_halo {2.0 2.0}
+set floorplan_partial_sum_pattern *u_psum*
+set floorplan_weight_lift 10.0
+set floorplan_pin_inset 4.0
+set floorplan_pin_max_tracks 8
+set floorplan_pin_groups {
+    {fill_valid fill_kind fill_slot fill_tag* fill_data* step_* slot_free*}
+    {scan_in* test_mode scan_en rst_n clk ready idle scan_out*}
+    {res_credit res_valid res_tile* res_row* res_chan* res_data*}
+}
+
+# Power grid
+set pdn_ring_width 0.12
+set pdn_ring_spacing 0.072
+set pdn_ring_offset 0.084
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 5.4
+set pdn_m5_offset 1.35
