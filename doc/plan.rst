@@ -162,7 +162,10 @@ both kept.
 The result port is paced by credits, because a ready signal registered at
 both pins would arrive a round trip late. The scatter keeps 8 buffer entries
 for each engine, and the engine starts with 8 credits, sends a beat only while
-it holds one and gets one back with each ``res_credit`` pulse.
+it holds one and gets one back with each ``res_credit`` pulse. A
+read-modify-write takes 2 cycles, so the scatter takes up to 0.5 beats a
+cycle, more than twice the 0.22 beats a cycle that four engines produce at 32
+lanes (4 x 64 beats every 1,152 cycles).
 
 Each layer clears its output set to zero before the scatter writes any
 result of that layer. The clear writes 1,024 words, four banks in parallel, in
@@ -213,7 +216,7 @@ divide the 8 input channels evenly.
 The ``CAPABILITY`` register returns the value, so software and the testbench
 read the configured size. The planning estimate is 28,000 cells for a
 partition and 18,000 for the top, about 130,000 in all. The first synthesis
-replaces these figures.
+of the engine gave 31,171 cells.
 
 Memories
 --------
@@ -363,8 +366,10 @@ The minimum reset lengths follow from the stages that the reset must pass.
      - 1 cycle to be sampled, 2 synchronizer stages and the APB tree's stage
      - 4 ``apb_pclk`` cycles
 
-The ``clk`` reset must reach the deepest register before the shallowest one
-releases, so that no unit leaves reset while its neighbour is still running
+The RTL stays within these depths. The engines' reset leaves the top after
+the first stage of its three-stage tree and one more register, and each engine
+has a two-stage tree behind its pin register. The ``clk`` reset must reach the
+deepest register before the shallowest one releases, so that no unit leaves reset while its neighbour is still running
 the abandoned job or still has a beat or credit of it in flight. The APB
 domain must see the ``clk`` domain's in-reset level at two edges, so that a
 first sample that resolves the wrong way is followed by a clean one. A level
@@ -387,16 +392,19 @@ descriptors cross as qualified data.
   data, stable from the request until the acknowledge returns. The ``clk``
   side's edge detector resets to 1, so a request that is still high after a
   ``clk`` reset is not taken as a new start.
-* ``BUSY`` is a start-pending flag, set by the ``START`` write in the APB domain,
-  ORed with the synchronized busy of the ``clk`` domain. A read in the first
-  access after ``START`` therefore cannot show idle.
-* The done event crosses as a toggle. The APB side's last-seen register resets
-  to the current synchronized value, so neither reset alone makes a spurious
-  or a lost event. The event clears the start-pending flag and sets
-  ``IRQ_STATUS.DONE``.
-* The ``clk`` domain's in-reset level is synchronized into the APB domain and
-  clears the start-pending flag and the request. A ``clk`` reset of minimum
-  length therefore cannot leave ``BUSY`` set.
+* ``BUSY`` is a start-pending flag in the APB domain ORed with the
+  synchronized busy of the ``clk`` domain. The flag is set by the ``START``
+  write and held until the acknowledge returns, and the ``clk`` domain
+  acknowledges only once its busy is set, so a read in the first access after
+  ``START`` cannot show idle.
+* Completion crosses as a level that the ``clk`` domain raises at the end of
+  the job and clears at the next start or reset. The APB side sets
+  ``IRQ_STATUS.DONE`` on its rising edge. The register that holds the last
+  value seen follows the synchronizer in reset too, so neither reset alone
+  makes a spurious or a lost event.
+* The ``clk`` domain's in-reset level (its port-closed flag) is synchronized
+  into the APB domain and clears the start-pending flag and the request. A
+  ``clk`` reset of minimum length therefore cannot leave ``BUSY`` set.
 * ``LOAD_ERR`` crosses as a quasi-static level.
 
 Scan
@@ -425,8 +433,9 @@ and the flow records the chain order for the shift simulation.
      - ``apb_pclk``
      - bit 40
 
-No chain holds more than 1,500 flops. The chains are stitched by location
-after global placement, as equal in length as each domain allows.
+No chain holds more than 1,500 flops. The engine's first synthesis has 7,049
+flops, about 880 a chain. The chains are stitched by location after global
+placement, as equal in length as each domain allows.
 
 Floorplan
 ---------
@@ -478,8 +487,18 @@ macros over the partition's core. The engine's macros take 5,029 um2 (three
 standard cells after growth. Cell area grows 8 to 24% from the scan netlist to
 routing (scan flops, the tree, hold buffers and repair), so the synthesized
 standard-cell area must stay between 3,805 um2 (24% growth) and 4,368 um2 (8%
-growth). The flow prints this derivation from the first synthesis and sizes
-the partition from it.
+growth). The flow prints this derivation from the synthesized netlist and
+sizes the partition from it.
+
+The first synthesis of the engine gave 31,171 cells (7,049 flops) and
+4,617 um2 of standard cells, a little above that range. With 16% growth the
+floorplan step derived a core of 19,233 um2, shaped to 98.1 x 196.6 um on the
+row and site grid, and a partition of 100.2 x 198.7 um with its margin. Two
+such partitions and a 12 um channel take 212.4 x 198.7 um, which no longer
+fits the planned leg of 212 x 200 um. To keep 10 um of slack, each leg grows
+to about 222 x 209 um and the box to about 445 x 447 um, with the notch still
+23% of it. The top's floorplan run records the outline that it derives from
+the partition's abstract.
 
 Inside a partition the two tile buffers and the partial-sum memory line the
 long edges with their pins facing the MAC array, the weight memory sits near
@@ -587,7 +606,9 @@ about 150 ps of clock tree that launch and capture do not share.
      - Flop to flop
      - SRAM to flop
      - Flop to SRAM
+     - SRAM to SRAM
    * - Period at 1.02 GHz
+     - 980.4
      - 980.4
      - 980.4
      - 980.4
@@ -595,7 +616,9 @@ about 150 ps of clock tree that launch and capture do not share.
      - -30.0
      - -30.0
      - -30.0
+     - -30.0
    * - Unshared tree derate
+     - -15.0
      - -15.0
      - -15.0
      - -15.0
@@ -603,26 +626,32 @@ about 150 ps of clock tree that launch and capture do not share.
      - -78.8
      - -239.8
      - -78.8
+     - -239.8
    * - Capture setup (41 x 1.05, or 50 x 1.10)
      - -43.1
      - -43.1
+     - -55.0
      - -55.0
    * - Hold cells on the macro input (85 x 1.05)
      -
      -
      - -89.3
+     - -89.3
    * - Left for logic and wires at 980 ps, derated
      - 813.5
      - 652.5
      - 712.3
+     - 551.3
    * - The same before the 5% derate
      - 774.8
      - 621.5
      - 678.4
+     - 525.0
    * - Before the derate at 943 ps
      - 739.6
      - 586.2
      - 643.2
+     - 489.8
 
 The hold cells come from the macros' 50 ps hold (55 ps derated) plus 8 ps of
 hold uncertainty, against a flop's 30 ps from clock to output at FF. That takes
@@ -645,10 +674,10 @@ The one-cycle paths to watch are these.
        register
      - SRAM to flop
      - 586 ps
-   * - Scatter read into its merge register, then the merged word into the
-       bank
-     - SRAM to flop, then flop to SRAM
-     - 586 ps, 643 ps
+   * - Scatter merge, from the bank's read data through the bank select and
+       the half merge into the same bank's write data
+     - SRAM to SRAM
+     - 490 ps
    * - 32-bit accumulate behind its 8-to-1 accumulator select
      - flop to flop
      - 740 ps
@@ -656,10 +685,13 @@ The one-cycle paths to watch are these.
      - flop to flop
      - 740 ps a stage
 
-The grant path has the least room for logic, so requests come from registers
-and the arbiter drives only a 4-to-1 address select. The first crossbar level
-sits in the bank field's channels, next to the banks that it reads, so that
-little of the SRAM-to-flop budget goes to wire.
+The scatter merge has the least room, because it starts at one macro and ends
+at another. It should hold little more than a 4-to-1 bank select and a 2-to-1
+half select, and a register after the read would split it at the cost of a
+third cycle for each read-modify-write. The grant path is next, so requests
+come from registers and the arbiter drives only a 4-to-1 address select. The
+first crossbar level sits in the bank field's channels, next to the banks that
+it reads, so that little of the SRAM-to-flop budget goes to wire.
 
 Implementation target and Vt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,9 +701,9 @@ signs off at 980.4 ps. The base then reaches routing with about 37 ps in hand
 on the paths that the flow closed, and the ECO only has to recover what routing
 and extraction lose against the placement estimate. Synthesis maps to RVT and
 LVT. Repair may use SLVT, but the base keeps it near 25% of each level's cells
-so that the ECO has about 7% left under the 32% cap. In a partition of 28,000
-cells that is about 1,960 cells, more than two ECO rounds at the limit of 3% of
-cells (840) a round.
+so that the ECO has about 7% left under the 32% cap. In a partition of 31,171
+cells that is about 2,180 cells, more than two ECO rounds at the limit of 3% of
+cells (935) a round.
 
 Port budgets
 ~~~~~~~~~~~~
