@@ -2,7 +2,7 @@
 package sce_pkg;
 
   // sizing
-  localparam int MAC_LANES = 32;
+  localparam int MAC_LANES = 16;
   localparam int LANE_INPUTS = MAC_LANES / 8;
   localparam int INPUT_GROUPS = 8 / LANE_INPUTS;
 
