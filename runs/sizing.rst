@@ -26,8 +26,8 @@ clock tree and repair), gave these counts:
      - 6,711
 
 Over all levels (four engines and the top) that is 167,140 synthesized cells at
-32 lanes and 136,976 at 16. Placement adds scan-free growth from buffering and
-repair of about 8 to 24% (the kit notes in the flow manual), so 16 lanes gives
+32 lanes and 136,976 at 16. Scan, the clock tree, hold buffers and
+repair are expected to add 8 to 24% by the routed database, so 16 lanes gives
 about 148,000 to 170,000 placed cells and 32 lanes about 180,000 to 207,000.
 16 lanes comes nearest the planned 130,000 placed cells, so ``MAC_LANES`` is
 set to 16 in ``rtl/sce_pkg.sv``. A tile step then takes 36,864 / 16 = 2,304
