@@ -1,0 +1,1483 @@
+// Gooseberry-SCE top-level testbench
+`timescale 1ns/1ps
+
+module sce_top_tb;
+
+  // case files
+  localparam int CASE_COUNT = 6;
+  localparam int CASE_WORDS = 1186;
+  localparam int MAP_BASE = 2;
+  localparam int WEIGHT_BASE = 514;
+  localparam int RESULT_BASE = 674;
+  localparam int MAP_BEATS = 512;
+  localparam int WEIGHT_BEATS = 20;
+  localparam int DENSE4 = 0;
+  localparam int DEEP = 1;
+  localparam int DENSE1 = 2;
+  localparam int CORNERS = 3;
+  localparam int SINGLE = 4;
+  localparam int EMPTY = 5;
+
+  // registers
+  localparam logic [11:0] CAPABILITY = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] IRQ_STATUS = 12'h010;
+  localparam logic [11:0] LAYER_COUNT = 12'h014;
+  localparam logic [11:0] LAYER_MASK = 12'h100;
+  localparam logic [11:0] LAYER_FLAGS = 12'h104;
+
+  // minimum reset lengths
+  localparam real CLK_RESET_NS = 30.0;
+  localparam real APB_RESET_NS = 40.0;
+  localparam real APB_PERIOD_NS = 10.0;
+
+  // load beat corruptions
+  localparam int CLEAN = 0;
+  localparam int MAP_DEST = 1;
+  localparam int MAP_LAST_EARLY = 2;
+  localparam int MAP_LAST_MISSING = 3;
+  localparam int WEIGHT_DEST = 4;
+  localparam int WEIGHT_LAST_EARLY = 5;
+  localparam int WEIGHT_LAST_MISSING = 6;
+
+  // unload ready policies
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+  localparam int READY_HELD = 3;
+
+  logic clk;
+  logic rst_n;
+  logic load_tvalid;
+  logic load_tready;
+  logic load_tlast;
+  logic load_tdest;
+  logic [255:0] load_tdata;
+  logic unload_tvalid;
+  logic unload_tready;
+  logic unload_tlast;
+  logic [255:0] unload_tdata;
+  logic apb_pclk;
+  logic apb_presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+  logic test_mode;
+  logic scan_en;
+  logic [40:0] scan_in;
+  logic [40:0] scan_out;
+
+  sce_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load_tvalid(load_tvalid),
+    .load_tready(load_tready),
+    .load_tlast(load_tlast),
+    .load_tdest(load_tdest),
+    .load_tdata(load_tdata),
+    .unload_tvalid(unload_tvalid),
+    .unload_tready(unload_tready),
+    .unload_tlast(unload_tlast),
+    .unload_tdata(unload_tdata),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name;
+  real clk_period;
+  int unsigned random_state;
+  int errors;
+  longint cycle;
+  longint apb_cycle;
+  bit checks_on;
+
+  // failure reports
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL [%0.1f ns, clk %0d] %s", $realtime, cycle, message);
+  endfunction
+
+  // bench random numbers, independent of the simulator's seed
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // case data
+  logic [255:0] case_words [CASE_COUNT * CASE_WORDS];
+  string case_names [CASE_COUNT] = '{"dense4", "deep", "dense1", "corners", "single", "empty"};
+
+  function automatic logic [255:0] case_word(int id, int index);
+    return case_words[id * CASE_WORDS + index];
+  endfunction
+
+  // case headers, read once
+  logic [255:0] case_masks [CASE_COUNT];
+  logic [255:0] case_flags [CASE_COUNT];
+
+  function automatic int case_layers(int id);
+    return int'(case_flags[id][10:8]) + 1;
+  endfunction
+
+  function automatic logic [31:0] case_mask(int id, int layer);
+    return case_masks[id][32 * layer +: 32];
+  endfunction
+
+  function automatic logic case_relu(int id, int layer);
+    return case_flags[id][layer];
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.9804;
+    forever #(clk_period / 2.0) clk = !clk;
+  end
+
+  // keep APB edges off the clk grid, so that no event of one clock meets the other's
+  initial begin
+    apb_pclk = 1'b0;
+    #0.123;
+    forever #(APB_PERIOD_NS / 2.0) apb_pclk = !apb_pclk;
+  end
+
+  // load source and unload sink state
+  int load_corruption;
+
+  // a loop bound that the compiler cannot fold, so that loops of timed task calls are not unrolled
+  int loop_guard;
+  int load_total;
+  int load_next;
+  int load_gap_percent;
+  int load_gap_max;
+  int load_gap_count;
+  int load_case;
+  bit job_open;
+  bit start_unknown;
+  longint layer_start [8];
+  longint unload_start;
+
+  int unload_case;
+  int unload_count;
+  bit unload_armed;
+  int unload_mismatches;
+  int ready_policy;
+  int ready_percent;
+  int ready_count;
+  bit unload_seen_valid;
+  longint last_unload_cycle;
+  realtime last_unload_time;
+
+  // reset observers
+  int clk_reset_edges;
+  longint clk_high_edges;
+  int apb_reset_edges;
+  longint apb_high_edges;
+  realtime clk_reset_fall;
+  bit abandoned;
+
+  logic prev_unload_valid;
+  logic prev_unload_ready;
+  logic prev_unload_last;
+  logic [255:0] prev_unload_data;
+  logic prev_rst_n;
+
+  // describe a result beat
+  function automatic string beat_place(int beat);
+    int channel;
+    int row;
+    int column;
+    channel = beat / 64;
+    row = (beat / 2) % 32;
+    column = 32 * (beat % 2);
+    return $sformatf("beat %0d (channel %0d, row %0d, columns %0d-%0d)", beat, channel, row, column, column + 31);
+  endfunction
+
+  function automatic void check_unload_beat(logic [255:0] data, logic last);
+    logic [255:0] expected;
+    int differing;
+    int first;
+    expected = case_word(unload_case, RESULT_BASE + unload_count);
+    if (data !== expected) begin
+      differing = 0;
+      first = -1;
+      for (int j = 0; j < 32; j++) begin
+        if (data[8 * j +: 8] !== expected[8 * j +: 8]) begin
+          differing++;
+          if (first < 0)
+            first = j;
+        end
+      end
+      unload_mismatches++;
+      if (unload_mismatches <= 8)
+        fail($sformatf("case %s: unload %s: %0d pixels differ, first x=%0d tile %0d: got %0d expected %0d",
+                       case_names[unload_case], beat_place(unload_count), differing,
+                       32 * (unload_count % 2) + first,
+                       ((unload_count / 2) % 32 / 8) * 8 + (32 * (unload_count % 2) + first) / 8,
+                       $signed(data[8 * first +: 8]), $signed(expected[8 * first +: 8])));
+    end
+    if (last !== (unload_count == MAP_BEATS - 1))
+      fail($sformatf("case %s: unload_tlast %b on %s", case_names[unload_case], last, beat_place(unload_count)));
+  endfunction
+
+  // drop the bench's view of a job that a clk reset abandoned
+  function automatic void abandon_job();
+    job_open = 0;
+    start_unknown = 0;
+    load_total = 0;
+    load_next = 0;
+    unload_armed = 0;
+    abandoned = 1;
+  endfunction
+
+  // clk domain: load source, unload sink and port checks
+  always @(posedge clk) begin
+    bit load_taken;
+    bit unload_taken;
+
+    cycle++;
+
+    // check the ports against rst_n
+    if (!rst_n) begin
+      if (checks_on && clk_reset_edges >= 3 && (load_tready || unload_tvalid))
+        fail($sformatf("load_tready %b unload_tvalid %b at clk edge %0d of rst_n low",
+                       load_tready, unload_tvalid, clk_reset_edges + 1));
+      if (clk_reset_edges == 3)
+        abandon_job();
+      clk_reset_edges++;
+      clk_high_edges = 0;
+    end else begin
+      clk_reset_edges = 0;
+      clk_high_edges++;
+    end
+
+    load_taken = load_tvalid && load_tready;
+    unload_taken = unload_tvalid && unload_tready;
+
+    // check a taken load beat
+    if (load_taken) begin
+      if (!job_open && !start_unknown && checks_on && !(clk_reset_edges > 0 && clk_reset_edges <= 3))
+        fail($sformatf("load beat %0d taken with no job running", load_next));
+      if (load_next >= MAP_BEATS && (load_next - MAP_BEATS) % WEIGHT_BEATS == 0)
+        layer_start[(load_next - MAP_BEATS) / WEIGHT_BEATS] = cycle;
+      load_next++;
+      if (load_next == load_total) begin
+        job_open = 0;
+        start_unknown = 0;
+      end
+      if (random_range(0, 99) < load_gap_percent)
+        load_gap_count = random_range(1, load_gap_max);
+    end else if (load_tready && rst_n && clk_reset_edges == 0 && checks_on && !job_open && !start_unknown) begin
+      fail("load_tready high with no job running or after the last weight beat");
+    end
+
+    // present the next load beat
+    if (load_tvalid && !load_taken && load_next < load_total) begin
+      load_tvalid <= 1'b1;
+    end else if (load_gap_count > 0) begin
+      load_gap_count--;
+      load_tvalid <= 1'b0;
+    end else if (load_next < load_total) begin
+      logic [257:0] beat;
+      beat = load_beat(load_next);
+      load_tvalid <= 1'b1;
+      load_tdata <= beat[255:0];
+      load_tlast <= beat[256];
+      load_tdest <= beat[257];
+    end else begin
+      load_tvalid <= 1'b0;
+    end
+
+    // check unload beats
+    if (unload_taken) begin
+      if (!unload_armed) begin
+        if (checks_on && !(clk_reset_edges > 0 && clk_reset_edges <= 3))
+          fail("unload beat taken with no result pending");
+      end else begin
+        check_unload_beat(unload_tdata, unload_tlast);
+        unload_count++;
+        if (unload_count == MAP_BEATS) begin
+          unload_armed = 0;
+          last_unload_cycle = cycle;
+          last_unload_time = $realtime;
+        end
+      end
+    end
+    if (unload_tvalid && !unload_taken && rst_n && clk_reset_edges == 0 && checks_on) begin
+      if (!unload_armed)
+        fail("unload_tvalid high with no result pending");
+      else if (load_next < load_total)
+        fail($sformatf("unload_tvalid high before the last weight beat (load beat %0d of %0d)", load_next, load_total));
+      if (!unload_seen_valid) begin
+        unload_seen_valid = 1;
+        unload_start = cycle;
+      end
+    end
+
+    // check AXI4-Stream rules on the unload port
+    if (checks_on && rst_n && prev_rst_n && prev_unload_valid && !prev_unload_ready) begin
+      if (!unload_tvalid)
+        fail("unload_tvalid dropped without a transfer");
+      else if (unload_tdata !== prev_unload_data || unload_tlast !== prev_unload_last)
+        fail("unload_tdata or unload_tlast changed while unload_tready was low");
+    end
+    if (checks_on && rst_n && clk_reset_edges == 0) begin
+      if ($isunknown({load_tready, unload_tvalid}))
+        fail("load_tready or unload_tvalid unknown");
+      if (unload_tvalid && $isunknown({unload_tlast, unload_tdata}))
+        fail("unload_tlast or unload_tdata unknown while unload_tvalid");
+    end
+    prev_unload_valid = unload_tvalid;
+    prev_unload_ready = unload_tready;
+    prev_unload_last = unload_tlast;
+    prev_unload_data = unload_tdata;
+    prev_rst_n = rst_n;
+
+    // drive unload_tready
+    case (ready_policy)
+      READY_ALWAYS: unload_tready <= 1'b1;
+      READY_RANDOM: unload_tready <= random_range(0, 99) < ready_percent;
+      READY_BURSTS: begin
+        if (ready_count > 0) begin
+          ready_count--;
+        end else begin
+          ready_count = random_range(0, 99) < 30 ? random_range(40, 400) : random_range(1, 12);
+          unload_tready <= !unload_tready;
+        end
+      end
+      default: unload_tready <= 1'b0;
+    endcase
+  end
+
+  // apb_pclk domain: port checks
+  always @(posedge apb_pclk) begin
+    apb_cycle++;
+    if (!apb_presetn) begin
+      if (checks_on && apb_reset_edges >= 3 && (apb_pready || irq))
+        fail($sformatf("apb_pready %b irq %b at apb_pclk edge %0d of apb_presetn low",
+                       apb_pready, irq, apb_reset_edges + 1));
+      apb_reset_edges++;
+      apb_high_edges = 0;
+    end else begin
+      apb_reset_edges = 0;
+      apb_high_edges++;
+    end
+    if (checks_on) begin
+      if (apb_pready && !(apb_psel && apb_penable))
+        fail("apb_pready high outside an access phase");
+      if (apb_pslverr && !(apb_psel && apb_penable && apb_pready))
+        fail("apb_pslverr high outside the last cycle of an access");
+      if (apb_psel && apb_penable && !apb_pready && apb_presetn && apb_high_edges > 5)
+        fail("apb_pready low in an access phase outside reset");
+      if (apb_presetn && apb_reset_edges == 0 && $isunknown({apb_pready, apb_pslverr, irq}))
+        fail("apb_pready, apb_pslverr or irq unknown");
+      if (apb_pready && $isunknown(apb_prdata))
+        fail("apb_prdata unknown while apb_pready");
+    end
+  end
+
+  // APB master, one process serving every access so that callers stay small. It drives
+  // 0.2 ns after an edge, because a nonblocking assignment in an initial block is
+  // taken as blocking by the simulator and would race the DUT's flops.
+  int apb_requested;
+  int apb_served;
+  bit request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] response_data;
+  logic response_error;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    apb_requested++;
+    wait (apb_served == apb_requested);
+    read_data = response_data;
+    error = response_error;
+  endtask
+
+  initial begin
+    int waits;
+    apb_requested = 0;
+    apb_served = 0;
+    forever begin
+      wait (apb_served != apb_requested);
+      #0.2;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request_write;
+      apb_paddr = request_address;
+      apb_pwdata = request_write ? request_data : next_random();
+      @(posedge apb_pclk);
+      #0.2;
+      apb_penable = 1'b1;
+      @(posedge apb_pclk);
+      waits = 0;
+      while (apb_pready !== 1'b1 && waits <= 40) begin
+        waits++;
+        @(posedge apb_pclk);
+      end
+      if (waits > 40)
+        fail($sformatf("APB access to 0x%03h never completed", request_address));
+      response_data = apb_prdata;
+      response_error = apb_pslverr;
+      #0.2;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_served++;
+    end
+  end
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] unused;
+    logic error;
+    apb_access(1'b1, address, data, unused, error);
+    if (error !== expect_error)
+      fail($sformatf("write 0x%08h to 0x%03h: apb_pslverr %b, expected %b", data, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("read of 0x%03h: apb_pslverr set", address));
+  endtask
+
+  task automatic apb_expect_body(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic apb_idle(input int edges);
+    repeat (edges) @(posedge apb_pclk);
+  endtask
+
+  task automatic clk_idle(input int edges);
+    repeat (edges) @(posedge clk);
+  endtask
+
+  // load beats come straight from the case, with one protocol error applied
+  function automatic logic [257:0] load_beat(input int index);
+    logic [255:0] data;
+    logic dest;
+    logic last;
+    if (index < MAP_BEATS) begin
+      data = case_word(load_case, MAP_BASE + index);
+      dest = 1'b0;
+      last = index == MAP_BEATS - 1;
+    end else begin
+      data = case_word(load_case, WEIGHT_BASE + index - MAP_BEATS);
+      dest = 1'b1;
+      last = (index - MAP_BEATS) % WEIGHT_BEATS == WEIGHT_BEATS - 1;
+    end
+    case (load_corruption)
+      MAP_DEST: if (index == 37) dest = 1'b1;
+      MAP_LAST_EARLY: if (index == 100) last = 1'b1;
+      MAP_LAST_MISSING: if (index == MAP_BEATS - 1) last = 1'b0;
+      WEIGHT_DEST: if (index == MAP_BEATS + 3) dest = 1'b0;
+      WEIGHT_LAST_EARLY: if (index == MAP_BEATS + 9) last = 1'b1;
+      WEIGHT_LAST_MISSING: if (index == MAP_BEATS + WEIGHT_BEATS - 1) last = 1'b0;
+      default: ;
+    endcase
+    return {dest, last, data};
+  endfunction
+
+  function automatic void arm_load(input int id, input int corruption = CLEAN);
+    load_case = id;
+    load_corruption = corruption;
+    load_next = 0;
+    load_total = MAP_BEATS + WEIGHT_BEATS * case_layers(id);
+  endfunction
+
+  // program a job's descriptors, with other values in the unused layers
+  task automatic configure_body(input int id);
+    int layers;
+    layers = case_layers(id);
+    apb_write(LAYER_COUNT, layers - 1);
+    for (int n = 0; n < 8 + loop_guard; n++) begin
+      apb_write(LAYER_MASK + 8 * n, n < layers ? case_mask(id, n) : next_random());
+      apb_write(LAYER_FLAGS + 8 * n, n < layers ? {31'b0, case_relu(id, n)} : {31'b0, 1'b1});
+    end
+  endtask
+
+  task automatic check_configuration_body(input int id, input string what);
+    int layers;
+    logic [31:0] data;
+    layers = case_layers(id);
+    apb_expect(LAYER_COUNT, layers - 1, what);
+    for (int n = 0; n < layers; n++) begin
+      apb_expect(LAYER_MASK + 8 * n, case_mask(id, n), what);
+      apb_expect(LAYER_FLAGS + 8 * n, {31'b0, case_relu(id, n)}, what);
+    end
+  endtask
+
+  // expect a job's result on the unload port
+  function automatic void arm_unload(input int id);
+    unload_case = id;
+    unload_count = 0;
+    unload_armed = 1;
+    unload_seen_valid = 0;
+    unload_mismatches = 0;
+    abandoned = 0;
+  endfunction
+
+  // START, then the first access after it
+  task automatic start_job_body(input int id, input bit check_busy = 1);
+    logic [31:0] status;
+    if (load_total == 0 || load_case != id)
+      arm_load(id);
+    arm_unload(id);
+    apb_write(CTRL, 32'h1);
+    job_open = 1;
+    if (check_busy) begin
+      apb_read(STATUS, status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h in the first access after START, BUSY expected", status));
+      if (status[1] !== 1'b0)
+        fail("STATUS.LOAD_ERR not cleared by START");
+    end
+  endtask
+
+  task automatic wait_unload(input int limit);
+    int waited;
+    waited = 0;
+    while (unload_armed && waited < limit) begin
+      @(posedge clk or negedge unload_armed);
+      waited++;
+    end
+    if (unload_armed)
+      fail($sformatf("case %s: %0d of 512 result beats after %0d cycles (load beat %0d of %0d taken)",
+                     case_names[unload_case], unload_count, limit, load_next, load_total));
+  endtask
+
+  // wait for BUSY to fall, then check and clear the done event
+  task automatic finish_job_body(input bit expect_load_error = 0, input bit expect_irq = 0);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(STATUS, status);
+      polls++;
+    end while (status[0] && polls < 40);
+    if (status[0])
+      fail("BUSY still 1 long after the last unload beat");
+    if (status[1] !== expect_load_error)
+      fail($sformatf("STATUS.LOAD_ERR %b at the end of the job, expected %b", status[1], expect_load_error));
+    apb_idle(4);
+    apb_expect(IRQ_STATUS, 32'h1, "IRQ_STATUS.DONE 4 cycles after BUSY fell");
+    if (irq !== expect_irq)
+      fail($sformatf("irq %b with DONE set, expected %b", irq, expect_irq));
+    apb_write(IRQ_STATUS, 32'h1);
+    apb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing DONE");
+    apb_idle(2);
+    if (irq !== 1'b0)
+      fail("irq still high after DONE was cleared");
+  endtask
+
+  task automatic run_job_body(input int id, input int corruption = CLEAN);
+    logic [31:0] enable;
+    $display("job %s: %0d layers%s", case_names[id], case_layers(id), corruption != CLEAN ? $sformatf(", load error %0d", corruption) : "");
+    configure(id);
+    arm_load(id, corruption);
+    start_job(id);
+    wait_unload(200000);
+    apb_read(IRQ_ENABLE, enable);
+    finish_job(corruption != CLEAN, enable[0]);
+  endtask
+
+  // reset pulses
+  task automatic pulse_clk_reset(input real length);
+    clk_reset_fall = $realtime;
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(input real length);
+    apb_presetn = 1'b0;
+    #(length);
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic pulse_resets(input int kind, input real delay);
+    #(delay);
+    case (kind)
+      0: pulse_clk_reset(CLK_RESET_NS);
+      1: pulse_apb_reset(APB_RESET_NS);
+      default: fork
+        pulse_clk_reset(CLK_RESET_NS);
+        pulse_apb_reset(APB_RESET_NS);
+      join
+    endcase
+  endtask
+
+  function automatic string reset_name(input int kind);
+    return kind == 0 ? "rst_n" : kind == 1 ? "apb_presetn" : "both resets";
+  endfunction
+
+  // after a clk reset: BUSY falls, no done event, registers kept
+  task automatic check_after_clk_reset_body(input int id, input string what, input bit kept = 1, input bit done_free = 0);
+    logic [31:0] status;
+    while ($realtime < clk_reset_fall + 4.0 * APB_PERIOD_NS)
+      @(posedge apb_pclk);
+    apb_read(STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("%s: BUSY reads 1 more than 4 apb_pclk cycles after rst_n fell", what));
+    if (done_free)
+      apb_write(IRQ_STATUS, 32'h1);
+    else
+      apb_expect(IRQ_STATUS, 32'h0, {what, ": no done event for an abandoned job"});
+    if (kept) begin
+      check_configuration(id, {what, ": descriptors kept through rst_n"});
+    end else begin
+      wait (apb_presetn === 1'b1);
+      check_reset_values(what);
+    end
+  endtask
+
+  task automatic check_reset_values_body(input string what);
+    apb_expect(STATUS, 32'h0, what);
+    apb_expect(IRQ_ENABLE, 32'h0, what);
+    apb_expect(IRQ_STATUS, 32'h0, what);
+    apb_expect(LAYER_COUNT, 32'h0, what);
+    for (int n = 0; n < 8 + loop_guard; n++) begin
+      apb_expect(LAYER_MASK + 8 * n, 32'h0, what);
+      apb_expect(LAYER_FLAGS + 8 * n, 32'h0, what);
+    end
+    if (irq !== 1'b0)
+      fail({what, ": irq high"});
+  endtask
+
+  // wait for the end of rst_n, present a load beat at once and hold off START
+  task automatic reopen_after_clk_reset(input int next_id);
+    wait (rst_n === 1'b1);
+    arm_load(next_id);
+    clk_idle(24);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    logic [31:0] capability;
+    longint layer_cycles;
+    longint worst;
+    int lanes;
+
+    apb_read(CAPABILITY, capability);
+    lanes = int'(capability[7:0]);
+    if (!(lanes == 16 || lanes == 32) || capability[15:8] != 8'd4 || capability[23:16] != 8'd8 || capability[31:24] != 8'd0)
+      fail($sformatf("CAPABILITY reads 0x%08h", capability));
+    $display("FIGURE mac_lanes %0d", lanes);
+
+    // dense layers, every beat presented as soon as it can be taken
+    load_gap_percent = 0;
+    ready_policy = READY_ALWAYS;
+    apb_write(IRQ_ENABLE, 32'h1);
+    run_job(DENSE4);
+
+    worst = 0;
+    for (int n = 0; n < case_layers(DENSE4); n++) begin
+      layer_cycles = (n + 1 < case_layers(DENSE4) ? layer_start[n + 1] : unload_start) - layer_start[n];
+      $display("layer %0d: %0d cycles, %0d per tile step", n, layer_cycles, layer_cycles * 4 / 32);
+      if (layer_cycles > worst)
+        worst = layer_cycles;
+    end
+    $display("FIGURE step_cycles %0d", worst * 4 / 32);
+    if (lanes > 0 && worst * 4 / 32 > 36864 * 11 / (10 * lanes))
+      $display("note: tile step over 1.10 x 36864 / MAC_LANES");
+  endtask
+
+  task automatic test_masks();
+    // sparse, dense, empty and corner layers in one job, then single-layer jobs
+    load_gap_percent = 20;
+    load_gap_max = 6;
+    ready_policy = READY_RANDOM;
+    ready_percent = 60;
+    run_job(DEEP);
+    run_job(EMPTY);
+    run_job(SINGLE);
+    ready_policy = READY_ALWAYS;
+    run_job(CORNERS);
+  endtask
+
+  task automatic test_stalls();
+    logic [31:0] status;
+
+    // long unload stalls and load gaps
+    load_gap_percent = 40;
+    load_gap_max = 30;
+    ready_policy = READY_BURSTS;
+    run_job(DENSE1);
+
+    // hold the unload, offer the next job early and try to start it
+    $display("back-to-back jobs with the unload held");
+    ready_policy = READY_HELD;
+    load_gap_percent = 0;
+    configure(CORNERS);
+    arm_load(CORNERS);
+    start_job(CORNERS);
+    wait (load_next == load_total);
+    arm_load(DENSE1);
+    wait (unload_tvalid === 1'b1);
+    clk_idle(300);
+    apb_write(CTRL, 32'h1, 1);
+    apb_write(LAYER_COUNT, 32'h3, 1);
+    apb_read(STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("BUSY reads 0 with the unload held");
+    if (load_next != 0)
+      fail("next map taken while the unload was held");
+    ready_policy = READY_RANDOM;
+    ready_percent = 30;
+    wait_unload(20000);
+    finish_job();
+
+    // next job's map and weights were offered since the last unload
+    configure(DENSE1);
+    ready_policy = READY_BURSTS;
+    start_job(DENSE1);
+    wait_unload(200000);
+    finish_job();
+    ready_policy = READY_ALWAYS;
+    run_job(CORNERS);
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic error;
+    int id;
+
+    // reset values and capability
+    $display("register reset values");
+    check_reset_values("reset value");
+    apb_read(CAPABILITY, data);
+    if (!(data[7:0] == 8'd16 || data[7:0] == 8'd32) || data[31:8] != 24'h0804)
+      fail($sformatf("CAPABILITY reads 0x%08h", data));
+    apb_expect(CTRL, 32'h0, "CTRL reads 0");
+
+    // read and write every register, unused bits
+    $display("register writes");
+    apb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(IRQ_ENABLE, 32'h1, "IRQ_ENABLE unused bits");
+    apb_write(IRQ_ENABLE, 32'h0);
+    apb_write(LAYER_COUNT, 32'hFFFF_FFFA);
+    apb_expect(LAYER_COUNT, 32'h2, "LAYER_COUNT unused bits");
+    for (int n = 0; n < 8 + loop_guard; n++) begin
+      apb_write(LAYER_MASK + 8 * n, 32'h1357_9BDF ^ (32'h1111_1111 * n));
+      apb_write(LAYER_FLAGS + 8 * n, 32'hFFFF_FFF0 | n);
+    end
+    for (int n = 0; n < 8 + loop_guard; n++) begin
+      apb_expect(LAYER_MASK + 8 * n, 32'h1357_9BDF ^ (32'h1111_1111 * n), "LAYER_MASK");
+      apb_expect(LAYER_FLAGS + 8 * n, n % 2, "LAYER_FLAGS unused bits");
+    end
+    apb_write(LAYER_MASK + 12'h3, 32'hA5A5_0F0F);
+    apb_expect(LAYER_MASK + 12'h2, 32'hA5A5_0F0F, "address bits 1:0 ignored");
+    apb_write(IRQ_STATUS, 32'h1);
+    apb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS with nothing to clear");
+
+    // rejected writes
+    $display("rejected writes");
+    apb_write(CAPABILITY, 32'h0, 1);
+    apb_read(CAPABILITY, data);
+    if (data[7:0] != 8'd16 && data[7:0] != 8'd32)
+      fail("write to CAPABILITY had an effect");
+    apb_write(STATUS, 32'h3, 1);
+    apb_expect(STATUS, 32'h0, "write to STATUS");
+    for (int k = 0; k < 5 + loop_guard; k++) begin
+      logic [11:0] address;
+      address = k == 0 ? 12'h018 : k == 1 ? 12'h0FC : k == 2 ? 12'h140 : k == 3 ? 12'h800 : 12'hFFC;
+      apb_write(address, 32'hFFFF_FFFF, 1);
+    end
+    apb_expect(LAYER_COUNT, 32'h2, "after writes outside the table");
+    apb_expect(IRQ_ENABLE, 32'h0, "after writes outside the table");
+    apb_access(1'b0, 12'h018, 32'h0, data, error);
+    $display("read outside the table: apb_pslverr %b, data 0x%08h", error, data);
+
+    // a clean job, IRQ off, then writes while it runs
+    $display("writes while BUSY");
+    load_gap_percent = 10;
+    load_gap_max = 3;
+    ready_policy = READY_ALWAYS;
+    configure(CORNERS);
+    arm_load(CORNERS);
+    start_job(CORNERS);
+    apb_write(CTRL, 32'h1, 1);
+    apb_write(LAYER_COUNT, 32'h5, 1);
+    apb_write(LAYER_MASK, 32'h0, 1);
+    apb_write(LAYER_FLAGS + 8 * 3, 32'h0, 1);
+    apb_write(LAYER_MASK + 8 * 7, 32'h0, 1);
+    apb_write(IRQ_ENABLE, 32'h0);
+    apb_write(IRQ_STATUS, 32'h1);
+    check_configuration(CORNERS, "descriptors after rejected writes");
+    apb_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE written while BUSY");
+    wait_unload(100000);
+    finish_job(0, 0);
+
+    // done with IRQ off, then enable, write 0, clear
+    $display("interrupt");
+    run_job(EMPTY);
+    configure(EMPTY);
+    arm_load(EMPTY);
+    start_job(EMPTY);
+    wait_unload(100000);
+    do apb_read(STATUS, data); while (data[0]);
+    apb_idle(4);
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_ENABLE 0");
+    apb_expect(IRQ_STATUS, 32'h1, "DONE with IRQ_ENABLE 0");
+    apb_write(IRQ_ENABLE, 32'h1);
+    apb_idle(2);
+    if (irq !== 1'b1)
+      fail("irq low with DONE and IRQ_ENABLE set");
+    apb_write(IRQ_STATUS, 32'h0);
+    apb_idle(2);
+    if (irq !== 1'b1)
+      fail("writing 0 to IRQ_STATUS cleared irq");
+    apb_write(IRQ_ENABLE, 32'h0);
+    apb_idle(2);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_ENABLE cleared");
+    apb_write(IRQ_ENABLE, 32'h1);
+    apb_write(IRQ_STATUS, 32'h1);
+    apb_idle(2);
+    if (irq !== 1'b0)
+      fail("irq high after DONE cleared");
+    apb_expect(IRQ_STATUS, 32'h0, "DONE after write 1 to clear");
+
+    // load errors, each cleared by the next START
+    $display("load errors");
+    for (int kind = MAP_DEST; kind <= WEIGHT_LAST_MISSING + loop_guard; kind++) begin
+      id = kind < WEIGHT_DEST ? EMPTY : CORNERS;
+      run_job(id, kind);
+    end
+    run_job(EMPTY);
+  endtask
+
+  // rst_n alone, in load, compute, unload and an APB access
+  task automatic test_reset_clk();
+    logic [31:0] data;
+    logic error;
+
+    load_gap_percent = 10;
+    load_gap_max = 4;
+    ready_policy = READY_ALWAYS;
+    apb_write(IRQ_ENABLE, 32'h1);
+
+    for (int phase = 0; phase < 4 + loop_guard; phase++) begin
+      string what;
+      int id;
+      id = phase == 1 ? DENSE1 : CORNERS;
+      what = phase == 0 ? "rst_n during load" : phase == 1 ? "rst_n during compute" :
+             phase == 2 ? "rst_n during unload" : "rst_n during an APB access";
+      $display("%s", what);
+      configure(id);
+      arm_load(id);
+      if (phase == 2)
+        ready_policy = READY_BURSTS;
+      start_job(id);
+
+      // pick the moment
+      case (phase)
+        0: wait (load_next >= 200);
+        1: begin
+          wait (load_next >= MAP_BEATS + 10);
+          clk_idle(3000);
+        end
+        2: wait (unload_count >= 100);
+        default: wait (load_next >= 40);
+      endcase
+      @(posedge clk);
+      #(clk_period * 0.3);
+      if (phase == 3) begin
+        @(posedge apb_pclk);
+        fork
+          apb_access(1'b0, LAYER_MASK, 32'h0, data, error);
+          begin
+            #(APB_PERIOD_NS + 2.1);
+            pulse_clk_reset(CLK_RESET_NS);
+          end
+        join
+        if (error || data !== case_mask(id, 0))
+          fail($sformatf("%s: read 0x%08h, apb_pslverr %b", what, data, error));
+        check_after_clk_reset(id, what);
+      end else begin
+        fork
+          pulse_clk_reset(CLK_RESET_NS);
+          check_after_clk_reset(id, what);
+        join
+      end
+      ready_policy = READY_ALWAYS;
+
+      // first cycle after the reset: an APB read and a presented load beat
+      wait (rst_n === 1'b1);
+      arm_load(phase == 1 ? SINGLE : CORNERS);
+      @(posedge apb_pclk);
+      apb_expect(STATUS, 32'h0, {what, ": first access after rst_n"});
+      clk_idle(24);
+      if (load_next != 0)
+        fail({what, ": load beat taken before START"});
+
+      // the old output set must not reach the next result
+      run_job(phase == 1 ? SINGLE : CORNERS);
+    end
+  endtask
+
+  // apb_presetn alone: the job goes on, registers return to reset values
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic error;
+
+    load_gap_percent = 10;
+    load_gap_max = 4;
+    ready_policy = READY_ALWAYS;
+
+    for (int phase = 0; phase < 4 + loop_guard; phase++) begin
+      string what;
+      what = phase == 0 ? "apb_presetn during load" : phase == 1 ? "apb_presetn during compute" :
+             phase == 2 ? "apb_presetn during unload" : "apb_presetn during an APB access";
+      $display("%s", what);
+      apb_write(IRQ_ENABLE, 32'h1);
+      configure(CORNERS);
+      arm_load(CORNERS);
+      if (phase == 2)
+        ready_policy = READY_BURSTS;
+      start_job(CORNERS);
+      case (phase)
+        0: wait (load_next >= 200);
+        1: wait (load_next >= MAP_BEATS + 5);
+        2: wait (unload_count >= 100);
+        default: wait (load_next >= 40);
+      endcase
+
+      if (phase == 3) begin
+        // the access is held in wait states and completes after the reset
+        @(posedge apb_pclk);
+        fork
+          apb_access(1'b0, CAPABILITY, 32'h0, data, error);
+          begin
+            #(APB_PERIOD_NS + 2.1);
+            pulse_apb_reset(APB_RESET_NS);
+          end
+        join
+        if (error || !(data[7:0] == 8'd16 || data[7:0] == 8'd32))
+          fail($sformatf("%s: CAPABILITY read 0x%08h, apb_pslverr %b", what, data, error));
+        apb_expect(IRQ_ENABLE, 32'h0, what);
+      end else begin
+        // start an access in the first cycle after the reset
+        #(clk_period * 0.3);
+        pulse_apb_reset(APB_RESET_NS);
+        apb_write(IRQ_ENABLE, 32'h1);
+        apb_expect(IRQ_ENABLE, 32'h1, {what, ": write in the first cycle after reset"});
+      end
+      check_configuration_reset(what);
+
+      // the running job completes and raises DONE
+      wait_unload(100000);
+      finish_job(0, phase != 3);
+      ready_policy = READY_ALWAYS;
+    end
+    apb_write(IRQ_ENABLE, 32'h1);
+    run_job(CORNERS);
+  endtask
+
+  task automatic check_configuration_reset_body(input string what);
+    apb_expect(LAYER_COUNT, 32'h0, what);
+    for (int n = 0; n < 8 + loop_guard; n++) begin
+      apb_expect(LAYER_MASK + 8 * n, 32'h0, what);
+      apb_expect(LAYER_FLAGS + 8 * n, 32'h0, what);
+    end
+  endtask
+
+  // wait for BUSY to fall after a job whose done event may be lost
+  task automatic settle(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(STATUS, status);
+      polls++;
+    end while (status[0] && polls < 40);
+    if (status[0])
+      fail({what, ": BUSY stays 1"});
+    apb_write(IRQ_STATUS, 32'h1);
+  endtask
+
+  // both resets, alone and together, from random traffic
+  task automatic test_reset_random();
+    int kind;
+    int id;
+    int span;
+    longint moment;
+
+    for (int round = 0; round < 6 + loop_guard; round++) begin
+      string what;
+      kind = round % 3;
+      id = random_range(0, 1) ? CORNERS : DENSE1;
+      load_gap_percent = random_range(0, 40);
+      load_gap_max = random_range(1, 20);
+      ready_policy = random_range(0, 1) ? READY_RANDOM : READY_BURSTS;
+      ready_percent = random_range(20, 90);
+      span = id == CORNERS ? 3500 : 12000;
+      moment = random_range(0, span);
+      what = $sformatf("%s at cycle %0d of case %s", reset_name(kind), moment, case_names[id]);
+      $display("%s", what);
+      apb_write(IRQ_ENABLE, 32'h1);
+      configure(id);
+      arm_load(id);
+      start_job(id, 0);
+      moment += cycle;
+      while (cycle < moment && unload_armed)
+        @(posedge clk);
+      #(clk_period * (0.05 + 0.9 * random_range(0, 99) / 100.0));
+      fork
+        pulse_resets(kind, 0.0);
+        if (kind != 1)
+          check_after_clk_reset(id, what, kind == 0, !unload_armed);
+      join
+
+      if (kind == 1) begin
+        // the job goes on; its done event may come before the reset ended
+        check_configuration_reset(what);
+        if (unload_armed)
+          wait_unload(100000);
+        settle(what);
+      end else begin
+        reopen_after_clk_reset(CORNERS);
+        if (load_next != 0)
+          fail({what, ": load beat taken before START"});
+      end
+      ready_policy = READY_RANDOM;
+      apb_write(IRQ_ENABLE, 32'h1);
+      run_job(CORNERS);
+    end
+
+    // aborted dense job, then one active tile: the rest must unload as zero
+    $display("old output set after an aborted job");
+    ready_policy = READY_ALWAYS;
+    configure(DENSE1);
+    arm_load(DENSE1);
+    start_job(DENSE1);
+    wait (load_next == load_total);
+    clk_idle(4000);
+    pulse_resets(0, clk_period * 0.4);
+    check_after_clk_reset(DENSE1, "rst_n after some tiles");
+    reopen_after_clk_reset(SINGLE);
+    run_job(SINGLE);
+  endtask
+
+  // measure the START handshake and the done event, then reset in each clk cycle of them
+  task automatic test_sweep(input bit done_event);
+    realtime mark;
+    int window;
+    int id;
+
+    load_gap_percent = 0;
+    ready_policy = READY_ALWAYS;
+    apb_write(IRQ_ENABLE, 32'h1);
+    configure(EMPTY);
+
+    // measure the window
+    arm_load(EMPTY);
+    start_job(EMPTY, 0);
+    mark = $realtime;
+    wait (load_next > 0);
+    if (!done_event)
+      window = int'(($realtime - mark) / clk_period) + 2;
+    wait_unload(50000);
+    mark = last_unload_time;
+    if (done_event) begin
+      wait (irq === 1'b1);
+      window = int'(($realtime - mark) / clk_period) + 2;
+    end
+    finish_job(0, 1);
+    $display("%s window: %0d clk cycles", done_event ? "done event" : "START handshake", window);
+
+    for (int step = 0; step < 3 * window; step++) begin
+      int kind;
+      real delay;
+      string what;
+      kind = step % 3;
+      id = step % 6 < 3 ? EMPTY : CORNERS;
+      what = $sformatf("%s %0d cycles into the %s", reset_name(kind), step / 3,
+                       done_event ? "done event" : "START handshake");
+      $display("%s", what);
+      configure(id);
+      arm_load(id);
+      start_job(id, 0);
+      mark = $realtime;
+      if (done_event) begin
+        wait_unload(50000);
+        mark = last_unload_time;
+      end
+
+      // one reset kind per step, at clk cycle step / 3 of the window
+      delay = (step / 3 + 0.3) * clk_period - ($realtime - mark);
+      fork
+        pulse_resets(kind, delay);
+      join_none
+      #(delay + 0.01);
+      if (kind != 1) begin
+        check_after_clk_reset(id, what, kind == 0, done_event);
+        reopen_after_clk_reset(CORNERS);
+        if (load_next != 0)
+          fail({what, ": load beat taken before START"});
+      end else begin
+        // a START in flight is either carried out or dropped
+        wait (apb_presetn === 1'b1);
+        check_configuration_reset(what);
+        if (!done_event) begin
+          clk_idle(100);
+          if (load_next > 0)
+            wait_unload(50000);
+          else
+            abandon_job();
+        end
+        settle(what);
+      end
+      apb_write(IRQ_ENABLE, 32'h1);
+      run_job(CORNERS);
+    end
+  endtask
+
+  // heavy tasks run in one process each and are called through a request count, because
+  // the simulator inlines every task at every call site
+  int configure_requested;
+  int configure_served;
+  int configure_id;
+
+  task automatic configure(input int id);
+    configure_id = id;
+    configure_requested++;
+    wait (configure_served == configure_requested);
+  endtask
+
+  initial begin
+    configure_requested = 0;
+    configure_served = 0;
+    forever begin
+      wait (configure_served != configure_requested);
+      configure_body(configure_id);
+      configure_served++;
+    end
+  end
+
+  int check_configuration_requested;
+  int check_configuration_served;
+  int check_configuration_id;
+  string check_configuration_what;
+
+  task automatic check_configuration(input int id, input string what);
+    check_configuration_id = id;
+    check_configuration_what = what;
+    check_configuration_requested++;
+    wait (check_configuration_served == check_configuration_requested);
+  endtask
+
+  initial begin
+    check_configuration_requested = 0;
+    check_configuration_served = 0;
+    forever begin
+      wait (check_configuration_served != check_configuration_requested);
+      check_configuration_body(check_configuration_id, check_configuration_what);
+      check_configuration_served++;
+    end
+  end
+
+  int start_job_requested;
+  int start_job_served;
+  int start_job_id;
+  bit start_job_check_busy;
+
+  task automatic start_job(input int id, input bit check_busy = 1);
+    start_job_id = id;
+    start_job_check_busy = check_busy;
+    start_job_requested++;
+    wait (start_job_served == start_job_requested);
+  endtask
+
+  initial begin
+    start_job_requested = 0;
+    start_job_served = 0;
+    forever begin
+      wait (start_job_served != start_job_requested);
+      start_job_body(start_job_id, start_job_check_busy);
+      start_job_served++;
+    end
+  end
+
+  int finish_job_requested;
+  int finish_job_served;
+  bit finish_job_expect_load_error;
+  bit finish_job_expect_irq;
+
+  task automatic finish_job(input bit expect_load_error = 0, input bit expect_irq = 0);
+    finish_job_expect_load_error = expect_load_error;
+    finish_job_expect_irq = expect_irq;
+    finish_job_requested++;
+    wait (finish_job_served == finish_job_requested);
+  endtask
+
+  initial begin
+    finish_job_requested = 0;
+    finish_job_served = 0;
+    forever begin
+      wait (finish_job_served != finish_job_requested);
+      finish_job_body(finish_job_expect_load_error, finish_job_expect_irq);
+      finish_job_served++;
+    end
+  end
+
+  int run_job_requested;
+  int run_job_served;
+  int run_job_id;
+  int run_job_corruption;
+
+  task automatic run_job(input int id, input int corruption = CLEAN);
+    run_job_id = id;
+    run_job_corruption = corruption;
+    run_job_requested++;
+    wait (run_job_served == run_job_requested);
+  endtask
+
+  initial begin
+    run_job_requested = 0;
+    run_job_served = 0;
+    forever begin
+      wait (run_job_served != run_job_requested);
+      run_job_body(run_job_id, run_job_corruption);
+      run_job_served++;
+    end
+  end
+
+  int check_after_clk_reset_requested;
+  int check_after_clk_reset_served;
+  int check_after_clk_reset_id;
+  string check_after_clk_reset_what;
+  bit check_after_clk_reset_kept;
+  bit check_after_clk_reset_done_free;
+
+  task automatic check_after_clk_reset(input int id, input string what, input bit kept = 1, input bit done_free = 0);
+    check_after_clk_reset_id = id;
+    check_after_clk_reset_what = what;
+    check_after_clk_reset_kept = kept;
+    check_after_clk_reset_done_free = done_free;
+    check_after_clk_reset_requested++;
+    wait (check_after_clk_reset_served == check_after_clk_reset_requested);
+  endtask
+
+  initial begin
+    check_after_clk_reset_requested = 0;
+    check_after_clk_reset_served = 0;
+    forever begin
+      wait (check_after_clk_reset_served != check_after_clk_reset_requested);
+      check_after_clk_reset_body(check_after_clk_reset_id, check_after_clk_reset_what, check_after_clk_reset_kept, check_after_clk_reset_done_free);
+      check_after_clk_reset_served++;
+    end
+  end
+
+  int check_reset_values_requested;
+  int check_reset_values_served;
+  string check_reset_values_what;
+
+  task automatic check_reset_values(input string what);
+    check_reset_values_what = what;
+    check_reset_values_requested++;
+    wait (check_reset_values_served == check_reset_values_requested);
+  endtask
+
+  initial begin
+    check_reset_values_requested = 0;
+    check_reset_values_served = 0;
+    forever begin
+      wait (check_reset_values_served != check_reset_values_requested);
+      check_reset_values_body(check_reset_values_what);
+      check_reset_values_served++;
+    end
+  end
+
+  int check_configuration_reset_requested;
+  int check_configuration_reset_served;
+  string check_configuration_reset_what;
+
+  task automatic check_configuration_reset(input string what);
+    check_configuration_reset_what = what;
+    check_configuration_reset_requested++;
+    wait (check_configuration_reset_served == check_configuration_reset_requested);
+  endtask
+
+  initial begin
+    check_configuration_reset_requested = 0;
+    check_configuration_reset_served = 0;
+    forever begin
+      wait (check_configuration_reset_served != check_configuration_reset_requested);
+      check_configuration_reset_body(check_configuration_reset_what);
+      check_configuration_reset_served++;
+    end
+  end
+
+  int apb_expect_requested;
+  int apb_expect_served;
+  logic [11:0] apb_expect_address;
+  logic [31:0] apb_expect_expected;
+  string apb_expect_what;
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    apb_expect_address = address;
+    apb_expect_expected = expected;
+    apb_expect_what = what;
+    apb_expect_requested++;
+    wait (apb_expect_served == apb_expect_requested);
+  endtask
+
+  initial begin
+    apb_expect_requested = 0;
+    apb_expect_served = 0;
+    forever begin
+      wait (apb_expect_served != apb_expect_requested);
+      apb_expect_body(apb_expect_address, apb_expect_expected, apb_expect_what);
+      apb_expect_served++;
+    end
+  end
+
+  // watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us))
+      limit_us = 2000.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // main sequence
+  initial begin
+    int seed;
+    string path;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ seed;
+    errors = 0;
+    cycle = 0;
+    apb_cycle = 0;
+    checks_on = 0;
+
+    // load the cases
+    for (int id = 0; id < CASE_COUNT; id++) begin
+      path = {"tests/cases/", case_names[id], ".hex"};
+      $readmemh(path, case_words, id * CASE_WORDS, (id + 1) * CASE_WORDS - 1);
+      if ($isunknown(case_word(id, RESULT_BASE + MAP_BEATS - 1)))
+        fail({"cannot read ", path});
+      case_masks[id] = case_word(id, 0);
+      case_flags[id] = case_word(id, 1);
+    end
+
+    // ports at rest
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    load_tvalid = 1'b0;
+    load_tdata = '0;
+    load_tdest = 1'b0;
+    load_tlast = 1'b0;
+    unload_tready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    load_total = 0;
+    load_next = 0;
+    load_gap_percent = 0;
+    load_gap_max = 1;
+    load_gap_count = 0;
+    load_case = -1;
+    load_corruption = CLEAN;
+    loop_guard = 0;
+    job_open = 0;
+    start_unknown = 0;
+    unload_armed = 0;
+    unload_count = 0;
+    ready_policy = READY_ALWAYS;
+    ready_percent = 100;
+    ready_count = 0;
+    clk_reset_edges = 0;
+    apb_reset_edges = 0;
+    clk_high_edges = 0;
+    apb_high_edges = 0;
+    prev_rst_n = 1'b0;
+    prev_unload_valid = 1'b0;
+
+    // both resets, long enough for either clock
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #(APB_RESET_NS * 2.0);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    clk_idle(30);
+    checks_on = 1;
+    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
+
+    case (test_name)
+      "workload": test_workload();
+      "masks": test_masks();
+      "stalls": test_stalls();
+      "apb": test_apb();
+      "reset_clk": test_reset_clk();
+      "reset_apb": test_reset_apb();
+      "reset_random": test_reset_random();
+      "sweep_start": test_sweep(0);
+      "sweep_done": test_sweep(1);
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    clk_idle(20);
+    $display("test %s done at %0t ns, %0d clk cycles", test_name, $realtime, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
