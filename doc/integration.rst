@@ -11,10 +11,9 @@ in *Gooseberry-SCE plan*.
 Outline
 -------
 
-The block is an L. Its bounding box was planned at about 425 x 430 um, and
-the first synthesis of the engine points to about 445 x 447 um. The northeast
-corner of the box, about a quarter of it, is a notch left free for the video
-decoder. The hand-off LEF gives the bounding box as the macro's size and
+The block is an L. Its bounding box is planned at about 425 x 430 um, and
+the northeast corner of the box, about 212 x 200 um or a quarter of it, is a
+notch left free for the video decoder. The hand-off LEF gives the bounding box as the macro's size and
 declares the L with shapes on the OVERLAP layer, so the chip-level placer can
 put the decoder in the notch without an overlap. The notch holds no cell,
 wire, strap, pin or obstruction of the block, on any layer.

@@ -7,8 +7,8 @@ kernel, 8 input to 8 output channels, for up to eight layers in a row. The
 design is one top level, ``sce_top``, that holds four copies of one hardened
 partition, ``sce_engine``, in ASAP7. The top contains the map banks, the tile
 list, the gather and scatter units, the stream ports and the APB register
-file. Each engine holds the tile buffers, weight memory, MAC array and
-requantizer. The main clock runs at 1.02 GHz (980 ps) for the base database
+file. Each engine holds the tile buffers, weight memory, MAC array (16
+lanes as configured) and requantizer. The main clock runs at 1.02 GHz (980 ps) for the base database
 and at 1.06 GHz (943 ps) after the timing ECO.
 
 The ports, registers and the behaviour seen at them are specified in
@@ -214,9 +214,13 @@ divide the 8 input channels evenly.
      - 2
 
 The ``CAPABILITY`` register returns the value, so software and the testbench
-read the configured size. The planning estimate is 28,000 cells for a
+read the configured size. The planning estimate was 28,000 cells for a
 partition and 18,000 for the top, about 130,000 in all. The first synthesis
-of the engine gave 31,171 cells.
+gave 34,249 cells for an engine at 32 lanes and 26,708 at 16, and 30,144 for
+the top's own logic. That is about 167,000 cells over all levels at 32 lanes
+and 137,000 at 16, before scan, the tree, hold buffers and repair add 8 to
+24%. ``MAC_LANES`` is therefore set to 16, which comes nearest the planned
+size, and the sizing record in ``runs/`` gives the counts.
 
 Memories
 --------
@@ -433,8 +437,9 @@ and the flow records the chain order for the shift simulation.
      - ``apb_pclk``
      - bit 40
 
-No chain holds more than 1,500 flops. The engine's first synthesis has 7,049
-flops, about 880 a chain. The chains are stitched by location after global
+No chain holds more than 1,500 flops. At the first synthesis an engine at 16
+lanes has 6,515 flops (about 815 a chain) and the top 6,711 over its nine
+chains (under 850 a chain). The chains are stitched by location after global
 placement, as equal in length as each domain allows.
 
 Floorplan
@@ -490,15 +495,12 @@ standard-cell area must stay between 3,805 um2 (24% growth) and 4,368 um2 (8%
 growth). The flow prints this derivation from the synthesized netlist and
 sizes the partition from it.
 
-The first synthesis of the engine gave 31,171 cells (7,049 flops) and
-4,617 um2 of standard cells, a little above that range. With 16% growth the
-floorplan step derived a core of 19,233 um2, shaped to 98.1 x 196.6 um on the
-row and site grid, and a partition of 100.2 x 198.7 um with its margin. Two
-such partitions and a 12 um channel take 212.4 x 198.7 um, which no longer
-fits the planned leg of 212 x 200 um. To keep 10 um of slack, each leg grows
-to about 222 x 209 um and the box to about 445 x 447 um, with the notch still
-23% of it. The top's floorplan run records the outline that it derives from
-the partition's abstract.
+If the synthesized area comes out larger, the partition grows and the die
+with it. A partition of width ``w`` and height ``h`` needs legs of
+``2w + 12 + 10`` by ``h + 10`` um to keep the channel and the 10 um of slack,
+so a 100 x 199 um partition would need legs of about 222 x 209 um and a box
+of about 445 x 447 um, with the notch still 23% of it. The top's floorplan
+derives the outline from the partition's abstract and its run records it.
 
 Inside a partition the two tile buffers and the partial-sum memory line the
 long edges with their pins facing the MAC array, the weight memory sits near
@@ -701,9 +703,9 @@ signs off at 980.4 ps. The base then reaches routing with about 37 ps in hand
 on the paths that the flow closed, and the ECO only has to recover what routing
 and extraction lose against the placement estimate. Synthesis maps to RVT and
 LVT. Repair may use SLVT, but the base keeps it near 25% of each level's cells
-so that the ECO has about 7% left under the 32% cap. In a partition of 31,171
-cells that is about 2,180 cells, more than two ECO rounds at the limit of 3% of
-cells (935) a round.
+so that the ECO has about 7% left under the 32% cap. In a partition of about
+26,700 cells that is about 1,870 cells, more than two ECO rounds at the limit
+of 3% of cells (800) a round.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -790,10 +792,11 @@ and the first gather, and it is done long before the first result beat.
      - 20,275
 
 In the worst case, where the four first gathers meet on one bank for every
-read, the barrier grows to about 860 cycles and the ratio
-at 32 lanes to 1.093, still within 10%. The workload run of the testbench
-prints ``FIGURE step_cycles`` and ``FIGURE mac_lanes``, and sign-off holds their
-ratio to 1.10.
+read, the barrier grows to about 860 cycles and the ratio to 1.093 at 32 lanes
+and 1.047 at 16, still within 10%. With ``MAC_LANES`` at 16 the dense layer
+keeps about 1,400 cycles of margin under its limit. The workload run of the
+testbench prints ``FIGURE step_cycles`` and ``FIGURE mac_lanes``, and sign-off
+holds their ratio to 1.10.
 
 Timing ECO
 ----------
