@@ -24,16 +24,17 @@ LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SYNTH_LIB_DIR=$(BUILD)/synth/lib RTL_LIST=$(2
 	yosys -q -l $(BUILD)/$(1)/logs/1_synth.log -c flow/synth/synth.tcl
 endef
 
-# One OpenROAD stage: $(call run_stage,LEVEL,SCRIPT,SETTINGS,LOG)
+# One OpenROAD stage: $(call run_stage,LEVEL,SCRIPT,SETTINGS,LOG[,VARIABLES])
 define run_stage
 @mkdir -p $(BUILD)/$(1)/logs
 @echo "stage: $(1) $(4)"
-LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SETTINGS=$(3) \
+$(5) LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SETTINGS=$(3) \
 	openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(BUILD)/$(1)/logs/$(4).log $(2) \
 	> /dev/null || { tail -20 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
 endef
 
-.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-gplace engine-place engine-views ci-engine FORCE
+.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-gplace engine-place engine-views engine-report \
+	engine-picture ci-engine FORCE
 all: engine
 
 # sce_engine
@@ -41,6 +42,11 @@ ENGINE := $(BUILD)/sce_engine
 ENGINE_RTL_LIST ?= flow/engine/rtl.f
 ENGINE_SETTINGS := flow/engine/settings.tcl
 ENGINE_SDC := constraints/sce_engine.sdc
+ENGINE_VIEW_SOURCE ?= 4_place.odb
+
+# The views' SDC leaves out the port drivers, since write_timing_model would
+# count the clock driver into every arc.
+VIEW_VARIABLES = SKIP_PORT_DRIVERS=1 VIEW_SOURCE=$(ENGINE_VIEW_SOURCE)
 
 engine: engine-place
 engine-synth: $(ENGINE)/1_synth.v
@@ -78,9 +84,23 @@ $(ENGINE)/4_place.stamp: $(ENGINE)/4_1_gplace.odb FORCE
 $(ENGINE)/4_place.odb: $(ENGINE)/4_place.stamp
 	$(call run_stage,sce_engine,flow/engine/4_place.tcl,$(ENGINE_SETTINGS),4_place)
 
-$(ENGINE)/views.stamp: $(ENGINE)/4_place.odb FORCE
+$(ENGINE)/views.stamp: $(ENGINE)/$(ENGINE_VIEW_SOURCE) FORCE
 	@$(STAMP) $@ $< flow/engine/views.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC)
 $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
-	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views)
+	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_FF,$(VIEW_VARIABLES) VIEW_CORNER=FF)
+	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_SS,$(VIEW_VARIABLES) VIEW_CORNER=SS)
+
+# Timing of the placed engine in both modes
+engine-report: $(ENGINE)/4_place.odb
+	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_func,SIGNOFF_MODE=func REPORT_SOURCE=4_place.odb)
+	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_shift,SIGNOFF_MODE=shift REPORT_SOURCE=4_place.odb)
+
+# Picture of the placed engine
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+ENGINE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram7_128x64.lef
+engine-picture: runs/sce_engine_placed.png
+runs/sce_engine_placed.png: $(ENGINE)/4_place.odb
+	$(PYTHON_EXE) flow/common/picture.py $(ENGINE)/4_place.def $@ 600 1200 $(ENGINE_LEFS)
 
 FORCE:

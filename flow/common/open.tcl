@@ -6,7 +6,13 @@ set level_dir $::env(LEVEL_DIR)
 source $::env(SETTINGS)
 set stage_start [clock seconds]
 set_thread_count $::env(NUM_THREADS)
+
+# Silence the kit's known Liberty notes: output-pin timing groups (1212),
+# arcs that the FF files have and the SS files lack (1111), and each macro
+# view read once a corner (1140).
 suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
 file mkdir $level_dir/reports
 
 # Load the kit, a checkpoint and the level's constraints
@@ -155,4 +161,23 @@ proc check_macros {} {
         error "macros: [join $faults {; }]"
     }
     puts "macros: [expr {[llength $boxes] / 2}] legal"
+}
+
+# Stop when SLVT cells exceed their share of the level's cells
+proc check_slvt_share {budget} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [string match TAPCELL* [$master getName]]} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set share [expr {100.0 * $slvt / max($cells, 1)}]
+    puts [format "slvt: %d of %d cells, %.1f%% against %.0f%%" $slvt $cells $share $budget]
+    if {$share > $budget} {
+        error "slvt: share over its budget"
+    }
 }

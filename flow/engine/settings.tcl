@@ -5,11 +5,24 @@ set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 943
 
 # Synthesis
 set synth_vts {R L}
-set synth_flop_vt R
+set synth_flop_vt L
 set synth_macros {fakeram7_64x256 fakeram7_128x64}
 set synth_blackboxes {}
 set synth_dont_use {*_ASAP7_75t_SL}
-set synth_delay_target $clk_period
+
+# Carry-save adder trees and Kogge-Stone carries for the MAC and requantizer,
+# and ABC's delay mapper with gate sizing to the period. The kit's default
+# mapping left those paths about 400 ps longer.
+set synth_options {-arith_tree}
+set synth_extra_maps {+/choices/kogge-stone.v}
+set synth_abc_commands {
+    strash {&get -n} {&fraig -x} &put scorr dc2 strash {dch -f}
+    {map -D {D}} topo {buffer -c} {upsize -c -D {D}} {dnsize -c -D {D}} {stime -p}
+}
+
+# ABC times only the gates between flops, without clock-to-output, setup,
+# uncertainty, derates or wires, so its target is 60% of the period.
+set synth_delay_target [expr {round(0.6 * $clk_period)}]
 set synth_abc_driver BUFx2_ASAP7_75t_R
 set synth_abc_load 3.9
 set synth_tie_high {TIEHIx1_ASAP7_75t_R H}
@@ -48,3 +61,17 @@ set pdn_m5_width 0.12
 set pdn_m5_spacing 0.072
 set pdn_m5_pitch 5.4
 set pdn_m5_offset 1.35
+
+# Scan
+set scan_skip_patterns {*.stage1_n_reg *.stage2_n_reg}
+set scan_first_stage_patterns {*.stage1_reg *.stage1\[*\]_reg}
+set scan_domains {{clk 0 8}}
+set scan_band 8.0
+set scan_max_length 1500
+
+# Placement
+set place_density 0.62
+set place_padding 0
+set place_setup_margin 0
+set place_max_utilization 70
+set place_slvt_budget 25

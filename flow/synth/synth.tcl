@@ -5,6 +5,11 @@ set level $::env(LEVEL)
 set out_dir $::env(LEVEL_DIR)
 set lib_dir $::env(SYNTH_LIB_DIR)
 source flow/common/kit.tcl
+
+# Settings a level may leave out
+set synth_options {}
+set synth_extra_maps {}
+set synth_abc_commands {}
 source $::env(SETTINGS)
 file mkdir $out_dir/reports $lib_dir
 
@@ -50,7 +55,11 @@ read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $level
 
 # Elaborate and flatten within the level
-synth -flatten -top $level -noabc -booth
+set synth_args [list -flatten -top $level -noabc -booth {*}$synth_options]
+foreach map $synth_extra_maps {
+    lappend synth_args -extra-map $map
+}
+synth {*}$synth_args
 opt_clean -purge
 
 # Name every flop after the register it holds
@@ -81,7 +90,15 @@ set liberty_args {}
 foreach lib $liberty_files {
     lappend liberty_args -liberty $lib
 }
-abc {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth_delay_target
+set abc_args [list {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth_delay_target]
+if {[llength $synth_abc_commands]} {
+    set abc_script {}
+    foreach command $synth_abc_commands {
+        lappend abc_script [string map [list { } , {{D}} $synth_delay_target] $command]
+    }
+    lappend abc_args -script +[join $abc_script {;}]
+}
+abc {*}$abc_args
 
 # Clean up and tie constants
 splitnets

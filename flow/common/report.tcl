@@ -1,0 +1,16 @@
+# Timing of one mode on a placed checkpoint
+
+source flow/common/open.tcl
+set mode $::env(SIGNOFF_MODE)
+set source $::env(REPORT_SOURCE)
+open_checkpoint $level_dir/$source
+estimate_parasitics -placement
+
+# Summarize, then list the worst endpoints and paths
+set stage [file rootname $source]_$mode
+report_stage $stage
+set paths $level_dir/reports/${stage}_paths.txt
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 > $paths
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $paths
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
+puts "report: worst paths in $paths"
