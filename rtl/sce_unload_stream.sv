@@ -37,6 +37,10 @@ module sce_unload_stream
   logic output_load;
   logic [BEAT_BITS:0] output_next;
   logic output_clk;
+  logic skid_front;
+  logic skid_back;
+  logic front_clk;
+  logic back_clk;
 
   // Read both words of the next beat
   // A read is issued only when the skid buffer has room for its data,
@@ -92,16 +96,30 @@ module sce_unload_stream
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      skid[0] <= skid[1];
-    end
-    if (skid_push && skid_fill - 2'(skid_pop) == 2'd0) begin
-      skid[0] <= {read_last, read_beat};
-    end
-    if (skid_push && skid_fill - 2'(skid_pop) == 2'd1) begin
-      skid[1] <= {read_last, read_beat};
-    end
+  // Shift the skid buffer on gated clocks
+  assign skid_front = skid_push && skid_fill - 2'(skid_pop) == 2'd0;
+  assign skid_back = skid_push && skid_fill - 2'(skid_pop) == 2'd1;
+
+  sce_clock_gate u_front_gate (
+    .clk(clk),
+    .enable(skid_pop || skid_front || rst),
+    .scan_en(scan_en),
+    .gclk(front_clk)
+  );
+
+  sce_clock_gate u_back_gate (
+    .clk(clk),
+    .enable(skid_back || rst),
+    .scan_en(scan_en),
+    .gclk(back_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    skid[0] <= skid_front ? {read_last, read_beat} : skid[1];
+  end
+
+  always_ff @(posedge back_clk) begin
+    skid[1] <= {read_last, read_beat};
   end
 
   sce_clock_gate u_output_gate (
