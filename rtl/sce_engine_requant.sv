@@ -40,50 +40,40 @@ module sce_engine_requant (
   logic issue;
   logic reserve;
 
-  logic [2:0] read_chan_q;
-  logic read_last;
-  logic [2:0] read_row_q;
-  logic [4:0] read_tile;
+  // beat tags: last pixel, channel, row, tile
+  typedef struct packed {
+    logic last;
+    logic [2:0] chan;
+    logic [2:0] row;
+    logic [4:0] tile;
+  } tag_t;
+
+  tag_t read_tag;
+  tag_t q1_tag;
+  tag_t q2_tag;
+  tag_t q3_tag;
+  tag_t q4_tag;
+  tag_t q5_tag;
 
   logic q1_valid;
-  logic q1_last;
-  logic [2:0] q1_chan;
-  logic [2:0] q1_row;
-  logic [4:0] q1_tile;
   logic [15:0] q1_multiplier;
   logic [5:0] q1_shift;
 
   logic q2_valid;
-  logic q2_last;
-  logic [2:0] q2_chan;
-  logic [2:0] q2_row;
-  logic [4:0] q2_tile;
   logic [31:0] q2_value;
   logic [15:0] q2_multiplier;
   logic [5:0] q2_shift;
 
   logic q3_valid;
-  logic q3_last;
-  logic [2:0] q3_chan;
-  logic [2:0] q3_row;
-  logic [4:0] q3_tile;
   logic signed [39:0] q3_low;
   logic signed [39:0] q3_high;
   logic [5:0] q3_shift;
 
   logic q4_valid;
-  logic q4_last;
-  logic [2:0] q4_chan;
-  logic [2:0] q4_row;
-  logic [4:0] q4_tile;
   logic signed [47:0] q4_product;
   logic [5:0] q4_shift;
 
   logic q5_valid;
-  logic q5_last;
-  logic [2:0] q5_chan;
-  logic [2:0] q5_row;
-  logic [4:0] q5_tile;
   logic [10:0] q5_low;
   logic q5_inside;
   logic q5_negative;
@@ -153,10 +143,7 @@ module sce_engine_requant (
 
   always_ff @(posedge clk) begin
     psum_read_address <= {read_row, read_pixel};
-    read_chan_q <= read_chan;
-    read_last <= read_pixel == 3'd7;
-    read_row_q <= read_row;
-    read_tile <= row_tile[read_row];
+    read_tag <= {read_pixel == 3'd7, read_chan, read_row, row_tile[read_row]};
   end
 
   // select the channel and its parameters
@@ -177,36 +164,24 @@ module sce_engine_requant (
   end
 
   always_ff @(posedge clk) begin
-    q1_last <= read_last;
-    q1_chan <= read_chan_q;
-    q1_row <= read_row_q;
-    q1_tile <= read_tile;
-    q1_multiplier <= multiplier[16 * read_chan_q +: 16];
-    q1_shift <= shift[6 * read_chan_q +: 6];
+    q1_tag <= read_tag;
+    q1_multiplier <= multiplier[16 * read_tag.chan +: 16];
+    q1_shift <= shift[6 * read_tag.chan +: 6];
 
-    q2_last <= q1_last;
-    q2_chan <= q1_chan;
-    q2_row <= q1_row;
-    q2_tile <= q1_tile;
-    q2_value <= psum_rdata[32 * q1_chan +: 32];
+    q2_tag <= q1_tag;
+    q2_value <= psum_rdata[32 * q1_tag.chan +: 32];
     q2_multiplier <= q1_multiplier;
     q2_shift <= q1_shift;
   end
 
   // multiply in two halves of the multiplier, then add them
   always_ff @(posedge clk) begin
-    q3_last <= q2_last;
-    q3_chan <= q2_chan;
-    q3_row <= q2_row;
-    q3_tile <= q2_tile;
+    q3_tag <= q2_tag;
     q3_low <= $signed(q2_value) * $signed({1'b0, q2_multiplier[7:0]});
     q3_high <= $signed(q2_value) * $signed({1'b0, q2_multiplier[15:8]});
     q3_shift <= q2_shift;
 
-    q4_last <= q3_last;
-    q4_chan <= q3_chan;
-    q4_row <= q3_row;
-    q4_tile <= q3_tile;
+    q4_tag <= q3_tag;
     q4_product <= 48'(q3_low) + (48'(q3_high) <<< 8);
     q4_shift <= q3_shift;
   end
@@ -217,10 +192,7 @@ module sce_engine_requant (
   assign scaled = $signed({q4_product, 1'b0}) >>> q4_shift;
 
   always_ff @(posedge clk) begin
-    q5_last <= q4_last;
-    q5_chan <= q4_chan;
-    q5_row <= q4_row;
-    q5_tile <= q4_tile;
+    q5_tag <= q4_tag;
     q5_low <= scaled[10:0];
     q5_inside <= &scaled[48:10] || !(|scaled[48:10]);
     q5_negative <= scaled[48];
@@ -253,15 +225,15 @@ module sce_engine_requant (
     if (reset)
       res_valid <= 1'b0;
     else
-      res_valid <= q5_valid && q5_last;
+      res_valid <= q5_valid && q5_tag.last;
   end
 
   always_ff @(posedge clk) begin
-    if (q5_valid && q5_last) begin
+    if (q5_valid && q5_tag.last) begin
       res_data <= {value, assembly[63:8]};
-      res_tile <= q5_tile;
-      res_row <= q5_row;
-      res_chan <= q5_chan;
+      res_tile <= q5_tag.tile;
+      res_row <= q5_tag.row;
+      res_chan <= q5_tag.chan;
     end
   end
 
