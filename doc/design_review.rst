@@ -25,9 +25,9 @@ costs a target, blocks sign-off, blocks integration or minor.
      - The fill tag carries the tile column's parity. The gather sends 160
        beats for every tile, with zero beats and no bank read for words
        outside the map.
-     - Bench: a layer over every tile position, corners included (``tx`` 0
-       and 7, ``ty`` 0 and 3), with each slot holding a different tile
-       beforehand.
+     - ``+test=masks``: every tile position, corners included (``tx`` 0 and
+       7, ``ty`` 0 and 3), in multi-layer jobs whose slots hold a different
+       tile beforehand.
    * - R2
      - A halo tile has 80 channel rows but a tile buffer has 64 words and no
        write mask. Assembling a two-channel word before writing it lands the
@@ -36,7 +36,7 @@ costs a target, blocks sign-off, blocks integration or minor.
      - A tile-buffer word is one halo row of two channels, and the word
        register is written through to the macro with every beat. Each beat
        lands 6 cycles after its grant.
-     - RTL assertion of the fixed latency from grant to fill port, checked in
+     - The RTL's assertion of the fixed latency from grant to fill port, in
        every bench run.
    * - R3
      - A ready signal registered at both pins reaches the engine two to four
@@ -48,8 +48,9 @@ costs a target, blocks sign-off, blocks integration or minor.
      - The result port runs on credits (8 per engine, with 8 buffer entries
        for each engine in the scatter). The layer ends once the scatter has
        written 64 beats for every active tile.
-     - Bench: dense layers with unload back-pressure and neighbouring tiles
-       finishing together, results compared word by word.
+     - ``+test=workload`` and ``+test=stalls``: dense layers, where
+       neighbouring tiles finish together, with unload back-pressure and
+       every result word checked.
    * - R4
      - With a pipelined synchronous reset, the stream handshakes and
        ``apb_pready`` go on completing transfers for the depth of the tree
@@ -61,17 +62,16 @@ costs a target, blocks sign-off, blocks integration or minor.
        arrives and reopen them after the last tree stage. ``load_tready``
        also waits for the ``ready`` of all engines. The minimum reset lengths
        cover the synchronizer, both trees and the clock-gate latch.
-     - Bench: each reset alone in mid-traffic, an access in the first cycle
-       after each reset, both resets at minimum length alone and together,
-       from a random state and in each cycle of a crossing.
+     - ``+test=reset_clk``, ``+test=reset_apb``, ``+test=reset_random``,
+       ``+test=sweep_start`` and ``+test=sweep_done``.
    * - R5
      - A clock gate whose enable flop resets to 0 stays closed during reset,
        so the registers behind it keep their random start state (for example
        a false ``res_valid`` after reset).
      - function
      - Each clock gate is held open while its domain is in reset.
-     - Four-state Icarus run with no unknown control output after reset, and
-       the gate-level bench runs from random starts.
+     - The project's four-state Icarus run (no unknown control output after
+       reset) and sign-off's gate-level runs from random starts.
    * - R6
      - Software writes ``START`` and reads ``STATUS`` in the next access. Busy
        is still in its two-stage synchronizer and reads idle, so a polling
@@ -79,8 +79,8 @@ costs a target, blocks sign-off, blocks integration or minor.
      - function
      - ``BUSY`` reads a start-pending flag in the APB domain ORed with the
        synchronized busy.
-     - Bench: ``STATUS`` read in the first access after ``START``, and after a
-       ``clk`` reset during a start.
+     - ``+test=apb`` (``STATUS`` in the first access after ``START``) and
+       ``+test=sweep_start`` (a ``clk`` reset in each cycle of a start).
    * - R7
      - After a one-layer job the result lies in the set that the next job's
        map overwrites, so with the unload stalled the next map destroys
@@ -89,8 +89,8 @@ costs a target, blocks sign-off, blocks integration or minor.
      - function
      - The load port takes the next map only after the last unload beat, and
        weights only at a layer barrier.
-     - Bench: back-to-back jobs with the unload stalled and the next map and
-       weights offered early.
+     - ``+test=stalls``: back-to-back jobs with the unload held and the next
+       map and weights offered early.
    * - R8
      - The layer barrier was budgeted at 300 cycles. Drain, weight reload and
        the first gather make it about 450 to 620.
@@ -98,8 +98,8 @@ costs a target, blocks sign-off, blocks integration or minor.
      - The barrier is budgeted at about 450 cycles with the clear overlapped.
        The 10% step target still holds (about 5% on a dense layer at 32
        lanes).
-     - Workload run: ``FIGURE step_cycles`` and the sign-off goal on the step
-       ratio.
+     - ``+test=workload``: ``FIGURE step_cycles`` and the sign-off goal on
+       the step ratio.
    * - R9
      - A 92 x 184 um partition at 54% leaves about 0.09 um2 a logic cell once
        the named registers, hold buffers and 8 to 24% growth are counted, and
@@ -143,17 +143,17 @@ costs a target, blocks sign-off, blocks integration or minor.
      - function
      - Each layer clears its own output set before the scatter writes any
        result of that layer.
-     - Bench: a dense job aborted by a reset, then a job with mask
-       0x00000001 whose tiles 1 to 31 must unload as zero, and a layer with
-       mask 0 between two layers.
+     - ``+test=reset_random`` (a dense job aborted by a reset, then mask
+       0x00000001, whose tiles 1 to 31 must unload as zero) and
+       ``+test=masks`` (a layer with mask 0 between two layers).
    * - S2
      - Padding and inactive tiles use code 0, which is not real zero when the
        layer's zero point is nonzero, so the next layer sees a wrong border.
      - function
      - The zero point is fixed at 0 (symmetric quantization) and removed from
        the requantizer and the parameter words.
-     - Bench: a layer whose output feeds the next layer's padding, against
-       the model.
+     - ``+test=masks``: multi-layer jobs in which each layer's output feeds
+       the next layer's padding, against the model.
    * - S3
      - A minimum-length ``rst_n`` that falls between two ``apb_pclk`` edges can
        be missed by the APB domain, and ``BUSY`` then stays set forever.
@@ -161,8 +161,8 @@ costs a target, blocks sign-off, blocks integration or minor.
      - The ``clk`` domain's in-reset level is synchronized into the APB domain
        and clears the start-pending flag and the start request. The minimum
        length of ``rst_n`` includes 3 ``apb_pclk`` cycles.
-     - Bench: a minimum-length ``rst_n`` after ``START``, then ``BUSY`` reads 0
-       and a new job runs.
+     - ``+test=reset_clk`` and ``+test=sweep_start``: a minimum-length
+       ``rst_n`` after ``START``, then ``BUSY`` reads 0 and a new job runs.
    * - S4
      - An asynchronously asserted reset changes handshake outputs at any time,
        including inside the neighbour's sampling window.
@@ -170,8 +170,8 @@ costs a target, blocks sign-off, blocks integration or minor.
      - The reset synchronizers sample assertion too, and port-open flags
        clocked in their own domain close at least one cycle before the logic
        behind them resets.
-     - Bench protocol checks and the reset runs. Static timing covers the
-       flags.
+     - The bench's protocol checks in every run, the reset runs listed under
+       R4, and static timing of the flags.
    * - S5
      - The base can use the whole SLVT allowance and all its slack, leaving
        nothing for the 1.06 GHz ECO.
