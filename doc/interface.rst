@@ -260,6 +260,10 @@ unload beat has been taken and the ``clk`` domain's idle state has reached the
 APB domain. ``IRQ_STATUS.DONE`` is set when the job's completion reaches the
 APB domain, within 4 ``apb_pclk`` cycles of ``BUSY`` falling.
 
+``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` one ``apb_pclk`` cycle later. A
+done event in the same cycle as a write that clears ``IRQ_STATUS.DONE`` leaves
+the bit set.
+
 ``LOAD_ERR`` is set when a beat that the load port accepts has a
 ``load_tdest`` or ``load_tlast`` that differs from what the job expects at
 that beat, and is cleared by the next ``START``. The beat is taken as the job
@@ -333,6 +337,10 @@ falls. The ports stay closed until at most 24 ``clk`` cycles after ``rst_n``
 rises, after which a new ``START`` runs a normal job. Map bank contents are
 not cleared by a reset, but every layer clears its output bank set before it
 writes, so no old data reaches a result.
+
+A ``START`` written while the ``clk`` domain is in reset, or before the APB
+domain has seen that reset end, is dropped without ``apb_pslverr``, and
+``BUSY`` reads 0 afterwards. Write ``START`` again once the reset is over.
 
 A reset of the APB domain alone returns every register to its reset value,
 clears ``irq`` and holds ``apb_pready`` low. A job already running in the
