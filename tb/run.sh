@@ -14,14 +14,8 @@ for name in fakeram_256x128 fakeram7_256x32; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$build/$name.v" || { echo "cannot patch $name.v"; exit 1; }
 done
 
-# take the RTL list from design.json, or SCE_RTL for a stand-in
-if [ -n "${SCE_RTL:-}" ]; then
-  rtl=$SCE_RTL
-elif [ -f design.json ]; then
-  rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-else
-  rtl="rtl/sce_pkg.sv $(ls rtl/*.sv | grep -v sce_pkg.sv)"
-fi
+# take the RTL from rtl/, or SCE_RTL for a stand-in
+rtl=${SCE_RTL:-"rtl/sce_pkg.sv $(ls rtl/*.sv | grep -v sce_pkg.sv)"}
 
 # build
 echo "building the bench"
@@ -37,7 +31,7 @@ for test in $tests; do
   start=$(date +%s.%N)
   "$build/obj/sce_top_tb" +test=$test +period_ns=0.9804 > "$build/logs/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -n 1 "$build/logs/$test.log")
+  last=$(grep -v "^- " "$build/logs/$test.log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e '%Error' "$build/logs/$test.log"; then
     printf '%-14s PASS %6.1f s\n' "$test" "$seconds"
   else

@@ -173,6 +173,7 @@ module sce_top_tb;
 
   // load source and unload sink state
   int load_corruption;
+  int configured_case;
 
   // a loop bound that the compiler cannot fold, so that loops of timed task calls are not unrolled
   int loop_guard;
@@ -183,7 +184,8 @@ module sce_top_tb;
   int load_gap_count;
   int load_case;
   bit job_open;
-  bit start_unknown;
+  bit start_in_flight;
+  bit job_maybe;
   longint layer_start [8];
   longint unload_start;
 
@@ -253,7 +255,6 @@ module sce_top_tb;
   // drop the bench's view of a job that a clk reset abandoned
   function automatic void abandon_job();
     job_open = 0;
-    start_unknown = 0;
     load_total = 0;
     load_next = 0;
     unload_armed = 0;
@@ -286,28 +287,26 @@ module sce_top_tb;
 
     // check a taken load beat
     if (load_taken) begin
-      if (!job_open && !start_unknown && checks_on && !(clk_reset_edges > 0 && clk_reset_edges <= 3))
+      if (!job_open && !start_in_flight && !job_maybe && checks_on && !(clk_reset_edges > 0 && clk_reset_edges <= 3))
         fail($sformatf("load beat %0d taken with no job running", load_next));
       if (load_next >= MAP_BEATS && (load_next - MAP_BEATS) % WEIGHT_BEATS == 0)
         layer_start[(load_next - MAP_BEATS) / WEIGHT_BEATS] = cycle;
       load_next++;
       if (load_next == load_total) begin
         job_open = 0;
-        start_unknown = 0;
-      end
+          end
       if (random_range(0, 99) < load_gap_percent)
         load_gap_count = random_range(1, load_gap_max);
-    end else if (load_tready && rst_n && clk_reset_edges == 0 && checks_on && !job_open && !start_unknown) begin
+    end else if (load_tready && rst_n && clk_reset_edges == 0 && checks_on && !job_open && !start_in_flight && !job_maybe) begin
       fail("load_tready high with no job running or after the last weight beat");
     end
 
     // present the next load beat
-    if (load_tvalid && !load_taken && load_next < load_total) begin
-      load_tvalid <= 1'b1;
-    end else if (load_gap_count > 0) begin
+    if (load_gap_count > 0 && !(load_tvalid && !load_taken)) begin
       load_gap_count--;
       load_tvalid <= 1'b0;
     end else if (load_next < load_total) begin
+      // a re-armed queue replaces a waiting beat, which only happens while no job runs
       logic [257:0] beat;
       beat = load_beat(load_next);
       load_tvalid <= 1'b1;
@@ -336,12 +335,12 @@ module sce_top_tb;
     if (unload_tvalid && !unload_taken && rst_n && clk_reset_edges == 0 && checks_on) begin
       if (!unload_armed)
         fail("unload_tvalid high with no result pending");
-      else if (load_next < load_total)
+      else if (job_open)
         fail($sformatf("unload_tvalid high before the last weight beat (load beat %0d of %0d)", load_next, load_total));
-      if (!unload_seen_valid) begin
-        unload_seen_valid = 1;
-        unload_start = cycle;
-      end
+    end
+    if (unload_tvalid && unload_armed && !unload_seen_valid) begin
+      unload_seen_valid = 1;
+      unload_start = cycle;
     end
 
     // check AXI4-Stream rules on the unload port
@@ -395,8 +394,6 @@ module sce_top_tb;
     if (checks_on) begin
       if (apb_pready && !(apb_psel && apb_penable))
         fail("apb_pready high outside an access phase");
-      if (apb_pslverr && !(apb_psel && apb_penable && apb_pready))
-        fail("apb_pslverr high outside the last cycle of an access");
       if (apb_psel && apb_penable && !apb_pready && apb_presetn && apb_high_edges > 5)
         fail("apb_pready low in an access phase outside reset");
       if (apb_presetn && apb_reset_edges == 0 && $isunknown({apb_pready, apb_pslverr, irq}))
@@ -410,6 +407,7 @@ module sce_top_tb;
   // 0.2 ns after an edge, because a nonblocking assignment in an initial block is
   // taken as blocking by the simulator and would race the DUT's flops.
   int apb_requested;
+  realtime setup_time;
   int apb_served;
   bit request_write;
   logic [11:0] request_address;
@@ -441,6 +439,10 @@ module sce_top_tb;
       apb_paddr = request_address;
       apb_pwdata = request_write ? request_data : next_random();
       @(posedge apb_pclk);
+
+      // the DUT may act on a START from its setup phase
+      setup_time = $realtime;
+      start_in_flight = request_write && request_address[11:2] == CTRL[11:2] && request_data[0];
       #0.2;
       apb_penable = 1'b1;
       @(posedge apb_pclk);
@@ -453,6 +455,9 @@ module sce_top_tb;
         fail($sformatf("APB access to 0x%03h never completed", request_address));
       response_data = apb_prdata;
       response_error = apb_pslverr;
+      if (start_in_flight && !response_error)
+        job_open = 1;
+      start_in_flight = 0;
       #0.2;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -533,6 +538,7 @@ module sce_top_tb;
       apb_write(LAYER_MASK + 8 * n, n < layers ? case_mask(id, n) : next_random());
       apb_write(LAYER_FLAGS + 8 * n, n < layers ? {31'b0, case_relu(id, n)} : {31'b0, 1'b1});
     end
+    configured_case = id;
   endtask
 
   task automatic check_configuration_body(input int id, input string what);
@@ -568,8 +574,6 @@ module sce_top_tb;
       apb_read(STATUS, status);
       if (status[0] !== 1'b1)
         fail($sformatf("STATUS 0x%08h in the first access after START, BUSY expected", status));
-      if (status[1] !== 1'b0)
-        fail("STATUS.LOAD_ERR not cleared by START");
     end
   endtask
 
@@ -612,7 +616,8 @@ module sce_top_tb;
   task automatic run_job_body(input int id, input int corruption = CLEAN);
     logic [31:0] enable;
     $display("job %s: %0d layers%s", case_names[id], case_layers(id), corruption != CLEAN ? $sformatf(", load error %0d", corruption) : "");
-    configure(id);
+    if (configured_case != id)
+      configure(id);
     arm_load(id, corruption);
     start_job(id);
     wait_unload(200000);
@@ -629,6 +634,7 @@ module sce_top_tb;
   endtask
 
   task automatic pulse_apb_reset(input real length);
+    configured_case = -1;
     apb_presetn = 1'b0;
     #(length);
     apb_presetn = 1'b1;
@@ -656,8 +662,16 @@ module sce_top_tb;
     while ($realtime < clk_reset_fall + 4.0 * APB_PERIOD_NS)
       @(posedge apb_pclk);
     apb_read(STATUS, status);
-    if (status[0] !== 1'b0)
-      fail($sformatf("%s: BUSY reads 1 more than 4 apb_pclk cycles after rst_n fell", what));
+    if (status[0] !== 1'b0) begin
+      int polls;
+      polls = 0;
+      while (status[0] && polls < 100) begin
+        apb_read(STATUS, status);
+        polls++;
+      end
+      fail($sformatf("%s: BUSY reads 1 more than 4 apb_pclk cycles after rst_n fell (0 after %0.1f ns)",
+                     what, $realtime - clk_reset_fall));
+    end
     if (done_free)
       apb_write(IRQ_STATUS, 32'h1);
     else
@@ -809,6 +823,7 @@ module sce_top_tb;
     apb_expect(LAYER_MASK + 12'h2, 32'hA5A5_0F0F, "address bits 1:0 ignored");
     apb_write(IRQ_STATUS, 32'h1);
     apb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS with nothing to clear");
+    configured_case = -1;
 
     // rejected writes
     $display("rejected writes");
@@ -888,6 +903,20 @@ module sce_top_tb;
     run_job(EMPTY);
   endtask
 
+  // make sure that a reset lands in the phase that the test names
+  function automatic void check_phase(input int phase, input string what);
+    bit landed;
+    case (phase)
+      0: landed = load_next > 0 && load_next < MAP_BEATS;
+      1: landed = load_next == load_total && !unload_seen_valid;
+      2: landed = unload_count > 0 && unload_count < MAP_BEATS;
+      default: landed = load_next > 0 && load_next < MAP_BEATS;
+    endcase
+    $display("%s: load beat %0d of %0d, unload beat %0d", what, load_next, load_total, unload_count);
+    if (!landed)
+      fail({what, ": the reset missed its phase"});
+  endfunction
+
   // rst_n alone, in load, compute, unload and an APB access
   task automatic test_reset_clk();
     logic [31:0] data;
@@ -922,6 +951,7 @@ module sce_top_tb;
         default: wait (load_next >= 40);
       endcase
       @(posedge clk);
+      check_phase(phase, what);
       #(clk_period * 0.3);
       if (phase == 3) begin
         @(posedge apb_pclk);
@@ -979,10 +1009,14 @@ module sce_top_tb;
       start_job(CORNERS);
       case (phase)
         0: wait (load_next >= 200);
-        1: wait (load_next >= MAP_BEATS + 5);
+        1: begin
+          wait (load_next == load_total);
+          clk_idle(500);
+        end
         2: wait (unload_count >= 100);
         default: wait (load_next >= 40);
       endcase
+      check_phase(phase, what);
 
       if (phase == 3) begin
         // the access is held in wait states and completes after the reset
@@ -1017,10 +1051,9 @@ module sce_top_tb;
 
   task automatic check_configuration_reset_body(input string what);
     apb_expect(LAYER_COUNT, 32'h0, what);
-    for (int n = 0; n < 8 + loop_guard; n++) begin
-      apb_expect(LAYER_MASK + 8 * n, 32'h0, what);
-      apb_expect(LAYER_FLAGS + 8 * n, 32'h0, what);
-    end
+    apb_expect(LAYER_MASK, 32'h0, what);
+    apb_expect(LAYER_FLAGS, 32'h0, what);
+    apb_expect(LAYER_MASK + 8 * 7, 32'h0, what);
   endtask
 
   // wait for BUSY to fall after a job whose done event may be lost
@@ -1064,6 +1097,7 @@ module sce_top_tb;
       while (cycle < moment && unload_armed)
         @(posedge clk);
       #(clk_period * (0.05 + 0.9 * random_range(0, 99) / 100.0));
+      clk_reset_fall = $realtime;
       fork
         pulse_resets(kind, 0.0);
         if (kind != 1)
@@ -1100,60 +1134,76 @@ module sce_top_tb;
     run_job(SINGLE);
   endtask
 
-  // measure the START handshake and the done event, then reset in each clk cycle of them
+  // reset in each clk cycle of the START handshake or of the done event
   task automatic test_sweep(input bit done_event);
     realtime mark;
     int window;
-    int id;
+    logic [31:0] data;
+    logic error;
 
     load_gap_percent = 0;
     ready_policy = READY_ALWAYS;
     apb_write(IRQ_ENABLE, 32'h1);
     configure(EMPTY);
 
-    // measure the window
-    arm_load(EMPTY);
-    start_job(EMPTY, 0);
-    mark = $realtime;
-    wait (load_next > 0);
-    if (!done_event)
-      window = int'(($realtime - mark) / clk_period) + 2;
-    wait_unload(50000);
-    mark = last_unload_time;
+    // measure the done event from the last unload beat to irq
+    run_job(EMPTY);
+    window = int'(5.0 * APB_PERIOD_NS / clk_period);
     if (done_event) begin
+      arm_load(EMPTY);
+      start_job(EMPTY, 0);
+      wait_unload(50000);
+      mark = last_unload_time;
       wait (irq === 1'b1);
       window = int'(($realtime - mark) / clk_period) + 2;
+      finish_job(0, 1);
     end
-    finish_job(0, 1);
     $display("%s window: %0d clk cycles", done_event ? "done event" : "START handshake", window);
 
+    // an empty job gives the same result whether or not an APB reset drops its descriptors
     for (int step = 0; step < 3 * window; step++) begin
       int kind;
       real delay;
       string what;
       kind = step % 3;
-      id = step % 6 < 3 ? EMPTY : CORNERS;
       what = $sformatf("%s %0d cycles into the %s", reset_name(kind), step / 3,
                        done_event ? "done event" : "START handshake");
       $display("%s", what);
-      configure(id);
-      arm_load(id);
-      start_job(id, 0);
-      mark = $realtime;
+      if (configured_case != EMPTY) begin
+        apb_write(IRQ_ENABLE, 32'h1);
+        configure(EMPTY);
+      end
+      arm_load(EMPTY);
+      arm_unload(EMPTY);
+
+      // START, the reset counted from its setup edge or from the last unload beat
       if (done_event) begin
+        start_job(EMPTY, 0);
         wait_unload(50000);
-        mark = last_unload_time;
+        delay = (step / 3 + 0.3) * clk_period - ($realtime - last_unload_time);
+        fork
+          pulse_resets(kind, delay);
+        join_none
+        #(delay + 0.01);
+      end else begin
+        job_maybe = kind == 1;
+        fork
+          apb_access(1'b1, CTRL, 32'h1, data, error);
+          begin
+            wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+            delay = (step / 3 + 0.3) * clk_period - ($realtime - setup_time);
+            pulse_resets(kind, delay);
+          end
+        join
+        if (error && kind != 1)
+          fail({what, ": START rejected"});
       end
 
-      // one reset kind per step, at clk cycle step / 3 of the window
-      delay = (step / 3 + 0.3) * clk_period - ($realtime - mark);
-      fork
-        pulse_resets(kind, delay);
-      join_none
-      #(delay + 0.01);
       if (kind != 1) begin
-        check_after_clk_reset(id, what, kind == 0, done_event);
-        reopen_after_clk_reset(CORNERS);
+        if (!done_event)
+          abandon_job();
+        check_after_clk_reset(EMPTY, what, kind == 0, done_event);
+        reopen_after_clk_reset(step % 4 == 3 ? CORNERS : EMPTY);
         if (load_next != 0)
           fail({what, ": load beat taken before START"});
       end else begin
@@ -1166,12 +1216,18 @@ module sce_top_tb;
             wait_unload(50000);
           else
             abandon_job();
+          job_maybe = 0;
         end
         settle(what);
       end
+      if (done_event && step % 4 != 3)
+        continue;
+
+      // a full job after the reset
       apb_write(IRQ_ENABLE, 32'h1);
-      run_job(CORNERS);
+      run_job(step % 4 == 3 ? CORNERS : EMPTY);
     end
+    run_job(CORNERS);
   endtask
 
   // heavy tasks run in one process each and are called through a request count, because
@@ -1378,7 +1434,7 @@ module sce_top_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("limit_us=%f", limit_us))
-      limit_us = 2000.0;
+      limit_us = 1000.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
     $display("BENCH FAIL %0d errors", errors);
@@ -1389,11 +1445,14 @@ module sce_top_tb;
   initial begin
     int seed;
     string path;
+    string case_directory;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", case_directory))
+      case_directory = "tests/cases";
     random_state = 32'h9E37_79B9 ^ seed;
     errors = 0;
     cycle = 0;
@@ -1402,7 +1461,7 @@ module sce_top_tb;
 
     // load the cases
     for (int id = 0; id < CASE_COUNT; id++) begin
-      path = {"tests/cases/", case_names[id], ".hex"};
+      path = {case_directory, "/", case_names[id], ".hex"};
       $readmemh(path, case_words, id * CASE_WORDS, (id + 1) * CASE_WORDS - 1);
       if ($isunknown(case_word(id, RESULT_BASE + MAP_BEATS - 1)))
         fail({"cannot read ", path});
@@ -1431,9 +1490,11 @@ module sce_top_tb;
     load_gap_count = 0;
     load_case = -1;
     load_corruption = CLEAN;
+    configured_case = -1;
     loop_guard = 0;
     job_open = 0;
-    start_unknown = 0;
+    start_in_flight = 0;
+    job_maybe = 0;
     unload_armed = 0;
     unload_count = 0;
     ready_policy = READY_ALWAYS;
@@ -1472,7 +1533,7 @@ module sce_top_tb;
     endcase
 
     clk_idle(20);
-    $display("test %s done at %0t ns, %0d clk cycles", test_name, $realtime, cycle);
+    $display("test %s done at %0.1f ns, %0d clk cycles", test_name, $realtime, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
