@@ -7,10 +7,6 @@ package sce_pkg;
   localparam int INPUT_GROUPS = 8 / LANE_INPUTS;
 
   // map geometry
-  localparam int MAP_WIDTH = 64;
-  localparam int MAP_HEIGHT = 32;
-  localparam int CHANNELS = 8;
-  localparam int TILE = 8;
   localparam int TILES = 32;
   localparam int ENGINES = 4;
   localparam int MAX_LAYERS = 8;
@@ -20,17 +16,12 @@ package sce_pkg;
   localparam int WORD_BITS = 128;
   localparam int MAP_BEATS = 512;
   localparam int WEIGHT_BEATS = 20;
-  localparam int WEIGHT_WORDS = 80;
   localparam int FILL_BEATS = 160;
-  localparam int RESULT_BEATS = 64;
 
   // scan chains
   localparam int ENGINE_CHAINS = 8;
   localparam int TOP_CLK_CHAINS = 8;
   localparam int TOP_APB_CHAINS = 1;
   localparam int SCAN_CHAINS = ENGINES * ENGINE_CHAINS + TOP_CLK_CHAINS + TOP_APB_CHAINS;
-
-  // engine step
-  localparam int STEP_CYCLES = 36864 / MAC_LANES;
 
 endpackage
