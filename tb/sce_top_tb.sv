@@ -206,6 +206,8 @@ module sce_top_tb;
   int apb_reset_edges;
   longint apb_high_edges;
   realtime clk_reset_fall;
+  realtime irq_rise_time;
+  bit irq_seen;
   bit abandoned;
 
   logic prev_unload_valid;
@@ -391,6 +393,9 @@ module sce_top_tb;
       apb_reset_edges = 0;
       apb_high_edges++;
     end
+    if (irq === 1'b1 && !irq_seen)
+      irq_rise_time = $realtime;
+    irq_seen = irq === 1'b1;
     if (checks_on) begin
       if (apb_pready && !(apb_psel && apb_penable))
         fail("apb_pready high outside an access phase");
@@ -611,6 +616,13 @@ module sce_top_tb;
     apb_idle(2);
     if (irq !== 1'b0)
       fail("irq still high after DONE was cleared");
+  endtask
+
+  task automatic run_job_start(input int id);
+    if (configured_case != id)
+      configure(id);
+    arm_load(id);
+    start_job(id);
   endtask
 
   task automatic run_job_body(input int id, input int corruption = CLEAN);
@@ -894,6 +906,30 @@ module sce_top_tb;
       fail("irq high after DONE cleared");
     apb_expect(IRQ_STATUS, 32'h0, "DONE after write 1 to clear");
 
+    // a clear in the same cycle as the done event leaves DONE set
+    $display("done event against a clear");
+    load_gap_percent = 0;
+    apb_write(IRQ_ENABLE, 32'h1);
+    for (int offset = -40; offset <= 40 + loop_guard; offset += 7) begin
+      realtime clear_time;
+      realtime done_time;
+      run_job_start(EMPTY);
+      wait (!unload_armed);
+      #(40.0 + offset);
+      apb_write(IRQ_STATUS, 32'h1);
+      clear_time = setup_time;
+      wait (irq_rise_time > clear_time - 100.0);
+      done_time = irq_rise_time - 2.0 * APB_PERIOD_NS;
+      // the DUT may clear from the setup edge, so a done event on that edge allows either value
+      apb_read(IRQ_STATUS, data);
+      if (done_time > clear_time + 0.5 && data[0] !== 1'b1 || done_time < clear_time - 0.5 && data[0] !== 1'b0)
+        fail($sformatf("DONE set at %0.1f ns, clear written from %0.1f ns: IRQ_STATUS reads %0d",
+                       done_time, clear_time, data[0]));
+      $display("done at %0.0f ns from the clear's setup edge: DONE %0d", done_time - clear_time, data[0]);
+      settle("done event against a clear");
+    end
+    apb_write(IRQ_ENABLE, 32'h0);
+
     // load errors, each cleared by the next START
     $display("load errors");
     for (int kind = MAP_DEST; kind <= WEIGHT_LAST_MISSING + loop_guard; kind++) begin
@@ -984,6 +1020,42 @@ module sce_top_tb;
 
       // the old output set must not reach the next result
       run_job(phase == 1 ? SINGLE : CORNERS);
+    end
+
+    // a START while the clk domain is in reset is dropped without an error
+    $display("START during rst_n");
+    arm_load(CORNERS);
+    arm_unload(CORNERS);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    fork
+      pulse_clk_reset(90.0);
+    join_none
+    #45.0;
+    apb_access(1'b1, CTRL, 32'h1, data, error);
+    job_open = 0;
+    if (error)
+      fail("START during rst_n: apb_pslverr set");
+    apb_expect(STATUS, 32'h0, "START during rst_n: BUSY");
+    wait (rst_n === 1'b1);
+
+    // a START in the first cycle after rst_n is dropped or runs a normal job
+    $display("START in the first cycle after rst_n");
+    apb_access(1'b1, CTRL, 32'h1, data, error);
+    if (error)
+      fail("START after rst_n: apb_pslverr set");
+    apb_read(STATUS, data);
+    if (data[0]) begin
+      $display("START after rst_n was taken");
+      wait_unload(100000);
+      finish_job(0, 1);
+    end else begin
+      $display("START after rst_n was dropped");
+      job_open = 0;
+      clk_idle(100);
+      if (load_next != 0)
+        fail("START after rst_n: dropped, but load beats were taken");
+      run_job(CORNERS);
     end
   endtask
 
@@ -1495,6 +1567,8 @@ module sce_top_tb;
     job_open = 0;
     start_in_flight = 0;
     job_maybe = 0;
+    irq_rise_time = 0.0;
+    irq_seen = 0;
     unload_armed = 0;
     unload_count = 0;
     ready_policy = READY_ALWAYS;
