@@ -90,10 +90,10 @@ $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
 	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_FF,$(VIEW_VARIABLES) VIEW_CORNER=FF)
 	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_SS,$(VIEW_VARIABLES) VIEW_CORNER=SS)
 
-# Timing of the placed engine in both modes
+# Timing of the placed engine in both modes at the sign-off period
 engine-report: $(ENGINE)/4_place.odb
-	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_func,SIGNOFF_MODE=func REPORT_SOURCE=4_place.odb)
-	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_shift,SIGNOFF_MODE=shift REPORT_SOURCE=4_place.odb)
+	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_func,SIGNOFF_MODE=func CLK_PERIOD=980.4 REPORT_SOURCE=4_place.odb)
+	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_shift,SIGNOFF_MODE=shift CLK_PERIOD=980.4 REPORT_SOURCE=4_place.odb)
 
 # Picture of the placed engine
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

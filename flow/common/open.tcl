@@ -85,16 +85,20 @@ proc report_stage {stage} {
     set cells 0
     set by_vt [dict create R 0 L 0 SL 0]
     set area 0.0
+    set cell_area 0.0
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        set master_area [expr {double([$master getWidth]) * [$master getHeight]}]
         if {[$master isBlock]} {
-            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+            set area [expr {$area + $master_area}]
             continue
         }
         if {![$master isCore]} continue
-        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        set area [expr {$area + $master_area}]
         if {[string match TAPCELL* [$master getName]]} continue
+        set cell_area [expr {$cell_area + $master_area / $dbu / $dbu}]
         incr cells
         if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
             dict incr by_vt $vt
@@ -110,6 +114,7 @@ proc report_stage {stage} {
         "setup_tns_ps $setup_tns" \
         "hold_wns_ps $hold_wns" \
         "cells $cells" \
+        [format "cell_area_um2 %.1f" $cell_area] \
         [format "vt R %d L %d SL %d (SL %.1f%%)" [dict get $by_vt R] [dict get $by_vt L] \
              [dict get $by_vt SL] [expr {100.0 * [dict get $by_vt SL] / max($cells, 1)}]] \
         [format "utilization_pct %.1f" $util] \
@@ -180,4 +185,23 @@ proc check_slvt_share {budget} {
     if {$share > $budget} {
         error "slvt: share over its budget"
     }
+}
+
+# Stop on a supply pin off its net or a supply net off the grid
+proc check_supplies {} {
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $loose]} {
+        error "supplies: [llength $loose] supply pins on no net, such as [lrange $loose 0 4]"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -error_file $::level_dir/reports/grid_$net.rpt
+    }
+    puts "supplies: every supply pin on the grid"
 }

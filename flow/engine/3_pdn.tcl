@@ -32,11 +32,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Check every supply
-foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $level_dir/reports/3_pdn_$net.rpt
-}
-puts "pdn: VDD and VSS connected"
+check_supplies
 
 report_stage 3_pdn
 write_checkpoint 3_pdn.odb

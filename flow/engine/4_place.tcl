@@ -28,9 +28,7 @@ check_macros
 
 # Check supplies of the placed cells
 global_connect
-foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $level_dir/reports/4_place_$net.rpt
-}
+check_supplies
 
 report_stage 4_place
 check_slvt_share $place_slvt_budget
