@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+logs=$build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+# Record one step's result
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    echo "ci: PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "ci: FAIL $name (log $logs/$name.log)"
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# Run a sign-off command and judge its verdict
+# OPEN and PARTIAL pass here: their open items stand in signoff/pending.
+signoff_step() {
+  local name=$1
+  shift
+  signoff run "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && tail -n 1 "$logs/$name.log" | grep -q -e '^SIGNOFF PASS' -e '^SIGNOFF OPEN' -e '^SIGNOFF PARTIAL'; then
+    return 0
+  fi
+  return 1
+}
+
+# Start the function checks and the top's synthesis beside the engine's flow
+echo "ci: function checks, top synthesis and engine flow start"
+signoff_step top_function signoff/sce_top.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out "$build/signoff/ci_top_function" &
+function_pid=$!
+make top-synth NUM_THREADS=2 > "$logs/top_synth.log" 2>&1 &
+synth_pid=$!
+make engine-gplace NUM_THREADS=8 > "$logs/engine_flow.log" 2>&1
+record engine_flow $?
+
+# Judge the engine's placed database
+if [ -f "$build/sce_engine/4_1_gplace.odb" ]; then
+  signoff_step engine_early signoff/sce_engine.toml --early "$build/sce_engine/4_1_gplace.odb" -j 2 \
+    --out "$build/signoff/ci_engine_early"
+  record engine_early $?
+  LEVEL=sce_engine CHECK_DB="$build/sce_engine/4_1_gplace.odb" CHECK_CHAINS="$build/sce_engine/scan_chains.txt" \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$logs/engine_floorplan.log" 2>&1
+  record engine_floorplan $?
+
+  # The check must fail on a damaged copy
+  GOOD_DB="$build/sce_engine/4_1_gplace.odb" BAD_DB="$logs/engine_damaged.odb" \
+    openroad -no_init -no_splash -exit tests/cases/bad_floorplan.tcl > "$logs/engine_damaged.log" 2>&1
+  LEVEL=sce_engine CHECK_DB="$logs/engine_damaged.odb" CHECK_CHAINS="$build/sce_engine/scan_chains.txt" \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl >> "$logs/engine_damaged.log" 2>&1
+  damaged=$?
+  if [ $damaged -ne 0 ] && grep -q "^FAIL orientation" "$logs/engine_damaged.log" && grep -q "^FAIL pin_sides" "$logs/engine_damaged.log" \
+      && grep -q "^FAIL keep_outs" "$logs/engine_damaged.log"; then
+    record engine_damaged 0
+  else
+    record engine_damaged 1
+  fi
+else
+  echo "ci: no placed engine database" >> "$logs/engine_flow.log"
+  record engine_early 1
+  record engine_floorplan 1
+  record engine_damaged 1
+fi
+
+# Judge the top's netlist
+wait $synth_pid
+record top_synth $?
+if [ -f "$build/sce_top/1_synth.v" ]; then
+  signoff_step top_early signoff/sce_top.toml --early "$build/sce_top/1_synth.v" -j 2 \
+    --out "$build/signoff/ci_top_early"
+  record top_early $?
+else
+  record top_early 1
+fi
+
+# Collect the function checks
+wait $function_pid
+record top_function $?
+signoff_step engine_function signoff/sce_engine.toml --only lock,design,bench -j 4 \
+  --out "$build/signoff/ci_engine_function"
+record engine_function $?
+
+if [ $failed -gt 0 ]; then
+  echo "ci: failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
