@@ -1,0 +1,66 @@
+# sce_top settings
+
+# Implementation period in ps, tighter than sign-off's 980.4
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 943}]
+
+# Partition views
+set engine_views [expr {[info exists ::env(ENGINE_VIEWS)] ? $::env(ENGINE_VIEWS) : "build/sce_engine/views"}]
+
+# Synthesis
+set synth_vts {R L}
+set synth_flop_vt R
+set synth_macros {fakeram_256x128 fakeram7_256x32}
+set synth_blackboxes {sce_engine}
+set synth_dont_use {*_ASAP7_75t_SL}
+set synth_options {}
+set synth_extra_maps {}
+set synth_abc_script ""
+set synth_delay_target $clk_period
+set synth_abc_driver BUFx2_ASAP7_75t_R
+set synth_abc_load 3.9
+set synth_tie_high {TIEHIx1_ASAP7_75t_R H}
+set synth_tie_low {TIELOx1_ASAP7_75t_R L}
+set synth_buffer {BUFx2_ASAP7_75t_R A Y}
+
+# Every OpenROAD stage
+set flow_corners {SS FF}
+set flow_macros $synth_macros
+set flow_block_lefs [list $engine_views/sce_engine.lef]
+set flow_tap_cell TAPCELL_ASAP7_75t_R
+set flow_signal_layers M1-M7
+set flow_clock_layers M2-M7
+
+# Floorplan
+set floorplan_margin 1.08
+set floorplan_channel 6.0
+set floorplan_leg_margin {8.0 5.0}
+set floorplan_strip 30.0
+set floorplan_macro_halo {2.0 2.0}
+set floorplan_field_inset 10.0
+set floorplan_field_clearance 10.0
+set floorplan_pair_channel 22.0
+set floorplan_pair_gap 4.0
+set floorplan_list_offset 20.0
+set floorplan_pin_min_distance 0.384
+
+# Power grid
+set pdn_m5 {0.12 0.072 5.4 0.3}
+set pdn_m6 {0.288 0.096 5.4 0.513}
+set pdn_m7 {0.544 4.856 10.8 2.0}
+set pdn_bump_pitch 50.0
+set pdn_bump_strap 1.6
+
+# Scan
+# The top's own chains follow the engines' 32, eight on clk and one on apb_pclk.
+set scan_skip_patterns {*.stage1_n_reg *.stage2_n_reg}
+set scan_first_stage_patterns {*.stage1_reg *.stage1\[*\]_reg}
+set scan_domains {{clk 32 8} {apb_pclk 40 1}}
+set scan_band 8.0
+set scan_max_length 1500
+
+# Placement
+set place_density 0.55
+set place_slvt_cells *_ASAP7_75t_SL
+set place_setup_margin 0
+set place_max_utilization 70
+set place_slvt_budget 25
