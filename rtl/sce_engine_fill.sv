@@ -23,6 +23,7 @@ module sce_engine_fill (
   logic half;
   logic side;
   logic parity;
+  logic [79:0] pixels;
   logic [159:0] word;
   logic [159:0] merged;
   logic word_clk;
@@ -37,18 +38,26 @@ module sce_engine_fill (
   assign first_beat = !half && !side;
 
   // place the halo pixels of this beat
+  // Write only constant selects here. Yosys writes a variable-base part-select
+  // assignment as a shift by a negative amount, which Verilator gets wrong when
+  // it simulates the Yosys-read design.
   always_comb begin
     merged = first_beat ? '0 : word;
+    pixels = half ? merged[159:80] : merged[79:0];
     for (int i = 0; i < 10; i++) begin
       if (!side && !parity && i == 0)
-        merged[80 * half + 8 * i +: 8] = data[8 * 15 +: 8];
+        pixels[8 * i +: 8] = data[8 * 15 +: 8];
       if (!side && parity && i < 9)
-        merged[80 * half + 8 * i +: 8] = data[8 * (i + 7) +: 8];
+        pixels[8 * i +: 8] = data[8 * (i + 7) +: 8];
       if (side && !parity && i > 0)
-        merged[80 * half + 8 * i +: 8] = data[8 * (i - 1) +: 8];
+        pixels[8 * i +: 8] = data[8 * (i - 1) +: 8];
       if (side && parity && i == 9)
-        merged[80 * half + 8 * i +: 8] = data[7:0];
+        pixels[8 * i +: 8] = data[7:0];
     end
+    if (half)
+      merged[159:80] = pixels;
+    else
+      merged[79:0] = pixels;
   end
 
   // keep the word under assembly
