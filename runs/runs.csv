@@ -1,1 +1,5 @@
 run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2,util_pct,record
+engine-place-32lanes,working tree,sce_engine,4_place,943,-142.5,-4448.1,-9.8,,,38489,,54.5,runs/sce_engine_place.rst
+engine-place-1,476d26b,sce_engine,4_place,943,0.2,0.0,-12.1,,,30104,4721.6,54.3,runs/sce_engine_place.rst
+engine-place-1-func,476d26b,sce_engine,4_place,980.4,31.7,0.0,-11.4,,,30104,4721.6,54.3,runs/sce_engine_place.rst
+engine-place-1-shift,476d26b,sce_engine,4_place,10000,5258.4,0.0,-9.8,,,30104,4721.6,54.3,runs/sce_engine_place.rst
