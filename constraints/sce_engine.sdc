@@ -1,6 +1,6 @@
 # sce_engine constraints (ps, fF)
 
-# Mode and period
+# Select the mode and period
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -24,12 +24,12 @@ if {[info exists ::CLK_PERIOD]} {
 set shift_period 10000.0
 set period [expr {$mode eq "func" ? $func_period : $shift_period}]
 
-# Main clock
+# Define the main clock
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -37,9 +37,9 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
-# Test controls
-# Shift mode holds both test controls high, so that every chain shifts and
-# the reset synchronizer is bypassed.
+# Hold the test controls
+# Shift mode holds both test controls high, as the top drives them while
+# the chains shift. The engine itself uses only scan_en.
 set test_controls [get_ports {test_mode scan_en}]
 if {$mode eq "shift"} {
     set_case_analysis 1 $test_controls
@@ -48,7 +48,7 @@ if {$mode eq "shift"} {
     set_case_analysis 0 $test_controls
 }
 
-# Port drivers and loads
+# Drive and load the ports
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 if {![info exists ::env(SKIP_PORT_DRIVERS)]} {
@@ -56,7 +56,7 @@ if {![info exists ::env(SKIP_PORT_DRIVERS)]} {
 }
 set_load 10 $outputs
 
-# Port budgets
+# Budget the ports
 # Every port is registered at its pin on both sides, so half the period is
 # given to the neighbour. In shift mode the scan ports set the budget, 45%
 # of the shift period, and the other ports take the same.
