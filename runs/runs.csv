@@ -3,3 +3,6 @@ engine-place-32lanes,working tree,sce_engine,4_place,943,-142.5,-4448.1,-9.8,,,3
 engine-place-1,476d26b,sce_engine,4_place,943,0.2,0.0,-12.1,,,30104,4721.6,54.3,runs/sce_engine_place.rst
 engine-place-1-func,476d26b,sce_engine,4_place,980.4,31.7,0.0,-11.4,,,30104,4721.6,54.3,runs/sce_engine_place.rst
 engine-place-1-shift,476d26b,sce_engine,4_place,10000,5258.4,0.0,-9.8,,,30104,4721.6,54.3,runs/sce_engine_place.rst
+engine-place-2,6c7ab32,sce_engine,4_place,943,-1.9,-1.9,-12.0,,,29878,4701.8,54.2,runs/sce_engine_place.rst
+engine-place-2-func,6c7ab32,sce_engine,4_place,980.4,30.0,0.0,-11.8,,,29878,4701.8,54.2,runs/sce_engine_place.rst
+engine-place-2-shift,6c7ab32,sce_engine,4_place,10000,5237.2,0.0,-9.8,,,29878,4701.8,54.2,runs/sce_engine_place.rst

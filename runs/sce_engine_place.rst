@@ -128,6 +128,13 @@ the corners beside the tile buffers empty (``runs/sce_engine_placed.png``:
 flops dark blue, buffers and inverters orange, other logic light blue, taps
 green, macros grey).
 
+After the fill change of ``3f341be``, the same flow at ``6c7ab32`` synthesized
+27,829 cells and placed 29,878 (4.4% SLVT, 54.2%), with one endpoint at
+-1.9 ps at 943 ps and +30.0 ps at 980.4 ps. The worst endpoints at 980.4 ps
+are the partial-sum write data and the accumulators
+(``u_mac.accumulator[990]_reg/D``) and the requantizer's products
+(``u_requant.q3_high[33]_reg/D``), all within 1 ps of each other.
+
 Stage times on 8 threads were 41 s for synthesis, 22 s for the floorplan,
 68 s for the grid, 177 s for scan and global placement, 167 s for repair and
 detailed placement, and 9 min 53 s for the whole make run with both timing
