@@ -104,3 +104,11 @@ runs/sce_engine_placed.png: $(ENGINE)/4_place.odb
 	$(PYTHON_EXE) flow/common/picture.py $(ENGINE)/4_place.def $@ 600 1200 $(ENGINE_LEFS)
 
 FORCE:
+
+# sce_top
+include flow/top.mk
+
+# Continuous integration: the checks that run on every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh
