@@ -6,3 +6,7 @@ engine-place-1-shift,476d26b,sce_engine,4_place,10000,5258.4,0.0,-9.8,,,30104,47
 engine-place-2,6c7ab32,sce_engine,4_place,943,-1.9,-1.9,-12.0,,,29878,4701.8,54.2,runs/sce_engine_place.rst
 engine-place-2-func,6c7ab32,sce_engine,4_place,980.4,30.0,0.0,-11.8,,,29878,4701.8,54.2,runs/sce_engine_place.rst
 engine-place-2-shift,6c7ab32,sce_engine,4_place,10000,5237.2,0.0,-9.8,,,29878,4701.8,54.2,runs/sce_engine_place.rst
+top-place-standin,working tree,sce_top,4_place,943,-15.2,-30.0,-6.6,,,34159,5165.1,15.5,runs/top_place.rst
+top-place-1,working tree,sce_top,4_place,943,-29.5,-65.3,-6.6,,,32641,5020.0,14.8,runs/top_place.rst
+top-place-1-func,working tree,sce_top,4_place,980.4,7.9,0.0,-6.6,,,32641,5020.0,14.8,runs/top_place.rst
+top-place-1-shift,working tree,sce_top,4_place,10000,632.0,0.0,-18.8,,,32641,5020.0,14.8,runs/top_place.rst

@@ -98,6 +98,8 @@ foreach engine [lsort -dictionary [dict keys $distances]] {
 }
 close $report
 
+# Report on parasitics of the legalized placement
+estimate_parasitics -placement
 report_stage 4_place
 check_slvt_share $place_slvt_budget
 write_checkpoint 4_place.odb

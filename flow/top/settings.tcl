@@ -33,7 +33,7 @@ set flow_clock_layers M2-M7
 # Floorplan
 set floorplan_margin 1.08
 set floorplan_channel 6.0
-set floorplan_leg_margin {8.0 5.0}
+set floorplan_leg_margin {6.0 5.0}
 set floorplan_strip 30.0
 set floorplan_macro_halo {2.0 2.0}
 set floorplan_field_inset 10.0
