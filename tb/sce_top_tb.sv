@@ -736,6 +736,7 @@ module sce_top_tb;
     apb_write(IRQ_ENABLE, 32'h1);
     run_job(DENSE4);
 
+    // every layer of the case is dense, so each must finish within 1.10 x 8 x 36864 / MAC_LANES
     worst = 0;
     for (int n = 0; n < case_layers(DENSE4); n++) begin
       layer_cycles = (n + 1 < case_layers(DENSE4) ? layer_start[n + 1] : unload_start) - layer_start[n];
@@ -744,8 +745,8 @@ module sce_top_tb;
         worst = layer_cycles;
     end
     $display("FIGURE step_cycles %0d", worst * 4 / 32);
-    if (lanes > 0 && worst * 4 / 32 > 36864 * 11 / (10 * lanes))
-      $display("note: tile step over 1.10 x 36864 / MAC_LANES");
+    if (lanes > 0 && worst * 10 * lanes > 11 * 8 * 36864)
+      fail($sformatf("dense layer of %0d cycles, over 1.10 x 8 x 36864 / %0d = %0d", worst, lanes, 11 * 8 * 36864 / (10 * lanes)));
   endtask
 
   task automatic test_masks();
@@ -800,8 +801,7 @@ module sce_top_tb;
     wait_unload(200000);
     finish_job();
     ready_policy = READY_ALWAYS;
-    run_job(CORNERS);
-  endtask
+    run_job(CORNERS);  endtask
 
   task automatic test_apb();
     logic [31:0] data;
