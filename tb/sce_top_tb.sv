@@ -182,6 +182,7 @@ module sce_top_tb;
   int load_gap_percent;
   int load_gap_max;
   int load_gap_count;
+  int weight_hold;
   int load_case;
   bit job_open;
   bit start_in_flight;
@@ -299,6 +300,8 @@ module sce_top_tb;
           end
       if (random_range(0, 99) < load_gap_percent)
         load_gap_count = random_range(1, load_gap_max);
+      if (weight_hold > 0 && load_next > MAP_BEATS && (load_next - MAP_BEATS) % WEIGHT_BEATS == WEIGHT_BEATS / 2)
+        load_gap_count = weight_hold;
     end else if (load_tready && rst_n && clk_reset_edges == 0 && checks_on && !job_open && !start_in_flight && !job_maybe) begin
       fail("load_tready high with no job running or after the last weight beat");
     end
@@ -801,7 +804,15 @@ module sce_top_tb;
     wait_unload(200000);
     finish_job();
     ready_policy = READY_ALWAYS;
-    run_job(CORNERS);  endtask
+    run_job(CORNERS);
+
+    // hold each layer's weights half way, well past the first tile fills
+    $display("weights held back in every layer");
+    load_gap_percent = 0;
+    weight_hold = 1500;
+    run_job(DEEP);
+    weight_hold = 0;
+  endtask
 
   task automatic test_apb();
     logic [31:0] data;
@@ -1560,6 +1571,7 @@ module sce_top_tb;
     load_gap_percent = 0;
     load_gap_max = 1;
     load_gap_count = 0;
+    weight_hold = 0;
     load_case = -1;
     load_corruption = CLEAN;
     configured_case = -1;
