@@ -203,7 +203,10 @@ With the engine's views the placed top reads, in fresh sessions per mode:
 The placed top has 32,641 cells (R 25,382, L 7,257, SLVT 2) and 5,020 um2 of
 cell area. Utilization is 14.8% of the hub's rows and 3.9% of the strip's.
 The near engines' port stages lie a median 28.6 um (E0) and 24.2 um (E1)
-from their pins, the far engines' 6.0 um. Stage times were 28 s (floorplan),
+from their pins, the far engines' 6.0 um. The first route stage of E2 and E3
+(141 flops each) was placed at the hub's southeast corner, at x 178 and 187 um,
+y 56 and 59 um, where the strip begins, with at least 280 ps of setup slack
+into it and 493 ps out of it at 980.4 ps. Stage times were 28 s (floorplan),
 145 s (grid), 388 s (scan swap, global placement, stitching) and 288 s
 (repair and legalization).
 
