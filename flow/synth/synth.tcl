@@ -21,9 +21,11 @@ foreach vt $synth_vts {
         if {[file extension $packed] ne ".gz"} {
             set plain $lib_dir/[file tail $packed]
         }
+        # Unpack under this process's own name, since two levels may
+        # synthesize at once.
         if {![file exists $plain]} {
-            exec gzip -dcf $packed > $plain.part
-            file rename -force $plain.part $plain
+            exec gzip -dcf $packed > $plain.[pid]
+            file rename -force $plain.[pid] $plain
         }
         lappend liberty_files $plain
     }
@@ -53,6 +55,25 @@ foreach module $synth_blackboxes {
 }
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $level
+
+# Drop the parameters left on black-box instances
+# The front end copies a black box's local parameters and genvars onto its
+# instances, which OpenSTA's netlist reader rejects. A hardened block takes none.
+foreach module $synth_blackboxes {
+    set dump_file $::env(LEVEL_DIR)/blackbox_$module.il
+    tee -q -o $dump_file dump t:$module
+    set dump_channel [open $dump_file]
+    set names {}
+    foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+) } [read $dump_channel]] {
+        if {$name ni $names} {
+            lappend names $name
+        }
+    }
+    close $dump_channel
+    foreach name $names {
+        setparam -unset $name t:$module
+    }
+}
 
 # Elaborate and flatten within the level
 set synth_args [list -flatten -top $level -noabc -booth {*}$synth_options]
