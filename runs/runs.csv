@@ -10,3 +10,6 @@ top-place-standin,working tree,sce_top,4_place,943,-15.2,-30.0,-6.6,,,34159,5165
 top-place-1,working tree,sce_top,4_place,943,-29.5,-65.3,-6.6,,,32641,5020.0,14.8,runs/top_place.rst
 top-place-1-func,working tree,sce_top,4_place,980.4,7.9,0.0,-6.6,,,32641,5020.0,14.8,runs/top_place.rst
 top-place-1-shift,working tree,sce_top,4_place,10000,632.0,0.0,-18.8,,,32641,5020.0,14.8,runs/top_place.rst
+top-place-2,working tree,sce_top,4_place,943,-29.5,-65.6,-6.6,,,32971,5125.7,15.1,runs/top_place.rst
+top-place-2-func,working tree,sce_top,4_place,980.4,7.9,0.0,-6.6,,,32971,5125.7,15.1,runs/top_place.rst
+top-place-2-shift,working tree,sce_top,4_place,10000,632.0,0.0,-18.6,,,32971,5125.7,15.1,runs/top_place.rst

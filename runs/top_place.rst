@@ -210,6 +210,17 @@ into it and 493 ps out of it at 980.4 ps. Stage times were 28 s (floorplan),
 145 s (grid), 388 s (scan swap, global placement, stitching) and 288 s
 (repair and legalization).
 
+The first placement left ``scan_en`` as one net of 6,772 pins and
+``test_mode`` unbuffered, with a slew of 161,752 ps at the scan flops, because
+``repair_design`` leaves nets under case analysis alone. The stage now
+releases the case analysis of both test controls while ``repair_design``
+runs, which inserted 430 buffers in 48 nets. The placed database then has 16
+slew violations. Four are the partitions' own ``scan_en`` pins, which their
+timing view gives 7,765 fF, so that the buffer in front of each reads about
+7,900 ps. Eight are scatter buffer flops fed over 200 um from a buffer in the
+strip (373 ps against 320 ps). Timing was unchanged by the repair, and the
+figures above are from the repaired database (32,971 cells, 5,126 um2).
+
 Every failing path at 943 ps starts at ``g_bank[4].u_port.input_role_reg``.
 Synthesis merged the eight bank ports' copies of the set-role flag into that
 one flop, at x 147 um, y 67 um, which drives 3,536 loads through five levels

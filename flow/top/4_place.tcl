@@ -13,8 +13,14 @@ foreach tie [list $synth_tie_low $synth_tie_high] {
 }
 
 # Repair slew, capacitance and fanout
+# repair_design leaves nets under case analysis alone, so the test controls,
+# which reach every scan flop and reset bypass, are released while it runs.
+# The flow times function mode, which holds them at 0.
 estimate_parasitics -placement
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 report_stage 4_place_design
 
 # Repair setup in RVT and LVT first
