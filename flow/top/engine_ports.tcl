@@ -5,7 +5,7 @@
 # views are read here, after the netlist is linked.
 proc read_engine_views {} {
     foreach corner $::flow_corners {
-        read_liberty -corner $corner $::engine_views/sce_engine_$corner.lib
+        read_liberty -corner $corner $::engine_views/sce_engine_[string tolower $corner].lib
     }
 }
 
