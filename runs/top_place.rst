@@ -235,7 +235,8 @@ Not yet run or checked
 - The synthesized netlist gives each partition instance the partition's
   local parameters (``sce_engine #(.GROUP_BITS(...), .s(...))``), which
   OpenROAD's Verilog reader rejects (``STA-0171 syntax error``). The
-  parameters were removed from a copy of the netlist by hand for these runs.
+  parameters were removed from the netlist by hand for these runs. Synthesis
+  has dropped them itself since, and the top's netlist now reads as written.
 - Synthesis names each synchronizer's second stage after the wire it drives
   (``u_start.req_sync_reg``), so chain stitching finds no ``stage2`` partner
   (``scan: u_start.u_req_sync.stage1_reg has no second stage``). The chains
