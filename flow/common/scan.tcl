@@ -103,6 +103,33 @@ proc remove_dead_drivers {net} {
 # length. A synchronizer's first stage travels with its second stage, so it
 # is never a chain's last flop. SDFH has only QN, so the data inverts at every
 # flop, and the chains file records the order for the shift simulation.
+# Find the flop that a synchronizer's first stage feeds
+# Synthesis names the second stage after the wire it drives, so it is found
+# by connectivity, through at most one inverter or buffer.
+proc second_stage {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set depth 0} {$depth < 2} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach term [$net getITerms] {
+                set load [$term getInst]
+                if {$load eq $inst || ![$term isInputSignal]} continue
+                set master [[$load getMaster] getName]
+                set pin [[$term getMTerm] getName]
+                if {[string match SDFH* $master] && $pin eq "D"} {
+                    return $load
+                }
+                if {[regexp {^(INV|BUF)} $master]} {
+                    lappend next [[$load findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
 proc stitch_scan_chains {domains first_stage_patterns band max_length chains_file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -129,11 +156,11 @@ proc stitch_scan_chains {domains first_stage_patterns band max_length chains_fil
         set units {}
         set paired {}
         foreach inst [dict get $flops $clock] {
-            set name [$inst getName]
+            set name [string map {\\ {}} [$inst getName]]
             foreach pattern $first_stage_patterns {
                 if {![string match $pattern $name]} continue
-                set partner [$block findInst [string map {stage1 stage2} $name]]
-                if {$partner eq "NULL"} {
+                set partner [second_stage $inst]
+                if {$partner eq ""} {
                     error "scan: $name has no second stage"
                 }
                 lappend units [list $inst $partner]

@@ -53,7 +53,7 @@ set pdn_bump_strap 1.6
 # Scan
 # The top's own chains follow the engines' 32, eight on clk and one on apb_pclk.
 set scan_skip_patterns {*.stage1_n_reg *.stage2_n_reg}
-set scan_first_stage_patterns {*.stage1_reg *.stage1\[*\]_reg}
+set scan_first_stage_patterns {*.stage1_reg {*.stage1\[*\]_reg}}
 set scan_domains {{clk 32 8} {apb_pclk 40 1}}
 set scan_band 8.0
 set scan_max_length 1500
