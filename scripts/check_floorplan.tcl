@@ -61,6 +61,7 @@ set limit_routing [[$tech findLayer $limit] getRoutingLevel]
 result [expr {$top_routing <= $limit_routing}] routing_layers "signals up to $top_layer, limit $limit"
 set high 0
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
@@ -262,9 +263,9 @@ if {$level eq "sce_engine"} {
     } else {
         set notch_x [$notch xMin]
         set notch_y [$notch yMin]
-        set share [expr {100.0 * [$notch dx] * [$notch dy] / ([$die dx] * [$die dy])}]
+        set share [expr {100.0 * [$notch getDX] * [$notch getDY] / ([$die dx] * [$die dy])}]
         result [expr {$share >= 20 && $share <= 26}] notch_size \
-            [format "%.1f x %.1f um, %.1f%% of the box" [um [$notch dx]] [um [$notch dy]] $share]
+            [format "%.1f x %.1f um, %.1f%% of the box" [um [$notch getDX]] [um [$notch getDY]] $share]
 
         # Check the notch on every layer
         set covered {}
@@ -281,7 +282,8 @@ if {$level eq "sce_engine"} {
                 lappend missing $layer
             }
         }
-        result [expr {[llength $missing] == 0}] notch_layers "no obstruction on: $missing"
+        result [expr {[llength $missing] == 0}] notch_layers \
+            [expr {[llength $missing] ? "no obstruction on $missing" : "obstructions on M1 to M9"}]
 
         # Check that nothing lies in the notch
         set inside 0
