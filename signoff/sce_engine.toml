@@ -36,6 +36,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# the top's memories, for the bench that tests the engine where it stands
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
