@@ -12,7 +12,13 @@ foreach tie [list $synth_tie_low $synth_tie_high] {
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
+# repair_design leaves nets under case analysis alone, so scan_en and
+# test_mode, which reach every scan flop and clock gate, are released while it
+# runs. Left alone, scan_en carried 7.8 pF at the engine's pin.
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 report_stage 4_place_design
 
 # Repair setup
