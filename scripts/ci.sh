@@ -44,20 +44,22 @@ signoff_step top_function signoff/sce_top.toml --only lock,design,bench,coverage
 function_pid=$!
 make top-synth NUM_THREADS=2 > "$logs/top_synth.log" 2>&1 &
 synth_pid=$!
-make engine-gplace NUM_THREADS=8 > "$logs/engine_flow.log" 2>&1
+# The engine goes on through legalization, since global placement alone
+# leaves cells inside the macro halos that the floorplan check holds.
+make engine-place NUM_THREADS=8 > "$logs/engine_flow.log" 2>&1
 record engine_flow $?
 
 # Judge the engine's placed database
-if [ -f "$build/sce_engine/4_1_gplace.odb" ]; then
-  signoff_step engine_early signoff/sce_engine.toml --early "$build/sce_engine/4_1_gplace.odb" -j 2 \
+if [ -f "$build/sce_engine/4_place.odb" ]; then
+  signoff_step engine_early signoff/sce_engine.toml --early "$build/sce_engine/4_place.odb" -j 2 \
     --out "$build/signoff/ci_engine_early"
   record engine_early $?
-  LEVEL=sce_engine CHECK_DB="$build/sce_engine/4_1_gplace.odb" CHECK_CHAINS="$build/sce_engine/scan_chains.txt" \
+  LEVEL=sce_engine CHECK_DB="$build/sce_engine/4_place.odb" CHECK_CHAINS="$build/sce_engine/scan_chains.txt" \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$logs/engine_floorplan.log" 2>&1
   record engine_floorplan $?
 
   # The check must fail on a damaged copy
-  GOOD_DB="$build/sce_engine/4_1_gplace.odb" BAD_DB="$logs/engine_damaged.odb" \
+  GOOD_DB="$build/sce_engine/4_place.odb" BAD_DB="$logs/engine_damaged.odb" \
     openroad -no_init -no_splash -exit tests/cases/bad_floorplan.tcl > "$logs/engine_damaged.log" 2>&1
   LEVEL=sce_engine CHECK_DB="$logs/engine_damaged.odb" CHECK_CHAINS="$build/sce_engine/scan_chains.txt" \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl >> "$logs/engine_damaged.log" 2>&1
