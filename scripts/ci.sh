@@ -70,11 +70,28 @@ if [ -f "$build/sce_engine/4_place.odb" ]; then
   else
     record engine_damaged 1
   fi
+
+  # Hold the SLVT share, and see the check fail on a copy with too many
+  CHECK_DB="$build/sce_engine/4_place.odb" openroad -no_init -no_splash -exit scripts/check_slvt.tcl \
+    > "$logs/engine_slvt.log" 2>&1
+  record engine_slvt $?
+  GOOD_DB="$build/sce_engine/4_place.odb" BAD_DB="$logs/engine_slvt_heavy.odb" \
+    openroad -no_init -no_splash -exit tests/cases/slvt_heavy.tcl > "$logs/engine_slvt_heavy.log" 2>&1
+  CHECK_DB="$logs/engine_slvt_heavy.odb" openroad -no_init -no_splash -exit scripts/check_slvt.tcl \
+    >> "$logs/engine_slvt_heavy.log" 2>&1
+  heavy=$?
+  if [ $heavy -ne 0 ] && grep -q "^FAIL slvt" "$logs/engine_slvt_heavy.log"; then
+    record engine_slvt_heavy 0
+  else
+    record engine_slvt_heavy 1
+  fi
 else
   echo "ci: no placed engine database" >> "$logs/engine_flow.log"
   record engine_early 1
   record engine_floorplan 1
   record engine_damaged 1
+  record engine_slvt 1
+  record engine_slvt_heavy 1
 fi
 
 # Judge the top's netlist
