@@ -33,8 +33,8 @@ $(5) LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SETTINGS=$(3) \
 	> /dev/null || { tail -20 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
 endef
 
-.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-gplace engine-place engine-views engine-report \
-	engine-picture ci-engine FORCE
+.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-gplace engine-place engine-cts engine-route \
+	engine-final engine-views engine-signoff engine-report engine-picture ci-engine FORCE
 all: engine
 
 # sce_engine
@@ -42,18 +42,21 @@ ENGINE := $(BUILD)/sce_engine
 ENGINE_RTL_LIST ?= flow/engine/rtl.f
 ENGINE_SETTINGS := flow/engine/settings.tcl
 ENGINE_SDC := constraints/sce_engine.sdc
-ENGINE_VIEW_SOURCE ?= 4_place.odb
+ENGINE_VIEW_SOURCE ?= 7_final.odb
 
 # The views' SDC leaves out the port drivers, since write_timing_model would
 # count the clock driver into every arc.
 VIEW_VARIABLES = SKIP_PORT_DRIVERS=1 VIEW_SOURCE=$(ENGINE_VIEW_SOURCE)
 
-engine: engine-place
+engine: engine-final engine-views
 engine-synth: $(ENGINE)/1_synth.v
 engine-floorplan: $(ENGINE)/2_floorplan.odb
 engine-pdn: $(ENGINE)/3_pdn.odb
 engine-gplace: $(ENGINE)/4_1_gplace.odb
 engine-place: $(ENGINE)/4_place.odb
+engine-cts: $(ENGINE)/5_cts.odb
+engine-route: $(ENGINE)/6_route.odb
+engine-final: $(ENGINE)/7_final.gds
 engine-views: $(ENGINE)/views/sce_engine.lef
 ci-engine: engine-gplace
 
@@ -84,24 +87,74 @@ $(ENGINE)/4_place.stamp: $(ENGINE)/4_1_gplace.odb FORCE
 $(ENGINE)/4_place.odb: $(ENGINE)/4_place.stamp
 	$(call run_stage,sce_engine,flow/engine/4_place.tcl,$(ENGINE_SETTINGS),4_place)
 
+$(ENGINE)/5_cts.stamp: $(ENGINE)/4_place.odb FORCE
+	@$(STAMP) $@ $< flow/engine/5_cts.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+$(ENGINE)/5_cts.odb: $(ENGINE)/5_cts.stamp
+	$(call run_stage,sce_engine,flow/engine/5_cts.tcl,$(ENGINE_SETTINGS),5_cts)
+
+$(ENGINE)/6_route.stamp: $(ENGINE)/5_cts.odb FORCE
+	@$(STAMP) $@ $< flow/engine/6_route.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+$(ENGINE)/6_route.odb: $(ENGINE)/6_route.stamp
+	$(call run_stage,sce_engine,flow/engine/6_route.tcl,$(ENGINE_SETTINGS),6_route)
+
+$(ENGINE)/7_final.stamp: $(ENGINE)/6_route.odb FORCE
+	@$(STAMP) $@ $< flow/engine/7_final.tcl flow/common/extract.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+$(ENGINE)/7_final.odb: $(ENGINE)/7_final.stamp
+	$(call run_stage,sce_engine,flow/engine/7_final.tcl,$(ENGINE_SETTINGS),7_final)
+
+# Stream the final DEF with the kit's layer map and cell layouts, read in place
+# The fakeram macros have no layout in the kit and stay empty black boxes.
+KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(ENGINE)/7_final.gds: $(ENGINE)/7_final.odb flow/common/gds.py
+	@echo "gds: sce_engine"
+	$(PYTHON_EXE) flow/common/gds.py sce_engine $(ENGINE)/7_final.def $@.part \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(ENGINE_LEFS) --gds $(KIT_GDS) \
+		--empty fakeram7_64x256 fakeram7_128x64 > $(ENGINE)/logs/7_gds.log || { tail -20 $(ENGINE)/logs/7_gds.log; exit 1; }
+	mv $@.part $@
+
 $(ENGINE)/views.stamp: $(ENGINE)/$(ENGINE_VIEW_SOURCE) FORCE
-	@$(STAMP) $@ $< flow/engine/views.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC)
+	@$(STAMP) $@ $< flow/engine/views.tcl flow/common/extract.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC)
 $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
-	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_FF,$(VIEW_VARIABLES) VIEW_CORNER=FF)
-	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_SS,$(VIEW_VARIABLES) VIEW_CORNER=SS)
+	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_ff,$(VIEW_VARIABLES) VIEW_CORNER=FF)
+	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_tt,$(VIEW_VARIABLES) VIEW_CORNER=TT)
+	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_ss,$(VIEW_VARIABLES) VIEW_CORNER=SS)
+
+# Sign-off of the final engine
+engine-signoff: $(ENGINE)/7_final.gds
+	signoff run signoff/sce_engine.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_engine
 
 # Timing of the placed engine in both modes at the sign-off period
 engine-report: $(ENGINE)/4_place.odb
 	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_func,SIGNOFF_MODE=func CLK_PERIOD=980.4 REPORT_SOURCE=4_place.odb)
 	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_shift,SIGNOFF_MODE=shift CLK_PERIOD=980.4 REPORT_SOURCE=4_place.odb)
 
+# Timing of the engine with its tree and after routing, at the sign-off period
+CTS_REPORT = CLOCK_TREE_BUILT=1 CLOCK_WIRE_LAYERS="M4 M5" CLK_PERIOD=980.4 REPORT_SOURCE=5_cts.odb
+FINAL_REPORT = CLOCK_TREE_BUILT=1 EXTRACT=1 CLK_PERIOD=980.4 REPORT_SOURCE=7_final.odb
+.PHONY: engine-report-cts engine-report-final
+engine-report-cts: $(ENGINE)/5_cts.odb
+	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_cts_func,$(CTS_REPORT) SIGNOFF_MODE=func)
+	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_cts_shift,$(CTS_REPORT) SIGNOFF_MODE=shift)
+engine-report-final: $(ENGINE)/7_final.odb
+	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_final_func,$(FINAL_REPORT) SIGNOFF_MODE=func)
+	$(call run_stage,sce_engine,flow/common/report.tcl,$(ENGINE_SETTINGS),report_final_shift,$(FINAL_REPORT) SIGNOFF_MODE=shift)
+
 # Picture of the placed engine
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 ENGINE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram7_128x64.lef
-engine-picture: runs/sce_engine_placed.png
+engine-picture: runs/sce_engine_placed.png runs/sce_engine_routed.png runs/sce_engine_congestion.png
 runs/sce_engine_placed.png: $(ENGINE)/4_place.odb
 	$(PYTHON_EXE) flow/common/picture.py $(ENGINE)/4_place.def $@ 600 1200 $(ENGINE_LEFS)
+
+# Pictures of the routed engine and of its global route's congestion
+runs/sce_engine_routed.png: $(ENGINE)/7_final.gds
+	$(PYTHON_EXE) flow/common/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 600 1200 \
+		20/0 30/0 40/0 50/0
+runs/sce_engine_congestion.png: $(ENGINE)/6_route.odb
+	LEVEL=sce_engine LEVEL_DIR=$(ENGINE) SETTINGS=$(ENGINE_SETTINGS) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -threads $(NUM_THREADS) -log $(ENGINE)/logs/congestion.log \
+		flow/engine/congestion.tcl > /dev/null
 
 FORCE:
 
@@ -112,3 +165,4 @@ include flow/top.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+include flow/checks.mk

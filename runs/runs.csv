@@ -13,3 +13,6 @@ top-place-1-shift,working tree,sce_top,4_place,10000,632.0,0.0,-18.8,,,32641,502
 top-place-2,working tree,sce_top,4_place,943,-29.5,-65.6,-6.6,,,32971,5125.7,15.1,runs/top_place.rst
 top-place-2-func,working tree,sce_top,4_place,980.4,7.9,0.0,-6.6,,,32971,5125.7,15.1,runs/top_place.rst
 top-place-2-shift,working tree,sce_top,4_place,10000,632.0,0.0,-18.6,,,32971,5125.7,15.1,runs/top_place.rst
+engine-cts-trial-1,working tree,sce_engine,5_cts,943,,,-7.8,,,,,,runs/sce_engine_cts.rst
+engine-cts-trial-2,working tree,sce_engine,5_cts,943,-10.9,-293.6,-0.8,,,35588,5376.5,56.8,runs/sce_engine_cts.rst
+engine-cts-1,working tree,sce_engine,5_cts,943,-4.4,-48.8,3.5,,,36654,5536.4,54.9,runs/sce_engine_cts.rst

@@ -95,7 +95,7 @@ proc report_stage {stage} {
             set area [expr {$area + $master_area}]
             continue
         }
-        if {![$master isCore]} continue
+        if {![$master isCore] || [$master getType] eq "CORE_SPACER"} continue
         set area [expr {$area + $master_area}]
         if {[string match TAPCELL* [$master getName]]} continue
         set cell_area [expr {$cell_area + $master_area / $dbu / $dbu}]
@@ -204,4 +204,34 @@ proc check_supplies {} {
         check_power_grid -net $net -error_file $::level_dir/reports/grid_$net.rpt
     }
     puts "supplies: every supply pin on the grid"
+}
+
+# Setup and hold slack of each corner, appended to the stage's report
+proc report_corners {stage} {
+    set lines {}
+    foreach corner [sta::scenes] {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            set worst [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+            set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+            lappend lines [format "%s_%s_wns_ps %.1f tns_ps %.1f" $corner $check $worst $total]
+        }
+    }
+    set file [open $::level_dir/reports/$stage.txt a]
+    puts $file [join $lines "\n"]
+    close $file
+    puts "== $stage: [join $lines {, }]"
+}
+
+# Insertion delay and skew of the clock at each corner
+proc report_clock_tree {stage} {
+    set report $::level_dir/reports/${stage}_clock.txt
+    set file [open $report w]
+    close $file
+    foreach corner [sta::scenes] {
+        report_clock_latency -scenes $corner -digits 1 >> $report
+        report_clock_skew -setup -scenes $corner -digits 1 >> $report
+        report_clock_skew -hold -scenes $corner -digits 1 >> $report
+    }
+    puts "report: clock latency and skew in $report"
 }

@@ -35,11 +35,11 @@ set flow_macros $synth_macros
 set flow_block_lefs {}
 set flow_tap_cell TAPCELL_ASAP7_75t_R
 set flow_signal_layers M2-M5
-set flow_clock_layers M2-M5
+set flow_clock_layers M4-M5
 
 # Floorplan
 set floorplan_utilization 0.54
-set floorplan_growth 0.16
+set floorplan_growth 0.33
 set floorplan_aspect 0.5
 set floorplan_margin 1.08
 set floorplan_macro_halo {2.0 2.0}
@@ -75,3 +75,31 @@ set place_padding 0
 set place_setup_margin 0
 set place_max_utilization 70
 set place_slvt_budget 25
+
+# Clock tree
+# LVT buffers, BUFx12f at the root. Leaf clusters of 16 flops within 30 um
+# keep each leaf buffer's load near 20 fF, so the clock pins' slew stays well
+# under the 60 ps limit at the typical corner.
+set cts_wire_layers {M4 M5}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 16
+set cts_cluster_diameter 30
+set cts_sram_clock_pin clk
+
+# The builder balances the ungated registers against the clock gates'
+# branches with delay buffers, and at full strength it put them about 50 ps
+# after the gated flops. Half the delay lands them together.
+set cts_delay_buffer_derate 0.5
+
+# The flat run across both levels reads hold inside a block 4 to 6 ps worse
+# than the block alone.
+set cts_hold_margin 6
+set cts_hold_buffer_percent 40
+set cts_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set route_layer_adjustment 0.25
+
+# Finishing
+set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,107 @@
+# sce_engine clock tree
+
+source flow/common/open.tcl
+open_checkpoint $level_dir/4_place.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+
+# Estimate tree wires on the tree's own layers
+# The kit's clock estimate (51 ohm/um) is for thin layers, while the tree
+# is routed on M4 and M5 (about 20 ohm/um).
+set_wire_rc -clock -layers $cts_wire_layers
+
+# Take the SRAM clock pins off the net
+# The tree builder would give the macros a tree of their own, clocked well
+# before the flops that drive their inputs. Each joins a leaf of the register
+# tree afterwards, next to a flop of its own net and never behind a gate.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $cts_sram_clock_pin]
+    set peers {}
+    foreach other [[$iterm getNet] getITerms] {
+        set master [[$other getInst] getMaster]
+        if {[regexp {^S?DF} [$master getName]]} {
+            lappend peers $other
+        }
+    }
+    lappend sram_clock_pins $iterm $peers
+    $iterm disconnect
+}
+puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins held off the tree"
+
+# Build the tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -delay_buffer_derate $cts_delay_buffer_derate
+set_propagated_clock [all_clocks]
+
+# Hang each SRAM on the leaf net of its nearest flop
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach {iterm flop_clock_pins} $sram_clock_pins {
+    lassign [pin_centre $iterm] x y
+    set best ""
+    set best_distance inf
+    foreach flop_pin $flop_clock_pins {
+        lassign [pin_centre $flop_pin] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+            set best $flop_pin
+            set best_distance $distance
+        }
+    }
+    set leaf [$best getNet]
+    $iterm connect $leaf
+    puts [format "cts: %s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] $cts_sram_clock_pin \
+              [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] \
+              [[$best getInst] getName]]
+}
+estimate_parasitics -placement
+report_stage 5_cts_tree
+report_clock_tree 5_cts_tree
+
+# Budget the ports from the tree's arrival
+# The SDC measures the registers' mean clock arrival once the tree is built,
+# so it is read again here before any repair.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage 5_cts_budgets
+report_corners 5_cts_budgets
+
+# Repair hold at both corners
+# The kit's delay cells (HB*) are freed for this step alone. A chain link
+# between leaves or an SRAM input (50 ps of hold) then takes one cell
+# instead of a string of buffers.
+proc repair_hold {} {
+    global cts_hold_cells cts_hold_margin cts_hold_buffer_percent place_max_utilization
+    unset_dont_use [get_lib_cells $cts_hold_cells]
+    repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $place_max_utilization \
+        -max_buffer_percent $cts_hold_buffer_percent
+    set_dont_use [get_lib_cells $cts_hold_cells]
+}
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_utilization $place_max_utilization
+repair_hold
+
+# Legalize, then mend the hold that legalization lost
+detailed_placement
+estimate_parasitics -placement
+repair_hold
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_stage 5_cts
+report_corners 5_cts
+report_clock_tree 5_cts
+check_slvt_share $place_slvt_budget
+write_checkpoint 5_cts.odb
