@@ -166,3 +166,4 @@ include flow/top.mk
 ci:
 	scripts/ci.sh
 include flow/checks.mk
+include flow/checks.mk

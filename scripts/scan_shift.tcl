@@ -7,7 +7,13 @@ set block [ord::get_db_block]
 set removed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE BLOCK}} continue
+    set signals 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    if {[$master getType] in {CORE BLOCK} && $signals > 0} continue
     odb::dbInst_destroy $inst
     incr removed
 }
