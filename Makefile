@@ -166,4 +166,3 @@ include flow/top.mk
 ci:
 	scripts/ci.sh
 include flow/checks.mk
-include flow/checks.mk
