@@ -130,7 +130,15 @@ module sce_unload_stream
   );
 
   always_ff @(posedge output_clk) begin
-    {unload_tlast, unload_tdata} <= output_next;
+    unload_tdata <= output_next[BEAT_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      unload_tlast <= 1'b0;
+    end else if (output_load && (skid_fill != 2'd0 || read_valid)) begin
+      unload_tlast <= output_next[BEAT_BITS];
+    end
   end
 
   always_ff @(posedge clk) begin
