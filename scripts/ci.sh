@@ -94,6 +94,21 @@ else
   record engine_slvt_heavy 1
 fi
 
+# Run the four-state reset run and the engine's scan shift, and see each fail on a bad input
+make fourstate > "$logs/fourstate.log" 2>&1
+record fourstate $?
+make fourstate-bad > "$logs/fourstate_bad.log" 2>&1
+record fourstate_bad $?
+if [ -f "$build/sce_engine/4_place.odb" ]; then
+  CHECKS_BUILD="$build/checks" scripts/scan_shift.sh sce_engine > "$logs/scan_shift.log" 2>&1
+  record scan_shift $?
+  make scan-shift-bad > "$logs/scan_shift_bad.log" 2>&1
+  record scan_shift_bad $?
+else
+  record scan_shift 1
+  record scan_shift_bad 1
+fi
+
 # Judge the top's netlist
 wait $synth_pid
 record top_synth $?
