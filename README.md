@@ -45,6 +45,8 @@ yet: no level has been routed and taken through a whole `signoff run`.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff run --only mutants` |
 | Static IR drop | 1.6% top, 0.4% partition | not run | |
 | DRC, LVS, antennas | clean | not run | |
+| Control outputs after reset | never unknown | none unknown (Icarus, from an all-X start) | `make fourstate` |
+| Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); every chain flushes | `make scan-shift`, `scripts/check_floorplan.tcl` |
 
 ### Closed
 
@@ -56,6 +58,10 @@ yet: no level has been routed and taken through a whole `signoff run`.
 - Constraints for both modes at both levels; `signoff run --early` passes on
   the placed engine and on the synthesized top.
 - Both levels placed on their designed floorplans within 49 ps of 980.4 ps.
+- Own checks: floorplan and scan targets (`scripts/check_floorplan.tcl`),
+  SLVT share (`scripts/check_slvt.tcl`), the four-state reset run
+  (`make fourstate`) and the scan shift run through every chain of the placed
+  netlists (`make scan-shift`). Each is seen to fail on a damaged input.
 
 ### Open
 
@@ -67,8 +73,9 @@ yet: no level has been routed and taken through a whole `signoff run`.
 - The top's placement misses the 943 ps implementation period by 29.5 ps,
   all through one bank-role flag that synthesis merges from eight copies into
   one flop driving 3,536 loads.
-- Own checks still to write: scan shift simulation, four-state reset run,
-  flat timing over both levels, and the hand-off views.
+- Flat timing over both levels and the hand-off views (LEF with the L
+  outline, Liberty, netlist, SPEF, SDC): not written yet. The scan shift run
+  covers the placed netlists only.
 - Known weaknesses of the bench are listed in `tb/pending`.
 
 ## Building and testing
