@@ -30,10 +30,11 @@ yet: no level has been routed and taken through a whole `signoff run`.
 | Main clock, base | 1.02 GHz (980.4 ps) | engine +30.0 ps, top +7.9 ps at placement | `runs/sce_engine_place.rst`, `runs/top_place.rst` |
 | Implementation period (ECO headroom) | 943 ps | engine -1.9 ps, top -29.5 ps at placement | same runs |
 | Main clock after ECO | 1.06 GHz (943 ps) | not started | |
-| Hold at FF | no negative slack | not yet repaired (-12 ps engine, -7 ps top at placement) | same runs |
+| Engine after its clock tree | 943 ps, hold met at SS and FF | -4.4 ps setup (TNS -48.8 ps), hold +7.6 ps SS and +3.5 ps FF, 36,654 cells, 54.9%, SLVT 5.1% | `runs/sce_engine_cts.rst`, commit `791edd1` |
+| Hold at FF | no negative slack | engine met after its tree (+3.5 ps), top not yet repaired (-6.6 ps at placement) | same runs |
 | Shift clock | 100 MHz | engine +5,237 ps, top +632 ps | same runs |
 | SLVT share | at most 32% of cells (25% kept at the base) | engine 4.4%, top 0.0% | same runs |
-| Partition utilization | 54% | 54.2% placed | `runs/sce_engine_place.rst` |
+| Partition utilization | 54% | 54.2% placed, 54.9% after the tree (outline grown from the measured growth) | `runs/sce_engine_place.rst`, `runs/sce_engine_cts.rst` |
 | Partition aspect | near 1:2 | 97.2 x 192.24 um die (0.506) | same run |
 | Channels between partitions | at most 12 um | 6.0 um | `runs/top_place.rst` |
 | Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty (212.4 x 202.2 um, 23.3%) | `scripts/check_floorplan.tcl` on the placed top |
@@ -65,9 +66,10 @@ yet: no level has been routed and taken through a whole `signoff run`.
 
 ### Open
 
-- Clock trees, routing, fill and GDS at both levels, and the whole
-  `signoff run` at each level. The engine's clock tree and routing stages are
-  being written (`flow/engine/`).
+- Routing, fill and GDS at both levels, the top's clock tree, and the whole
+  `signoff run` at each level. The engine has its clock tree (`make
+  engine-cts`); its routing stages were running when these figures were
+  taken.
 - Hold repair, IR drop, DRC, LVS and antennas: not run.
 - The 1.06 GHz ECO rounds: not started.
 - The top's placement misses the 943 ps implementation period by 29.5 ps,
