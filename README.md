@@ -35,7 +35,7 @@ yet: no level has been routed and taken through a whole `signoff run`.
 | Shift clock | 100 MHz | engine +5,237 ps, top +632 ps | same runs |
 | SLVT share | at most 32% of cells (25% kept at the base) | engine 4.4%, top 0.0% | same runs |
 | Partition utilization | 54% | 54.2% placed, 54.9% after the tree (outline grown from the measured growth) | `runs/sce_engine_place.rst`, `runs/sce_engine_cts.rst` |
-| Partition aspect | near 1:2 | 97.2 x 192.24 um die (0.506) | same run |
+| Partition aspect | near 1:2 | 100.66 x 198.72 um die (0.507) since the outline was grown, 97.2 x 192.24 um before | `runs/sce_engine_cts.rst` |
 | Channels between partitions | at most 12 um | 6.0 um | `runs/top_place.rst` |
 | Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty (212.4 x 202.2 um, 23.3%) | `scripts/check_floorplan.tcl` on the placed top |
 | Placed cells, all levels | about 130,000 | 152,483 (4 x 29,878 + 32,971) | `runs/sizing.rst`, `runs/runs.csv` |
@@ -72,6 +72,9 @@ yet: no level has been routed and taken through a whole `signoff run`.
   taken.
 - Hold repair, IR drop, DRC, LVS and antennas: not run.
 - The 1.06 GHz ECO rounds: not started.
+- The top was placed around the earlier 97.2 x 192.24 um partition. Its
+  floorplan derives the die from the partition's LEF, so it must be placed
+  again around the grown partition (about 439 x 447 um).
 - The top's placement misses the 943 ps implementation period by 29.5 ps,
   all through one bank-role flag that synthesis merges from eight copies into
   one flop driving 3,536 loads.
