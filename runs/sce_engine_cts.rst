@@ -146,6 +146,25 @@ The scan_en buffering that placement now does added 94 um2 before the tree,
 so the growth at the tree is 37% and utilization lands at 54.9% against the
 54% that the outline was derived for. The outline was not grown again.
 
+Weight memory clock pin
+-----------------------
+
+The worst setup paths at global route start at ``u_requant.q3_high[2]_reg``,
+whose leaf buffer also drives the weight memory's clock pin. That pin is
+25 fF, as much as the leaf's 16 flops together, so the leaf reads 38.7 fF
+and 72.9 ps of slew, and its flops are clocked about 45 ps after their
+neighbours on other leaves (SS, global-route parasitics)::
+
+   17   38.7   72.9   45.5  223.8 ^ clkbuf_leaf_36_clk_regs/Y (BUFx8_ASAP7_75t_L)
+              101.7   24.8  248.6 ^ u_requant.q3_high[2]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+                             -32.2   slack (VIOLATED)
+
+The same holds for the three other SRAMs, each on a leaf of its own. Each
+SRAM clock pin should get a buffer of its own, driven from the net above its
+leaf buffer, so that it is clocked with the leaf's flops without loading
+them. That change was not made in this run.
+
 Not checked here
 ----------------
 

@@ -99,7 +99,10 @@ set cts_hold_buffer_percent 40
 set cts_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
-set route_layer_adjustment 0.25
+# At a derating of 0.25 the global route overflowed by 325 at the pin edges
+# of the partial-sum memory and the tile buffers, while the block as a whole
+# used 24% of its tracks. A derating of 0.1 routes it without overflow.
+set route_layer_adjustment 0.1
 
 # Finishing
 set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

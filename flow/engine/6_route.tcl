@@ -1,0 +1,34 @@
+# sce_engine routing
+
+source flow/common/open.tcl
+set ::clock_tree_built 1
+open_checkpoint $level_dir/5_cts.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+set_global_routing_layer_adjustment $flow_signal_layers $route_layer_adjustment
+
+# Route globally and stop on overflow
+global_route -congestion_iterations 50 -guide_file $level_dir/6_route.guide \
+    -congestion_report_file $level_dir/reports/6_1_groute_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_1_groute
+report_corners 6_1_groute
+write_checkpoint 6_1_groute.odb
+
+# Check antennas
+# The kit's technology LEF carries no antenna rules, so this is expected to
+# find nothing and no diode is inserted.
+check_antennas -report_file $level_dir/reports/6_antenna.rpt
+
+# Route in detail
+detailed_route -output_drc $level_dir/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+if {$violations > 0} {
+    write_checkpoint 6_route_failed.odb
+    error "route: $violations violations remain"
+}
+
+check_antennas -report_file $level_dir/reports/6_antenna_routed.rpt
+report_stage 6_route
+write_checkpoint 6_route.odb
