@@ -5,8 +5,8 @@ The engine's sign-off is ``signoff run signoff/sce_engine.toml -j 8 --out
 build/signoff/sce_engine`` on ``build/sce_engine/1_synth.v``,
 ``7_final.odb`` and ``7_final.gds``.
 
-State at 00:20 UTC
-------------------
+State of the run
+----------------
 
 Sign-off has not been run. The final database and the GDS do not exist yet,
 because the detailed route of the engine was still in its second pass

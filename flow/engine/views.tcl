@@ -3,17 +3,27 @@
 # Each corner is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output.
 source flow/common/open.tcl
+source flow/common/extract.tcl
 set corner $::env(VIEW_CORNER)
 set flow_corners [list $corner]
-open_checkpoint $level_dir/$::env(VIEW_SOURCE)
-estimate_parasitics -placement
+set source $::env(VIEW_SOURCE)
+set ::clock_tree_built [expr {[file rootname $source] ni {4_place}}]
+open_checkpoint $level_dir/$source
+
+# Extract a routed source, estimate a placed one
+if {[string match 7_* $source]} {
+    extract_routed $level_dir/views_[string tolower $corner].spef
+} else {
+    estimate_parasitics -placement
+}
 
 # The top's tree supplies the source latency, so the model carries none.
 set_clock_latency -source 0 [all_clocks]
 set views_dir $level_dir/views
 file mkdir $views_dir
-write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
-puts "views: wrote $views_dir/${level}_$corner.lib"
+set name ${level}_[string tolower $corner]
+write_timing_model -library_name $name -cell_name $level $views_dir/$name.lib
+puts "views: wrote $views_dir/$name.lib"
 
 # The abstract is the same at every corner, so the slow session writes it.
 if {$corner eq "SS"} {

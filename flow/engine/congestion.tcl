@@ -1,0 +1,25 @@
+# sce_engine congestion map
+
+# The map needs the global router's own grid, which the database does not
+# keep, so the route is run again here on the tree's checkpoint.
+source flow/common/open.tcl
+set ::clock_tree_built 1
+open_checkpoint $level_dir/5_cts.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+set_global_routing_layer_adjustment $flow_signal_layers $route_layer_adjustment
+global_route -congestion_iterations 50
+
+# Show the routing congestion over the macros and cells
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+
+# Write the whole die at 0.1 um a pixel
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set picture $::env(PICTURE)
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -resolution 0.1 $picture
+puts "picture: wrote $picture"
+exit
