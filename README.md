@@ -19,7 +19,9 @@ in `flow/` and the run records in `runs/`.
 
 ## Status
 
-The figures below come from commit `9698762` unless a row names another run.
+The figures below come from the runs of commits `6c7ab32` (engine placement),
+`affafcf` (top placement), `791edd1` (engine clock tree) and `a26dacc` (function
+checks and CI, which passed on a clean clone), as each row's source says.
 Every timing figure is at SS (0.63 V, 100 C) with 5% derates and 30 ps of
 setup uncertainty, from placement parasitics with ideal clocks, and rests on
 the SRAMs' typical-only views, so it is an estimate. Nothing is signed off
@@ -68,8 +70,8 @@ yet: no level has been routed and taken through a whole `signoff run`.
 
 - Routing, fill and GDS at both levels, the top's clock tree, and the whole
   `signoff run` at each level. The engine has its clock tree (`make
-  engine-cts`); its routing stages were running when these figures were
-  taken.
+  engine-cts`). Its detailed route had not converged when this was written
+  (`runs/sce_engine_route.rst`), so no final database or GDS exists yet.
 - Hold repair, IR drop, DRC, LVS and antennas: not run.
 - The 1.06 GHz ECO rounds: not started.
 - The top was placed around the earlier 97.2 x 192.24 um partition. Its
