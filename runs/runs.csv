@@ -16,3 +16,5 @@ top-place-2-shift,working tree,sce_top,4_place,10000,632.0,0.0,-18.6,,,32971,512
 engine-cts-trial-1,working tree,sce_engine,5_cts,943,,,-7.8,,,,,,runs/sce_engine_cts.rst
 engine-cts-trial-2,working tree,sce_engine,5_cts,943,-10.9,-293.6,-0.8,,,35588,5376.5,56.8,runs/sce_engine_cts.rst
 engine-cts-1,working tree,sce_engine,5_cts,943,-4.4,-48.8,3.5,,,36654,5536.4,54.9,runs/sce_engine_cts.rst
+engine-groute-1,working tree,sce_engine,6_1_groute,943,-101.1,-18909.1,-12.3,0,,36654,5536.4,54.9,runs/sce_engine_route.rst
+engine-final-1,working tree,sce_engine,7_final,943,-91.2,-9642.7,-6.4,0,1,36654,5536.4,54.9,runs/sce_engine_route.rst

@@ -59,5 +59,8 @@ for cell in out.each_cell():
 if errors:
     sys.exit(f"gds: {errors} faults, nothing written")
 
-out.write(out_path)
+# Name the format, since the caller writes to a temporary name
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+out.write(out_path, save_options)
 print(f"gds: wrote {out_path}, {sum(1 for _ in out.each_cell())} cells")

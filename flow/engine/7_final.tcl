@@ -8,8 +8,15 @@ set_propagated_clock [all_clocks]
 
 # Fill every gap in the rows
 # Plain fillers only, since decap cells placed after routing can break
-# spacing to the wires over them.
-filler_placement $final_fill_cells
+# spacing to the wires over them. Each threshold flavour has its own implant,
+# so every listed filler is taken in R, L and SL.
+set fills {}
+foreach cell $final_fill_cells {
+    foreach vt {R L SL} {
+        lappend fills [regsub {_R$} $cell _$vt]
+    }
+}
+filler_placement $fills
 check_placement -verbose
 global_connect
 check_supplies
