@@ -76,8 +76,8 @@ of hold on their own arcs, and a chain link needs about 30 ps wherever the
 two flops' leaves differ.
 
 Three changes followed. The balancing buffers are halved
-(``-delay_buffer_derate 0.5``), which brought the medians of the gated and
-ungated groups within about 25 ps of each other. The kit's HB delay cells are
+(``-delay_buffer_derate 0.5``), which brought the median arrivals of the gated and
+ungated groups within about 30 ps of each other. The kit's HB delay cells are
 allowed during hold repair alone, so that one cell serves where a string of
 buffers was needed. The hold margin is 6 ps, the difference between a block
 timed alone and in the flat run of both levels. A second hold repair runs

@@ -38,7 +38,12 @@ lowered to 0.1, which leaves 12 to 17% of every layer in reserve and gave::
    Total          1908809        397540           20.83%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 287896 um
 
-The congestion map of the routed engine is ``runs/sce_engine_congestion.png``.
+The congestion map at the final derating is ``runs/sce_engine_congestion.png``
+(blue is free, red is full, macros dark red). It shows the logic packed
+into the channel between the tile buffers and the partial-sum memory, the
+fullest part of the block, while the corners above and below the tile
+buffers hold no cells. The routed layout is ``runs/sce_engine_routed.png``
+(M2 blue, M3 red, M4 green, M5 orange).
 
 Detailed route
 --------------

@@ -1,14 +1,111 @@
 sce_engine: sign-off
 ====================
 
-The engine's sign-off is ``signoff run signoff/sce_engine.toml -j 8 --out
-build/signoff/sce_engine`` on ``build/sce_engine/1_synth.v``,
-``7_final.odb`` and ``7_final.gds``.
+The engine's sign-off ran as ``signoff run signoff/sce_engine.toml -j 8
+--out build/signoff/sce_engine`` on ``build/sce_engine/1_synth.v``,
+``7_final.odb`` and ``7_final.gds`` from ``make engine-final`` (commit
+``e54bb6e`` and its working tree). The database is the routed one with
+one router marker left in it (``runs/sce_engine_route.rst``). The run took
+about 47 minutes on 8 threads. Its last line was::
 
-State of the run
-----------------
+   SIGNOFF FAIL sce_engine (not signed off): 21 passed; failed: gatesim, structure, routing, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-Sign-off has not been run. The final database and the GDS do not exist yet,
-because the detailed route of the engine was still in its second pass
-(``runs/sce_engine_route.rst``). A run now would fail every layout, deck and
-timing check on the missing files and say nothing about the design.
+Sign-off started at 01:50 UTC, not at 00:00 as planned, because the
+detailed route took 2 h 3 min.
+
+Failed items
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - ``slack`` setup/func/SS
+     - -53.8 ps at 980.4 ps, 77 of 13,736 endpoints, -0.88 ns in all
+     - Repair ran on placement parasitics only, about 90 ps better than the
+       routed block. The worst path is ``issue_group[0]_reg`` to
+       ``operand[3]_reg`` through a NOR2x1 with 139 ps of slew.
+   * - ``slack`` hold/func/FF and hold/shift/FF
+     - -6.4 ps, 17 endpoints, -32.8 ps in all
+     - Scan inputs between window registers (``u_window.g_word[8].word[102]_reg``
+       to ``u_window.g_word[0].word[43]_reg/SI``), repaired on placement
+       parasitics.
+   * - ``slack`` hold/func/TT and hold/shift/TT
+     - -0.8 ps, 1 endpoint
+     - As above.
+   * - ``clocks`` slew/func/TT and slew/shift/TT
+     - 76.3 ps (limit 60) at ``u_requant.q3_high[2]_reg/CLK``, 60 of 6,515 pins
+     - Each SRAM clock pin (25 fF) hangs on a register leaf and overloads
+       that leaf's buffer (``runs/sce_engine_cts.rst``).
+   * - ``routing`` rules/Metal_Spacing/M4
+     - 1 marker at 34.312, 100.824 um
+     - The tile buffers are stacked flush, and the upper one's ``rd_out[0]``
+       pin lies within M4 spacing of the lower one.
+   * - ``electrical`` slew/func/SS and slew/shift/SS
+     - 3 pins, worst ``place5770/A`` 347.5 ps (limit 320 ps)
+     - Not looked into.
+   * - ``electrical`` port_buffers
+     - ``scan_in[5]``, ``scan_in[6]``, ``scan_in[7]``, ``scan_out[0]``
+     - These scan ports meet a flop with no buffer between. Not looked into.
+   * - ``structure`` unread_input
+     - ``test_mode``
+     - The engine reads only ``scan_en`` of its test controls, and the
+       configuration lists no ``[[allow]]`` entry for the port.
+   * - ``gatesim`` synth and final, all nine tests
+     - fails from seed1 and seed3
+     - ``sce_top.sv:514``, assertion ``fill_latency`` in the top's bench at
+       time 0 (``gather beat missed its fixed latency of 4 cycles to the
+       fill port``). It fails on the synthesized netlist as well as the
+       final one. Not looked into.
+   * - ``record``
+     - error
+     - ``runs/signoff.csv`` has no row for sce_engine. A run with
+       ``--record`` was not made.
+
+Passed figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at TT, FF (980.4 ps)
+     - +217.4 ps, +303.1 ps
+   * - Setup slack in shift at SS
+     - +5,166.8 ps
+   * - Hold slack at SS
+     - +3.6 ps
+   * - Clock arrival at SS, TT, FF (mean)
+     - 288.3 ps, 211.2 ps, 169.6 ps
+   * - Clock skew, port skew
+     - 46.0 ps, 15.7 ps
+   * - Utilization, cell area
+     - 54.9%, 5,536.4 um2
+   * - Die, core
+     - 20,002 um2, 19,360 um2
+   * - Power (TT), of which macros
+     - 38.5 mW, 28.6 mW
+   * - Static IR drop
+     - 0.34% (2.38 mV), limit 0.4%
+   * - DRC, LVS
+     - no marker outside the stock rules (15,610 stock markers), LVS clean
+   * - Bench, coverage, mutants
+     - 9 runs pass on RTL, lines 100%, branches 99.4%, mutants 93.3%
+   * - Equivalence (``equiv``, ``rtl``)
+     - pass, with scan_en and test_mode held at 0
+
+Timing through the fakeram macros and their power rest on typical-only
+views, so those figures are estimates. The deck ran on 44 of the die's 220
+windows.
+
+Next fixes
+----------
+
+In the order that they would change the flow: a gap between the stacked tile
+buffers, a clock buffer of its own for each SRAM clock pin, and setup and
+hold repair on global-route parasitics before the detailed route. Each one
+needs the flow run again from the floorplan or the tree, and the detailed
+route alone took two hours here.

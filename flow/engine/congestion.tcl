@@ -14,12 +14,13 @@ global_route -congestion_iterations 50
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing rebuild
 
-# Write the whole die at 0.1 um a pixel
+# Write the whole die at 0.2 um a pixel
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set picture $::env(PICTURE)
-save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -resolution 0.1 $picture
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -resolution 0.2 $picture
 puts "picture: wrote $picture"
 exit
