@@ -25,7 +25,9 @@ checks and CI, which passed on a clean clone), as each row's source says.
 Every timing figure is at SS (0.63 V, 100 C) with 5% derates and 30 ps of
 setup uncertainty, from placement parasitics with ideal clocks, and rests on
 the SRAMs' typical-only views, so it is an estimate. Nothing is signed off
-yet: no level has been routed and taken through a whole `signoff run`.
+yet. The engine has been routed and taken through a whole `signoff run`,
+which ended in SIGNOFF FAIL (21 checks passed, 7 failed,
+`runs/sce_engine_signoff.rst`, commit `b1ddf62`). The top has not been routed.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -46,8 +48,9 @@ yet: no level has been routed and taken through a whole `signoff run`.
 | Bench | every run passes | 9 of 9 runs pass on the RTL | `signoff run --only bench` |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | `signoff run --only mutants` |
-| Static IR drop | 1.6% top, 0.4% partition | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Engine, routed and extracted | 980.4 ps at SS, hold at FF | setup -53.8 ps (77 endpoints), hold -6.4 ps at FF: fails | `runs/sce_engine_signoff.rst` |
+| Static IR drop | 1.6% top, 0.4% partition | engine 0.34% (estimate, typical-only SRAM power), top not run | same run |
+| DRC, LVS, antennas | clean | engine DRC and LVS pass, one M4 router marker left, no antenna rules in the kit; top not run | same run |
 | Control outputs after reset | never unknown | none unknown (Icarus, from an all-X start) | `make fourstate` |
 | Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); every chain flushes | `make scan-shift`, `scripts/check_floorplan.tcl` |
 
@@ -70,8 +73,13 @@ yet: no level has been routed and taken through a whole `signoff run`.
 
 - Routing, fill and GDS at both levels, the top's clock tree, and the whole
   `signoff run` at each level. The engine has its clock tree (`make
-  engine-cts`). Its detailed route had not converged when this was written
-  (`runs/sce_engine_route.rst`), so no final database or GDS exists yet.
+  engine-cts`) and a routed database, but its detailed route ends with one M4
+  spacing marker between the stacked tile buffers, so `make engine` stops at
+  the route stage until the floorplan leaves a gap there
+  (`runs/sce_engine_route.rst`). Its sign-off fails on setup, hold, clock slew
+  at the SRAM leaves, that marker, three slew pins, unbuffered scan ports,
+  the unread `test_mode` input and the top bench's fill-latency assertion in
+  gate simulation (`runs/sce_engine_signoff.rst`).
 - Hold repair, IR drop, DRC, LVS and antennas: not run.
 - The 1.06 GHz ECO rounds: not started.
 - The top was placed around the earlier 97.2 x 192.24 um partition. Its
