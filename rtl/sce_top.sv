@@ -508,8 +508,10 @@ module sce_top
       end
     end
 
+    // The reset pin gates the check as well, because gate simulation starts
+    // from random state and the synchronized reset acts two cycles after it.
     always_ff @(posedge clk) begin
-      if (!clk_rst) begin
+      if (!clk_rst && rst_n) begin
         fill_latency: assert ((engine_fill_valid[engine] && !engine_fill_kind[engine]) == issue_history[3])
           else $error("gather beat missed its fixed latency of 4 cycles to the fill port");
       end

@@ -56,3 +56,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# test_mode is part of the partition's test interface, but the engine has no
+# reset synchronizer or test multiplexer to apply it to: its reset arrives
+# already synchronized, and bypassed in capture mode, from the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine's reset comes synchronized from the top, which applies test_mode; the engine has nothing else for it to select"
