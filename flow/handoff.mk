@@ -17,22 +17,25 @@ top-views: $(TOP_VIEWS)/sce_top.lef
 
 # Write each corner in a session of its own, the slow one first
 # The slow session also writes the netlist and the clipped abstract, and the
-# two constraint sessions read its SPEF and keep the port drivers.
+# two constraint sessions read its SPEF and keep the port drivers. The chain
+# order goes along for the tester.
 $(TOP)/views.stamp: $(TOP)/$(TOP_VIEW_SOURCE) FORCE
-	@$(STAMP) $@ $< flow/top/views.tcl flow/top/outline.py flow/top/engine_ports.tcl flow/common/extract.tcl \
-		$(COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_ENGINE_LEF) $(TOP_VIEW_ENGINE_LIBS) -- $(TOP_VIEW_VARIABLES)
+	@$(STAMP) $@ $< $(TOP)/scan_chains.txt flow/top/views.tcl flow/top/outline.py flow/top/engine_ports.tcl \
+		flow/common/extract.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_ENGINE_LEF) $(TOP_VIEW_ENGINE_LIBS) \
+		-- $(TOP_VIEW_VARIABLES)
 $(TOP_VIEWS)/sce_top.lef: $(TOP)/views.stamp
 	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_ss,$(TOP_VIEW_VARIABLES) SKIP_PORT_DRIVERS=1 VIEW_CORNER=SS)
 	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_ff,$(TOP_VIEW_VARIABLES) SKIP_PORT_DRIVERS=1 VIEW_CORNER=FF)
 	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_tt,$(TOP_VIEW_VARIABLES) SKIP_PORT_DRIVERS=1 VIEW_CORNER=TT)
 	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_func,$(TOP_VIEW_VARIABLES) VIEW_CORNER=SS VIEW_MODE=func SIGNOFF_MODE=func)
 	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_shift,$(TOP_VIEW_VARIABLES) VIEW_CORNER=SS VIEW_MODE=shift SIGNOFF_MODE=shift)
+	cp $(TOP)/scan_chains.txt $(TOP_VIEWS)/sce_top_scan_chains.txt
 $(TOP_VIEWS)/sce_top.lef: private NUM_THREADS = $(HANDOFF_THREADS)
 
 # Everything that chip integration receives
 # The sign-off feed points must still sit on the final database's straps.
 handoff: top-views engine-views $(TOP)/7_final.gds $(ENGINE)/7_final.gds
-	openroad -python -no_init -no_splash -exit scripts/bump_sources.py check $(TOP)/7_final.odb
+	$(BUMP_CHECK) $(TOP)/7_final.odb
 	@ls -l $(TOP_VIEWS) $(ENGINE_VIEWS) $(TOP)/7_final.gds $(ENGINE)/7_final.gds
 
 # Rewrite the feed points of signoff/sce_top.toml from the floorplan settings

@@ -36,7 +36,7 @@ if {[info exists ::env(VIEW_MODE)]} {
     set sdc $views_dir/${level}_$::env(VIEW_MODE).sdc
     write_sdc -no_timestamp -digits 3 $sdc
     puts "views: wrote $sdc"
-    return
+    exit
 }
 
 # The chip's tree supplies the source latency, so the model carries none.
@@ -45,7 +45,7 @@ set view_name ${level}_[string tolower $corner]
 write_timing_model -library_name $view_name -cell_name $level $views_dir/$view_name.lib
 puts "views: wrote $views_dir/$view_name.lib"
 if {$corner ne "SS"} {
-    return
+    exit
 }
 
 # Write the netlist without fill and taps
