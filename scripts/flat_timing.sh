@@ -137,7 +137,7 @@ for session in "${sessions[@]}"; do
   log=$out/sta.log
   status=$(cat "$out/status" 2>/dev/null || echo none)
   echo "session: $session (log $log)"
-  grep -e '^flat:' -e '^flat-path:' "$log" | sed 's/^flat-path: /  /'
+  grep -e '^flat:' -e '^flat-path:' -e '^flat-fault:' "$log" | sed 's/^flat-path: /  /'
   while IFS= read -r line; do
     reasons+=("${line#flat-fault: }")
   done < <(grep '^flat-fault:' "$log")

@@ -1,0 +1,158 @@
+Flat timing over both levels
+============================
+
+Sign-off times each level alone, and the top reads ``sce_engine`` through
+its Liberty view, so no sign-off run times a path across the partition
+boundary with the wires of both levels. ``scripts/flat_timing.sh`` does. It
+links the two sign-off netlists (``layout/final.v`` of the engine's and the
+top's ``signoff run`` folders), reads the top's ``parasitics/CORNER.spef`` and
+the engine's once for each of ``g_engine[0..3].u_engine`` under its instance
+path, and reads ``constraints/sce_top.sdc`` with the tree built and every
+clock propagated, at 980.4 ps. The kit's R, L and SL cells and the four
+fakeram views are read for the corner, and the engine comes in as its
+netlist, never as its Liberty view. One OpenSTA session runs for each of
+``func`` and ``shift`` at SS and FF, two at a time on one thread each.
+
+Running it
+----------
+
+Run the check on the two sign-off folders (these are the defaults)::
+
+   scripts/flat_timing.sh build/signoff/sce_engine build/signoff/sce_top
+
+``--engine`` times the engine alone with ``constraints/sce_engine.sdc``, and
+``--bad`` runs the broken inputs below. Reports go to ``build/flat/LEVEL/MODE_CORNER/``
+(``sta.log``, ``setup.rpt``, ``hold.rpt`` and one report for each boundary
+direction). Each mode and corner prints lines such as::
+
+   flat: func SS parasitics unannotated 424 (424 without loads) partial 0
+   flat: func SS setup wns_ps -53.8 tns_ps -879.9 endpoints 77
+     func SS setup 1 slack_ps -53.8 from issue_group[0]_reg/QN to operand[3]_reg/D
+   flat: func SS setup top_to_engine slack_ps ... from ... to ...
+   flat: func SS setup engine_to_top slack_ps ... from ... to ...
+
+and the last line is ``flat: PASS`` or ``flat: FAIL (reasons)``, with a
+nonzero exit code on FAIL. Setup is judged at SS and hold at SS and FF. The
+run fails on any negative slack, and also when a file is missing, a link
+leaves a black box or an empty partition, a SPEF read warns, a driver with
+loads has no parasitics, the SDC errors or warns, ``check_setup`` is not
+clean, a session crashes or runs past ``FLAT_TIMEOUT`` (1800 s), or fewer
+than both modes at both corners were timed. Paths that start or end on an
+SRAM are marked as estimates, since the fakeram views are typical only.
+
+Tool traps met
+--------------
+
+The first shift run of the engine alone reported 5,462 unconstrained
+endpoints, every register behind a clock gate. With SE held at 1, OpenSTA
+disables the ICG's CLK to GCLK arc set whose condition is
+``(ENA) + (!ENA * SE)``, and the gated registers lose their clock. The script
+now writes run-time copies of the kit's sequential Liberty into
+``build/flat/lib`` with that condition removed (40 gate arcs in each file),
+and checks that it was found and removed. Shift figures then equal
+sign-off's (table below).
+
+Make exports ``CLK_PERIOD=943``, and the SDC takes the Tcl variable before the
+environment, so the session sets ``::CLK_PERIOD`` to 980.4. It also unsets
+``SKIP_PORT_DRIVERS``, which is meant only for the hand-off views.
+
+The port budgets count from the mean clock arrival (``/opt/signoff/sdc.tcl``).
+In a plain ``sta`` session that helper has no database to name the macros, so
+the SRAM clock pins count in the mean, and in a flat run the engines' 26,076
+registers count beside the top's 6,720. Port paths can therefore read a
+little apart from each level's own sign-off (0.2 to 0.3 ps on the engine).
+
+The engine alone
+----------------
+
+The engine's routed sign-off folder (``build/signoff/sce_engine``, made on
+the engine's earlier layout) was timed with ``--engine`` to prove the reading,
+the annotation check and the reports. The four sessions took 103 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff run``
+     - Flat run
+   * - func SS setup
+     - -53.8 ps, 77 endpoints, -0.88 ns in all
+     - -53.8 ps, 77 endpoints, -879.9 ps
+   * - func SS hold
+     - 3.6 ps
+     - 3.8 ps (``scan_in[6]``, a port path)
+   * - func FF hold
+     - -6.4 ps, 17 endpoints
+     - -6.4 ps, 17 endpoints, -32.7 ps
+   * - shift SS setup
+     - 5166.8 ps
+     - 5167.1 ps (``step_tile[3]``, a port path)
+   * - shift FF hold
+     - -6.4 ps
+     - -6.4 ps
+
+All 424 unannotated drivers reach no load (the tree's dummy loads, unused
+SRAM outputs and ``test_mode``).
+
+Development tops
+----------------
+
+The top's sign-off folder did not exist yet, so two development netlists
+were written from the top's databases with ``write_verilog``, the same call
+that sign-off's export makes, with SPEF estimated from placement. Their
+figures are not results. The placed top (no tree) ran all four sessions in
+881 s at about 2.8 GB a session, linked 179,612 leaf cells, found the four
+partitions, read every boundary net (0 partially annotated) and reported
+paths across the boundary in both directions.
+
+The netlist written from the top's ``5_cts.odb`` failed in every session::
+
+   flat-fault: func SS read_spef .../SS.spef: 334 warnings, first: Warning 1655: ... load_tdata[44] not connected to net port_net_275.
+   flat-fault: func SS check_setup is not clean: Warning: There are 306 combinational loops in the design.
+
+The cause is ``buffer_bare_ports`` in ``flow/common/open.tcl``. It moves each
+port to a new net ``port_net_N`` and leaves the port's name on the old net.
+Verilog joins a net to the port of the same name, so the written netlist
+shorts each port buffer. An output reads ``BUFx2_ASAP7_75t_R port_buffer_590
+(.A(unload_tdata[47]), .Y(port_net_590))`` with ``assign unload_tdata[47] =
+port_net_590``, a loop with two drivers on the port. An input buffer drives
+its own port (``port_buffer_275`` has ``.Y(load_tdata[44])``), and
+``port_net_275``, which the port should drive, has no driver. The database
+itself is consistent, so sign-off's timing on the database does not show it.
+The top's sign-off netlist is written by the same call, so the flat run is
+expected to fail the same way on it until the port's own net keeps the
+port's name.
+
+Broken inputs
+-------------
+
+``scripts/flat_timing.sh --bad`` runs each ``tests/cases/flat_*.sh``, which
+builds a broken copy of a sign-off folder and passes only when the flat run
+fails for the expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Result
+   * - ``flat_engine_truncated_spef``
+     - the engine's SS SPEF stops after 18,611 of its 37,223 nets
+     - FAIL: 18,612 driven nets without parasitics
+   * - ``flat_engine_missing_cell``
+     - one scan flop's master renamed to ``SDFHx1_ASAP7_75t_MISSING``
+     - FAIL: the link stops on Warning 199
+   * - ``flat_top_renamed_engine``
+     - ``g_engine[3].u_engine`` renamed in the top's netlist
+     - FAIL: 496 SPEF warnings, 510 driven nets without parasitics
+       (247 partially annotated)
+
+The two engine cases passed ``--bad`` on the engine's sign-off folder. The
+top case was run on the placed development top, since it needs a top folder.
+
+Not yet run
+-----------
+
+The flat run of the two sign-off folders has not run, because the top's
+sign-off folder did not exist, so no flat figure of the design is recorded
+here.
