@@ -123,6 +123,33 @@ The top's sign-off netlist is written by the same call, so the flat run is
 expected to fail the same way on it until the port's own net keeps the
 port's name.
 
+On a copy of ``5_cts.odb`` with each port's net given the port's name, and the
+old net renamed ``port_core_N``, the written netlist read cleanly: no SPEF
+warning, no partially annotated driver and ``check_setup`` clean. Its
+function-mode figures follow. They rest on placement estimates of the top's
+wires and on the engine's earlier layout, so they only show what the run
+reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst path
+     - Top to engine
+     - Engine to top
+   * - func SS setup
+     - -212.9 ps, ``scan_in[10]`` to ``g_engine[1].u_engine/u_requant.q4_product[37]_reg/SI``
+     - 138.5 ps
+     - 236.1 ps
+   * - func SS hold
+     - -11.2 ps, ``scan_in[34]`` to ``u_unload.skid[431]_reg/SI``
+     - 141.9 ps
+     - 2.3 ps
+   * - func FF hold
+     - -6.4 ps, ``u_window.g_word[8].word[102]_reg`` inside each engine, as alone
+     - -0.5 ps (``g_engine[1].u_route.engine_res_credit_reg`` to ``res_credit_q_reg``)
+     - 5.4 ps
+
 Broken inputs
 -------------
 
