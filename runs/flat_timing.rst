@@ -128,7 +128,9 @@ old net renamed ``port_core_N``, the written netlist read cleanly: no SPEF
 warning, no partially annotated driver and ``check_setup`` clean. Its
 function-mode figures follow. They rest on placement estimates of the top's
 wires and on the engine's earlier layout, so they only show what the run
-reports.
+reports. In shift mode the boundary paths read the same at FF, and the worst
+hold paths are the reset synchronizers' first stages (-37.4 ps at SS from
+``rst_n``, -14.9 ps at FF from ``apb_presetn``).
 
 .. list-table::
    :header-rows: 1

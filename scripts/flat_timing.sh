@@ -169,8 +169,29 @@ fi
 if [ "$modes" != "func shift" ] || [ "$corners" != "SS FF" ]; then
   reasons+=("only $modes at $corners timed")
 fi
-if [ ${#reasons[@]} -gt 0 ]; then
-  echo "flat: FAIL ($(IFS=';'; echo "${reasons[*]}" | sed 's/;/; /g'))"
-  exit 1
+if [ ${#reasons[@]} -eq 0 ]; then
+  echo "flat: PASS"
+  exit 0
 fi
-echo "flat: PASS"
+
+# Name each fault once, with the sessions that met it
+declare -A met_in=()
+faults=()
+for reason in "${reasons[@]}"; do
+  read -r mode corner text <<< "$reason"
+  if [[ " ${sessions[*]} " != *" $mode $corner "* ]]; then
+    text=$reason
+    mode=""
+  fi
+  if [ -z "${met_in[$text]+set}" ]; then
+    faults+=("$text")
+    met_in[$text]=""
+  fi
+  [ -n "$mode" ] && met_in[$text]+="${met_in[$text]:+, }$mode $corner"
+done
+summary=()
+for text in "${faults[@]}"; do
+  summary+=("$text${met_in[$text]:+ (${met_in[$text]})}")
+done
+echo "flat: FAIL ($(IFS=';'; echo "${summary[*]}" | sed 's/;/; /g'))"
+exit 1
