@@ -23,4 +23,4 @@ echo "case: $renamed instance renamed to g_engine[3].u_engine_moved"
 status=0
 FLAT_BUILD=$work/run FLAT_MODES=func FLAT_CORNERS=SS scripts/flat_timing.sh "$engine" "$work" > "$work/run.log" 2>&1 || status=$?
 grep -e '^flat: func SS parasitics' -e '^flat: FAIL' -e '^flat: PASS' "$work/run.log"
-[ $status -ne 0 ] && grep -q '^flat: FAIL (.*func SS \(read_spef\|parasitics\)' "$work/run.log"
+[ $status -ne 0 ] && grep -q '^flat: FAIL (.*\(read_spef .*warnings\|parasitics: [0-9]* driven nets\)' "$work/run.log"
