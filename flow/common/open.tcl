@@ -235,3 +235,47 @@ proc report_clock_tree {stage} {
     }
     puts "report: clock latency and skew in $report"
 }
+
+# Put a buffer between each signal port and the cells behind it where none
+# stands. The scan ports are stitched after synthesis and met a flop
+# directly (sign-off's port_buffers item), so each port without a buffer of
+# its own gets one, placed at the port and legalized later. The port moves
+# to a new net; the old net keeps its name and its cells.
+proc buffer_bare_ports {buffer_cell skip_ports} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} {
+        error "ports: no master $buffer_cell"
+    }
+    set added {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || $name in $skip_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0 || [llength [$net getBTerms]] != 1} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+        set index [llength $added]
+        set inst [odb::dbInst_create $block $master "port_buffer_$index"]
+        set port_net [odb::dbNet_create $block "port_net_$index"]
+        $bterm connect $port_net
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$inst findITerm A] connect $port_net
+            [$inst findITerm Y] connect $net
+        } else {
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $port_net
+        }
+        set box [$bterm getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        lappend added $name
+    }
+    puts "ports: [llength $added] ports buffered: [lrange $added 0 9]"
+    return $added
+}

@@ -81,11 +81,20 @@ set core_right [expr {$margin + $core_width}]
 set middle [expr {$margin + $core_height / 2}]
 set tile_height 46.8
 set tile_width 33.25
-set y [snap_up [expr {$middle - $tile_height}] 2.16]
+# The two tile buffers stand a gap apart: stacked flush, the upper one's
+# first read-data pin lay 48 nm above the shared edge, within M4 spacing of
+# the lower one's obstruction, and the router could not reach it legally
+# (runs/sce_engine_route.rst). The gap is blocked for placement.
+set y [snap_up [expr {$middle - $tile_height - $floorplan_tile_gap / 2}] 2.16]
+set gap_bottom [expr {$y + $tile_height}]
 foreach name $tile_buffers {
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY
-    set y [expr {$y + $tile_height}]
+    set y [snap_up [expr {$y + $tile_height + $floorplan_tile_gap}] 2.16]
 }
+set gap_top [snap_up [expr {$gap_bottom + $floorplan_tile_gap}] 2.16]
+set gap_box [list $core_left $gap_bottom [expr {$core_left + $tile_width + [lindex $floorplan_macro_halo 0]}] $gap_top]
+odb::dbBlockage_create $block {*}[lmap v $gap_box {expr {round($v * $dbu)}}]
+puts [format "floorplan: tile buffers %.3f um apart, gap blocked for placement" [expr {$gap_top - $gap_bottom}]]
 set y [snap_up [expr {$middle - $tile_height / 2}] 2.16]
 place_macro -macro_name [lindex $partial_sums 0] \
     -location [list [expr {$core_right - $tile_width}] $y] -orientation R0

@@ -9,6 +9,9 @@ foreach tie [list $synth_tie_low $synth_tie_high] {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout $library/$cell/$port
 }
+
+# Buffer the ports that meet a cell directly (the stitched scan ports)
+buffer_bare_ports [lindex $synth_buffer 0] [list $cts_clock_port]
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -35,8 +35,14 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -delay_buffer_derate $cts_delay_buffer_derate
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Hang each SRAM on the leaf net of its nearest flop
+# Give each SRAM a clock buffer of its own beside its nearest flop's leaf
+# A clock pin hung on a leaf net loaded that leaf's buffer as much as its 16
+# flops did, and the leaf's clock slew reached 76 ps against 60
+# (runs/sce_engine_signoff.rst). The SRAM's buffer is a copy of the leaf
+# buffer, driven by the same parent net, so the SRAM is clocked with the
+# flops around it.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -54,9 +60,25 @@ foreach {iterm flop_clock_pins} $sram_clock_pins {
         }
     }
     set leaf [$best getNet]
-    $iterm connect $leaf
-    puts [format "cts: %s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] $cts_sram_clock_pin \
-              [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] \
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set leaf_master [[$leaf_buffer getMaster] getName]
+    if {![string match BUF* $leaf_master]} {
+        error "cts: leaf [$leaf getName] is driven by $leaf_master, not a buffer"
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set sram [$iterm getInst]
+    set name [$sram getName]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${name}_clkbuf"]
+    set clock_net [odb::dbNet_create $block "${name}_clk"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $clock_net
+    $iterm connect $clock_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "cts: %s/%s has its own %s on %s, beside leaf %s (%.1f um from %s)" $name $cts_sram_clock_pin \
+              $leaf_master [$parent getName] [$leaf getName] [expr {$best_distance / double($dbu)}] \
               [[$best getInst] getName]]
 }
 estimate_parasitics -placement

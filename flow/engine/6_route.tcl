@@ -1,19 +1,10 @@
-# sce_engine routing
+# sce_engine detailed route
 
 source flow/common/open.tcl
 set ::clock_tree_built 1
-open_checkpoint $level_dir/5_cts.odb
+open_checkpoint $level_dir/6_1_groute.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
-set_global_routing_layer_adjustment $flow_signal_layers $route_layer_adjustment
-
-# Route globally and stop on overflow
-global_route -congestion_iterations 50 -guide_file $level_dir/6_route.guide \
-    -congestion_report_file $level_dir/reports/6_1_groute_congestion.rpt
-estimate_parasitics -global_routing
-report_stage 6_1_groute
-report_corners 6_1_groute
-write_checkpoint 6_1_groute.odb
 
 # Check antennas
 # The kit's technology LEF carries no antenna rules, so this is expected to

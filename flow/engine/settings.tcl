@@ -45,6 +45,8 @@ set floorplan_margin 1.08
 set floorplan_macro_halo {2.0 2.0}
 set floorplan_partial_sum_pattern *u_psum*
 set floorplan_weight_lift 10.0
+# Gap between the stacked tile buffers, one placement band of 2.16 um
+set floorplan_tile_gap 2.16
 set floorplan_pin_inset 4.0
 set floorplan_pin_max_tracks 8
 set floorplan_pin_groups {
@@ -86,6 +88,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 16
 set cts_cluster_diameter 30
 set cts_sram_clock_pin clk
+set cts_clock_port clk
 
 # The builder balances the ungated registers against the clock gates'
 # branches with delay buffers, and at full strength it put them about 50 ps
@@ -103,6 +106,13 @@ set cts_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 # of the partial-sum memory and the tile buffers, while the block as a whole
 # used 24% of its tracks. A derating of 0.1 routes it without overflow.
 set route_layer_adjustment 0.1
+
+# Repair on global-route parasitics. The hold margin covers the 6 ps that
+# the flat run reads worse than the block, and the spread between global
+# route and extraction (the routed engine read FF hold 6.4 ps worse than its
+# placement-time repair had left it).
+set route_setup_margin 0
+set route_hold_margin 10
 
 # Finishing
 set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
