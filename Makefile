@@ -33,7 +33,7 @@ $(5) LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SETTINGS=$(3) \
 	> /dev/null || { tail -20 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
 endef
 
-.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-gplace engine-place engine-cts engine-route \
+.PHONY: all engine engine-synth engine-floorplan engine-pdn engine-gplace engine-place engine-cts engine-groute engine-route \
 	engine-final engine-views engine-signoff engine-report engine-picture ci-engine FORCE
 all: engine
 
@@ -55,6 +55,7 @@ engine-pdn: $(ENGINE)/3_pdn.odb
 engine-gplace: $(ENGINE)/4_1_gplace.odb
 engine-place: $(ENGINE)/4_place.odb
 engine-cts: $(ENGINE)/5_cts.odb
+engine-groute: $(ENGINE)/6_1_groute.odb
 engine-route: $(ENGINE)/6_route.odb
 engine-final: $(ENGINE)/7_final.gds
 engine-views: $(ENGINE)/views/sce_engine.lef
@@ -92,7 +93,12 @@ $(ENGINE)/5_cts.stamp: $(ENGINE)/4_place.odb FORCE
 $(ENGINE)/5_cts.odb: $(ENGINE)/5_cts.stamp
 	$(call run_stage,sce_engine,flow/engine/5_cts.tcl,$(ENGINE_SETTINGS),5_cts)
 
-$(ENGINE)/6_route.stamp: $(ENGINE)/5_cts.odb FORCE
+$(ENGINE)/6_1_groute.stamp: $(ENGINE)/5_cts.odb FORCE
+	@$(STAMP) $@ $< flow/engine/6_1_groute.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+$(ENGINE)/6_1_groute.odb: $(ENGINE)/6_1_groute.stamp
+	$(call run_stage,sce_engine,flow/engine/6_1_groute.tcl,$(ENGINE_SETTINGS),6_1_groute)
+
+$(ENGINE)/6_route.stamp: $(ENGINE)/6_1_groute.odb FORCE
 	@$(STAMP) $@ $< flow/engine/6_route.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
 $(ENGINE)/6_route.odb: $(ENGINE)/6_route.stamp
 	$(call run_stage,sce_engine,flow/engine/6_route.tcl,$(ENGINE_SETTINGS),6_route)
@@ -151,7 +157,7 @@ runs/sce_engine_placed.png: $(ENGINE)/4_place.odb
 runs/sce_engine_routed.png: $(ENGINE)/7_final.gds
 	$(PYTHON_EXE) flow/common/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 600 1200 \
 		20/0 30/0 40/0 50/0
-runs/sce_engine_congestion.png: $(ENGINE)/6_route.odb
+runs/sce_engine_congestion.png: $(ENGINE)/5_cts.odb
 	LEVEL=sce_engine LEVEL_DIR=$(ENGINE) SETTINGS=$(ENGINE_SETTINGS) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init -no_splash -threads $(NUM_THREADS) -log $(ENGINE)/logs/congestion.log \
 		flow/engine/congestion.tcl > /dev/null
@@ -160,6 +166,13 @@ FORCE:
 
 # sce_top
 include flow/top.mk
+
+# Sign-off of the final top, and the whole build with every sign-off run
+.PHONY: top-signoff signoff
+top-signoff: $(TOP)/7_final.gds
+	signoff run signoff/sce_top.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_top
+signoff:
+	scripts/signoff.sh
 
 # Continuous integration: the checks that run on every landing
 .PHONY: ci
