@@ -55,7 +55,11 @@ if {$mode eq "shift"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without drivers, since
+# write_timing_model would count the clock port's driver into every arc.
+if {![info exists ::env(SKIP_PORT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Ports by clock

@@ -9,13 +9,17 @@ ENGINE_VIEWS ?= $(ENGINE)/views
 TOP_ENGINE_LEF := $(ENGINE_VIEWS)/sce_engine.lef
 export ENGINE_VIEWS
 
-.PHONY: top top-synth top-floorplan top-pdn top-gplace top-place
-top: top-place
+.PHONY: top top-synth top-floorplan top-pdn top-gplace top-place top-cts top-groute top-route top-final
+top: top-final
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-gplace: $(TOP)/4_1_gplace.odb
 top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/6_1_groute.odb
+top-route: $(TOP)/6_route.odb
+top-final: $(TOP)/7_final.gds
 
 $(TOP)/1_synth.stamp: FORCE
 	@$(STAMP) $@ flow/synth/synth.tcl flow/common/kit.tcl $(TOP_SETTINGS) $(TOP_RTL_LIST) \
@@ -46,6 +50,31 @@ $(TOP)/4_place.stamp: $(TOP)/4_1_gplace.odb FORCE
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run_stage,sce_top,flow/top/4_place.tcl,$(TOP_SETTINGS),4_place)
 
+# Clock tree, routing and finishing, one stage a checkpoint
+define top_stage
+$(TOP)/$(1).stamp: $(TOP)/$(2).odb FORCE
+	@$$(STAMP) $$@ $$< flow/top/$(1).tcl flow/top/engine_ports.tcl $(3) $$(COMMON) $$(TOP_SETTINGS) $$(TOP_SDC) \
+		$$(TOP_ENGINE_LIBS) -- CLK_PERIOD=$$(CLK_PERIOD)
+$(TOP)/$(1).odb: $(TOP)/$(1).stamp
+	$$(call run_stage,sce_top,flow/top/$(1).tcl,$$(TOP_SETTINGS),$(1))
+endef
+TOP_ENGINE_LIBS = $(foreach corner,ss ff,$(ENGINE_VIEWS)/sce_engine_$(corner).lib)
+$(eval $(call top_stage,5_cts,4_place))
+$(eval $(call top_stage,6_1_groute,5_cts))
+$(eval $(call top_stage,6_route,6_1_groute))
+$(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl))
+
+# Stream the top with the partition's own layout
+ENGINE_GDS ?= $(ENGINE)/7_final.gds
+TOP_LEFS := $(ENGINE_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef $(TOP_ENGINE_LEF)
+$(TOP)/7_final.gds: $(TOP)/7_final.odb $(ENGINE_GDS) flow/common/gds.py
+	@echo "gds: sce_top"
+	$(PYTHON_EXE) flow/common/gds.py sce_top $(TOP)/7_final.def $@.part \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(KIT_GDS) $(ENGINE_GDS) \
+		--empty fakeram7_64x256 fakeram7_128x64 fakeram_256x128 fakeram7_256x32 \
+		> $(TOP)/logs/7_gds.log || { tail -20 $(TOP)/logs/7_gds.log; exit 1; }
+	mv $@.part $@
+
 # Timing of the placed top in both modes, at the implementation period and at sign-off's
 .PHONY: top-report top-picture
 top-report: $(TOP)/4_place.odb
@@ -60,4 +89,5 @@ runs/sce_top_placed.png: $(TOP)/4_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/top/picture.tcl
 
 # The top runs beside the engine, so its stages take their own thread count.
-$(TOP)/2_floorplan.odb $(TOP)/3_pdn.odb $(TOP)/4_1_gplace.odb $(TOP)/4_place.odb top-report: NUM_THREADS = $(TOP_THREADS)
+$(foreach stage,2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_groute 6_route 7_final,$(TOP)/$(stage).odb) top-report: \
+	NUM_THREADS = $(TOP_THREADS)

@@ -12,6 +12,9 @@ foreach tie [list $synth_tie_low $synth_tie_high] {
     repair_tie_fanout $library/$cell/$port
 }
 
+# Buffer the ports that meet a cell directly (the stitched scan ports)
+buffer_bare_ports [lindex $synth_buffer 0] $cts_clock_ports
+
 # Repair slew, capacitance and fanout
 # repair_design leaves nets under case analysis alone, so the test controls,
 # which reach every scan flop and reset bypass, are released while it runs.

@@ -27,8 +27,8 @@ set flow_corners {SS FF}
 set flow_macros $synth_macros
 set flow_block_lefs [list $engine_views/sce_engine.lef]
 set flow_tap_cell TAPCELL_ASAP7_75t_R
-set flow_signal_layers M1-M7
-set flow_clock_layers M2-M7
+set flow_signal_layers M2-M7
+set flow_clock_layers M4-M7
 
 # Floorplan
 set floorplan_margin 1.08
@@ -64,3 +64,27 @@ set place_slvt_cells *_ASAP7_75t_SL
 set place_setup_margin 0
 set place_max_utilization 70
 set place_slvt_budget 25
+
+# Clock tree
+# The partitions' clock pins stay on the tree, which starts them early by
+# their own insertion delay from the views. The SRAMs leave it and each gets
+# a buffer of its own beside its nearest register leaf.
+set cts_wire_layers {M5 M6}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 16
+set cts_cluster_diameter 30
+set cts_sram_clock_pin clk
+set cts_clock_ports {clk apb_pclk}
+set cts_delay_buffer_derate 0.5
+set cts_hold_margin 6
+set cts_hold_buffer_percent 40
+set cts_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set route_layer_adjustment 0.2
+set route_setup_margin 0
+set route_hold_margin 10
+
+# Finishing
+set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,43 @@
+# sce_top global route and repair on its parasitics
+
+source flow/common/open.tcl
+source flow/top/engine_ports.tcl
+set ::clock_tree_built 1
+open_checkpoint $level_dir/5_cts.odb
+read_engine_views
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+set_global_routing_layer_adjustment $flow_signal_layers $route_layer_adjustment
+
+# Route globally
+global_route -congestion_iterations 50 \
+    -congestion_report_file $level_dir/reports/6_1_groute_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_1_groute_first
+report_corners 6_1_groute_first
+
+# Repair on global-route parasitics
+# Each repair is followed by legalization and an incremental global route of
+# the nets that it touched.
+proc reroute_touched {} {
+    global level_dir
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $level_dir/reports/6_1_groute_congestion.rpt
+    estimate_parasitics -global_routing
+}
+repair_design
+reroute_touched
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization $place_max_utilization
+unset_dont_use [get_lib_cells $cts_hold_cells]
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $place_max_utilization \
+    -max_buffer_percent $cts_hold_buffer_percent
+set_dont_use [get_lib_cells $cts_hold_cells]
+reroute_touched
+check_placement -verbose
+global_connect
+check_supplies
+report_stage 6_1_groute
+report_corners 6_1_groute
+check_slvt_share $place_slvt_budget
+write_checkpoint 6_1_groute.odb
