@@ -2,7 +2,7 @@
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks fourstate scan-shift fourstate-bad scan-shift-bad
+.PHONY: checks fourstate scan-shift scan-shift-final fourstate-bad scan-shift-bad
 checks: fourstate scan-shift
 
 fourstate:
@@ -11,6 +11,10 @@ fourstate:
 # The placed databases come from engine-place and top-place, which this does not rebuild.
 scan-shift:
 	CHECKS_BUILD=$(CHECKS) scripts/scan_shift.sh sce_engine sce_top
+
+# The same run on the final databases of engine-final and top-final
+scan-shift-final:
+	CHECKS_BUILD=$(CHECKS)/final SCAN_STAGE=7_final scripts/scan_shift.sh sce_engine sce_top
 
 # Show that each check fails on a broken input
 # The four-state run gets an APB register file whose IRQ_ENABLE has lost its

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Scan shift run on the placed netlists
-# Usage: scripts/scan_shift.sh [LEVEL ...]
+# Scan shift run on the placed or final netlists
+# Usage: scripts/scan_shift.sh [LEVEL ...]; SCAN_STAGE=7_final takes the final databases (default 4_place)
 # SCAN_BREAK="CHAIN POSITION" joins that flop's SI to its predecessor's, to show a broken chain.
 set -euo pipefail
 
@@ -8,6 +8,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${CHECKS_BUILD:-$root/build/checks}/scan
 source_dir=${SCAN_SOURCE:-$root/build}
 threads=${SCAN_THREADS:-4}
+stage=${SCAN_STAGE:-4_place}
 cd "$root"
 
 fail() {
@@ -48,16 +49,16 @@ for level in $levels; do
   echo "level: $level"
 
   # copy the placed database and its chains, which the flow may be rewriting
-  database=$source_dir/$level/4_place.odb
+  database=$source_dir/$level/$stage.odb
   chains=$source_dir/$level/scan_chains.txt
   [ -f "$database" ] || fail "$level: no placed database $database"
   [ -f "$chains" ] || fail "$level: no chain file $chains"
   [ "$chains" -nt "$database" ] && fail "$level: $chains is newer than $database, so the placement is stale"
-  cp "$database" "$work/4_place.odb"
+  cp "$database" "$work/source.odb"
   cp "$chains" "$work/scan_chains.txt"
 
   # write the netlist and black boxes for the macros and partitions
-  SCAN_DB=$work/4_place.odb SCAN_CHAINS=$work/scan_chains.txt SCAN_NETLIST=$work/netlist.v SCAN_STUBS=$work/stubs.v \
+  SCAN_DB=$work/source.odb SCAN_CHAINS=$work/scan_chains.txt SCAN_NETLIST=$work/netlist.v SCAN_STUBS=$work/stubs.v \
     openroad -no_init -no_splash -exit -threads "$threads" -log "$work/netlist.log" scripts/scan_shift.tcl > "$work/netlist.out" 2>&1 \
     || { tail -n 20 "$work/netlist.out"; fail "$level: openroad could not write the netlist"; }
   grep '^netlist:' "$work/netlist.log"

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Full build and sign-off
+# Runs every level to GDS and its views, the sign-off command on each level,
+# and the project's own checks on the final databases. Every step runs even
+# when an earlier one fails, and the summary gives each step's result and time.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+threads=${NUM_THREADS:-8}
+logs=$build/signoff_logs
+mkdir -p "$logs"
+summary=$logs/summary.txt
+: > "$summary"
+failed=0
+started=$(date +%s)
+
+# Run one step and record its result
+step() {
+  local name=$1
+  shift
+  local begin=$(date +%s)
+  echo "signoff: $name"
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  local verdict=PASS
+  [ $status -eq 0 ] || { verdict=FAIL; failed=$((failed + 1)); }
+  local last
+  last=$(tail -n 1 "$logs/$name.log")
+  printf '%-18s %s %6d s  %s\n' "$name" "$verdict" $(($(date +%s) - begin)) "$last" | tee -a "$summary"
+}
+
+# Engine to GDS and views, then its sign-off
+step engine make engine NUM_THREADS="$threads"
+step engine_signoff signoff run signoff/sce_engine.toml -j "$threads" --out "$build/signoff/sce_engine"
+
+# Top to GDS and views, then its sign-off
+step top make top-final top-views NUM_THREADS="$threads" TOP_THREADS="$threads"
+step top_signoff signoff run signoff/sce_top.toml -j "$threads" --out "$build/signoff/sce_top"
+
+# Own checks on the final databases
+step flat_timing make flat-timing
+step fourstate make fourstate
+step scan_shift make scan-shift-final
+for level in sce_engine sce_top; do
+  step ${level}_floorplan env LEVEL=$level CHECK_DB="$build/$level/7_final.odb" \
+    CHECK_CHAINS="$build/$level/scan_chains.txt" \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+  step ${level}_slvt env CHECK_DB="$build/$level/7_final.odb" \
+    openroad -no_init -no_splash -exit scripts/check_slvt.tcl
+done
+
+echo "signoff: $failed steps failed, $(($(date +%s) - started)) s in all" | tee -a "$summary"
+[ $failed -eq 0 ]
