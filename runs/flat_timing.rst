@@ -176,8 +176,9 @@ fails for the expected reason.
      - FAIL: 496 SPEF warnings, 510 driven nets without parasitics
        (247 partially annotated)
 
-The two engine cases passed ``--bad`` on the engine's sign-off folder. The
-top case was run on the placed development top, since it needs a top folder.
+All three failed as they must in one ``--bad`` run on the engine's sign-off
+folder and, for the top case, the development netlist from ``5_cts.odb`` with
+the port nets renamed, since no top sign-off folder existed.
 
 Not yet run
 -----------
