@@ -133,6 +133,10 @@ also fail on this database, because the VDD column at x = 425 um is new.
 What ran
 --------
 
+The make runs used ``BUILD=build/handoff/mk`` with links to the top's
+databases and ``-o`` on the source database, so that nothing under
+``build/sce_top`` was written or rebuilt.
+
 .. list-table::
    :header-rows: 1
 
@@ -142,9 +146,9 @@ What ran
    * - ``make top-views`` (build folder ``build/handoff/mk``)
      - ``4_place.odb`` of the 439.02 x 447.66 um floorplan
      - all five sessions, LEF check passed, 689 LEF pins equal the Liberty's
-   * - SS, FF and SS ``func`` sessions by hand
-     - ``5_cts.odb``
-     - written, LEF check passed
+   * - ``make top-views`` (the same folder)
+     - ``5_cts.odb`` written at 05:36 UTC, with the clock tree
+     - all five sessions in 4 min 16 s on 3 threads, LEF check passed
    * - ``bump_sources.py check``
      - ``3_pdn.odb``
      - passed
@@ -152,10 +156,26 @@ What ran
      - ``3_pdn.odb``
      - every case failed as expected
 
-On the placed database, ``load_tready`` leaves ``clk`` after 268.8 ps at SS,
-194.8 ps at TT and 152.3 ps at FF (smallest load), with ideal clocks. On the
-database with the clock tree the SS figure was 908.4 ps and the FF one
-580.5 ps, which include the tree's insertion delay of 552 to 861 ps.
+The clock-to-output arc of ``load_tready`` at the smallest load shows that
+each corner's view has its own delays, and that the views of a database with
+the tree include its insertion delay (389 to 654 ps at ``clk``'s registers,
+from ``reports/5_cts_clock.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - SS
+     - TT
+     - FF
+   * - ``4_place.odb``, ideal clocks
+     - 268.8 ps
+     - 194.8 ps
+     - 152.3 ps
+   * - ``5_cts.odb``
+     - 819.5 ps
+     - 642.9 ps
+     - 541.7 ps
 
 The views have not yet been written from ``7_final.odb``, so the extraction
 and SPEF path of ``views.tcl`` has not run, and ``make handoff`` has not run.
