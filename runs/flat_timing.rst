@@ -121,7 +121,8 @@ its own port (``port_buffer_275`` has ``.Y(load_tdata[44])``), and
 itself is consistent, so sign-off's timing on the database does not show it.
 The top's sign-off netlist is written by the same call, so the flat run is
 expected to fail the same way on it until the port's own net keeps the
-port's name.
+port's name. The top's later ``6_1_groute.odb`` still has 649 ports on
+``port_net_N`` nets, 640 of them beside an old net of the port's name.
 
 On a copy of ``5_cts.odb`` with each port's net given the port's name, and the
 old net renamed ``port_core_N``, the written netlist read cleanly: no SPEF
