@@ -160,7 +160,7 @@ runs/sce_engine_routed.png: $(ENGINE)/7_final.gds
 runs/sce_engine_congestion.png: $(ENGINE)/5_cts.odb
 	LEVEL=sce_engine LEVEL_DIR=$(ENGINE) SETTINGS=$(ENGINE_SETTINGS) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init -no_splash -threads $(NUM_THREADS) -log $(ENGINE)/logs/congestion.log \
-		flow/engine/congestion.tcl > /dev/null
+		flow/common/congestion.tcl > /dev/null
 
 FORCE:
 

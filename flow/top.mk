@@ -83,8 +83,15 @@ top-report: $(TOP)/4_place.odb
 	$(call run_stage,sce_top,flow/top/report.tcl,$(TOP_SETTINGS),report_func_signoff,\
 		SIGNOFF_MODE=func REPORT_SOURCE=4_place.odb CLK_PERIOD=980.4)
 
-# Picture of the placed top
-top-picture: runs/sce_top_placed.png
+# Pictures of the placed and routed top and of its global route's congestion
+top-picture: runs/sce_top_placed.png runs/sce_top_routed.png runs/sce_top_congestion.png
+runs/sce_top_routed.png: $(TOP)/7_final.gds
+	$(PYTHON_EXE) flow/common/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 1200 1200 \
+		20/0 30/0 40/0 50/0 60/0 70/0
+runs/sce_top_congestion.png: $(TOP)/5_cts.odb
+	LEVEL=sce_top LEVEL_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP)/logs/congestion.log \
+		flow/common/congestion.tcl > /dev/null
 runs/sce_top_placed.png: $(TOP)/4_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/top/picture.tcl
 

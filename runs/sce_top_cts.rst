@@ -1,0 +1,80 @@
+sce_top: placement around the grown partition and the clock tree
+================================================================
+
+The top was placed again around the partition of 100.66 x 198.72 um, with
+the engine's views from its first routed run, and given its clock tree with
+``make top-cts`` (commit ``a72af55`` and the working trees before it) on 6
+threads. Timing is at SS with placement parasitics and 943 ps, and rests on
+the partition's Liberty view and the SRAMs' typical-only views, so every
+figure here is an estimate.
+
+Placement
+---------
+
+The floorplan derives the die from the partition's LEF::
+
+   floorplan: partition 100.66 x 198.72 um, channel 6.0 um, leg 219.31 x 208.72 um
+   floorplan: die 439.02 x 447.66 um, notch from (219.71, 238.94)
+
+Placement now puts a buffer on every port that met a cell directly
+(649 ports), and the placed top ends at -5.6 ps (TNS -16.8 ps) with 34,030
+cells, against -29.5 ps on the earlier floorplan. The hub is 14.0% full and
+the strip 3.9%. The port stages of E2 and E3 all stand in the strip, within
+6.8 um of their pins.
+
+Clock tree
+----------
+
+The first tree left the partitions' clock pins on the net, so that the tree
+builder would start them early by the clock tree delay in their view
+(290 ps at SS). It did, but by building the partitions a macro tree of their
+own and delaying the register tree to meet it::
+
+   Clock clk     min 552.4 (u_load.beat[41]_reg)   max 861.1 (engine_step_tile[8]_reg)   skew 308.7
+   g_engine[0..3].u_engine/clk at 424.8 to 461.3 ps
+
+After repair that tree stood at -76.4 ps. Its worst paths were the stream
+ports, whose budgets follow the registers' mean arrival while the stream
+registers were clocked up to 190 ps before it.
+
+The tree is now built for the registers alone. The partitions' clock pins
+are held off it, like the SRAMs', and each partition is then driven through
+a chain of buffers, one every 60 um, from the tree net whose arrival plus
+the chain's comes closest to the registers' mean less the view's delay. The
+registers' mean fell to 565 ps::
+
+   cts: 6407 sinks on clk, mean arrival 565.4 ps at SS
+   cts: partition insertion delay 289.9 ps, pin target 275.5 ps
+   cts: g_engine[0].u_engine/clk starts at 328.5 ps, its registers at about 618.4 ps against the mean 565.4 ps
+   cts: g_engine[1].u_engine/clk starts at 358.7 ps, its registers at about 648.6 ps against the mean 565.4 ps
+   cts: g_engine[2].u_engine/clk starts at 309.3 ps, its registers at about 599.2 ps against the mean 565.4 ps
+   cts: g_engine[3].u_engine/clk starts at 374.4 ps, its registers at about 664.3 ps against the mean 565.4 ps
+
+A chain's stage was estimated at 25 ps and came out nearer 35 ps, so the
+partitions start 34 to 99 ps later than the target. The registers still
+spread from 389 to 654 ps (265 ps), over the whole tree rather than between
+gated and free branches: the gated groups alone range from 490 ps (the load
+beat registers on the west edge) to 600 ps (the scatter buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree at 943 ps
+     - Partitions on the tree
+     - Partitions on chains
+   * - Setup WNS, TNS at SS after repair (ps)
+     - -76.4, -540.4
+     - -40.5, -89.7
+   * - Hold WNS at SS, FF after repair (ps)
+     - +6.3, +5.1
+     - -9.2, +4.2
+   * - Registers' arrival at SS (ps)
+     - 552 to 861
+     - 389 to 654
+   * - Cells, SLVT share
+     - 38,284, 1.1%
+     - 36,886, 2.5%
+
+Open: the chains' delay is still estimated rather than measured while they
+are laid, and the register tree's own spread costs the stream ports most of
+their margin. Both bear on the 943 ps round.
