@@ -104,7 +104,7 @@ $(ENGINE)/6_route.odb: $(ENGINE)/6_route.stamp
 	$(call run_stage,sce_engine,flow/engine/6_route.tcl,$(ENGINE_SETTINGS),6_route)
 
 $(ENGINE)/7_final.stamp: $(ENGINE)/6_route.odb FORCE
-	@$(STAMP) $@ $< flow/engine/7_final.tcl flow/common/extract.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+	@$(STAMP) $@ $< flow/engine/7_final.tcl flow/common/extract.tcl flow/common/ports.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
 $(ENGINE)/7_final.odb: $(ENGINE)/7_final.stamp
 	$(call run_stage,sce_engine,flow/engine/7_final.tcl,$(ENGINE_SETTINGS),7_final)
 

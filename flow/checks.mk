@@ -31,3 +31,16 @@ scan-shift-bad:
 	if CHECKS_BUILD=$(CHECKS)/bad SCAN_BREAK="3 400" scripts/scan_shift.sh sce_engine; then \
 		echo "FAIL the scan shift run passed a broken chain"; exit 1; fi
 	@echo "PASS the scan shift run failed on a broken chain"
+
+# Flat timing of sce_top and its four partitions from both levels' sign-off runs
+.PHONY: flat-timing flat-timing-engine flat-timing-bad
+flat-timing:
+	FLAT_BUILD=$(BUILD)/flat scripts/flat_timing.sh $(BUILD)/signoff/sce_engine $(BUILD)/signoff/sce_top
+
+# The engine alone, from its own sign-off run
+flat-timing-engine:
+	FLAT_BUILD=$(BUILD)/flat scripts/flat_timing.sh --engine $(BUILD)/signoff/sce_engine
+
+# Show that the flat run fails on a cut SPEF, an unknown cell and a renamed partition
+flat-timing-bad:
+	FLAT_BUILD=$(BUILD)/flat scripts/flat_timing.sh --bad $(BUILD)/signoff/sce_engine $(BUILD)/signoff/sce_top

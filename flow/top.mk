@@ -62,7 +62,7 @@ TOP_ENGINE_LIBS = $(foreach corner,ss ff,$(ENGINE_VIEWS)/sce_engine_$(corner).li
 $(eval $(call top_stage,5_cts,4_place))
 $(eval $(call top_stage,6_1_groute,5_cts))
 $(eval $(call top_stage,6_route,6_1_groute))
-$(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl))
+$(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl flow/common/ports.tcl))
 
 # Stream the top with the partition's own layout
 ENGINE_GDS ?= $(ENGINE)/7_final.gds

@@ -1,7 +1,9 @@
 # Netlist for the scan shift run
 
+source flow/common/ports.tcl
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
+name_port_nets
 
 # Drop taps, fill and other cells without logic
 set removed 0

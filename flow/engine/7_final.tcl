@@ -2,8 +2,10 @@
 
 source flow/common/open.tcl
 source flow/common/extract.tcl
+source flow/common/ports.tcl
 set ::clock_tree_built 1
 open_checkpoint $level_dir/6_route.odb
+name_port_nets
 set_propagated_clock [all_clocks]
 
 # Fill every gap in the rows

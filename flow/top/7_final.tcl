@@ -3,9 +3,11 @@
 source flow/common/open.tcl
 source flow/top/engine_ports.tcl
 source flow/common/extract.tcl
+source flow/common/ports.tcl
 set ::clock_tree_built 1
 open_checkpoint $level_dir/6_route.odb
 read_engine_views
+name_port_nets
 set_propagated_clock [all_clocks]
 
 # Fill every gap in the rows

@@ -1,0 +1,23 @@
+# Port net names
+
+# Give each port's net the port's name
+# buffer_bare_ports moves a buffered port to a new net and leaves the port's
+# name on the inner one. A Verilog netlist joins a net to the port of the
+# same name, which would short the buffer, so the names are swapped before
+# any netlist is written.
+proc name_port_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getName] eq $name} continue
+        set inner [$block findNet $name]
+        if {$inner ne "NULL"} {
+            $inner rename "[$net getName]_core"
+        }
+        $net rename $name
+        incr renamed
+    }
+    puts "ports: $renamed port nets renamed after their ports"
+}
