@@ -11,17 +11,25 @@ in *Gooseberry-SCE plan*.
 Outline
 -------
 
-The block is an L. Its bounding box is planned at about 425 x 430 um, and
-the northeast corner of the box, about 212 x 200 um or a quarter of it, is a
-notch left free for the video decoder. The hand-off LEF gives the bounding box as the macro's size and
-declares the L with shapes on the OVERLAP layer, so the chip-level placer can
-put the decoder in the notch without an overlap. The notch holds no cell,
-wire, strap, pin or obstruction of the block, on any layer.
+The block is an L. Its bounding box is 439.02 x 447.66 um, and the
+northeast corner of the box, from (219.71, 238.94) um to the top right
+(219.31 x 208.72 um, 23% of the box), is a notch left free for the video
+decoder. The block itself covers 150,757 um2. The hand-off LEF gives the
+bounding box as the macro's size and declares the L with shapes on the
+OVERLAP layer, so the chip-level placer can put the decoder in the notch
+without an overlap. The notch holds no cell, wire, strap, pin or obstruction
+of the block, on any layer.
 
-The exact outline and the notch corner are in the hand-off LEF, and the
-placement run under ``runs/`` records how they were derived. The pin sides
-below hold for the block in its drawn orientation. If you mirror or rotate a
-copy, the notch and the pin edges move with it.
+The kit's technology LEF has its OVERLAP layer commented out. Your chip's
+technology LEF must define ``LAYER OVERLAP TYPE OVERLAP``, or OpenROAD drops
+the outline (and every statement after it) with a warning. The outline is
+therefore the last statement of the macro.
+
+The outline follows from the partition (100.66 x 198.72 um): a leg holds two
+partitions with a 6 um channel between them and 6 um beside and 5 um above
+and below them, and the die is two legs wide and two legs plus a 30 um strip
+high. The pin sides below hold for the block in its drawn orientation. If
+you mirror or rotate a copy, the notch and the pin edges move with it.
 
 Pins
 ----
@@ -40,9 +48,8 @@ Pins
    * - North, east and the two inner edges that face the notch
      - none
 
-The west pins are planned on M4 and the south pins on M5, and the hand-off
-LEF records the layers actually used. The block routes its signals on M1 to
-M7 and its power mesh on M8 and M9, so it leaves no routing layer free for
+The west pins are on M4 and the south pins on M5. The block routes its
+signals on M2 to M7 and its power mesh on M8 and M9, so it leaves no routing layer free for
 chip wiring over it. Each output comes from a register, except ``scan_out``
 in shift mode. Sign-off times every port with a BUFx4 driver and a 10 fF
 load.
@@ -113,7 +120,8 @@ belong to the engines (eight each, engine ``e`` on bits ``8e`` to
 ``8e + 7``), chains 32 to 39 to the top's ``clk`` domain, and chain 40 to the
 ``apb_pclk`` domain. No chain mixes the two clock domains or holds more than
 1,500 flops. The scan flops have only an inverted output, so a chain inverts
-at each flop. The flow writes the chain order with the hand-off views.
+at each flop. The chain order is in ``views/sce_top_scan_chains.txt`` beside
+the other hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -154,26 +162,41 @@ partition pins and 0.4% inside each partition.
 Hand-off views
 --------------
 
-The Makefile builds each view from a clean checkout with one target per view.
+``make handoff`` builds every view from a clean checkout into
+``build/sce_top/views/`` (the top) and ``build/sce_engine/views/`` (the
+partition's abstract and Liberty, which the top reads).
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - layout of the block with the partitions and macros merged
+     - ``build/sce_top/7_final.gds``
+     - layout of the block with the partitions merged (the SRAMs are empty
+       cells, since the kit has no layout for them)
    * - LEF
-     - abstract with the L outline (OVERLAP), pins and obstructions
+     - ``sce_top.lef``
+     - abstract with the L outline (OVERLAP), pins and obstructions clipped
+       to the L
    * - Liberty
-     - one timing model per corner (SS, FF and typical), each written in a
-       session with only that corner loaded
+     - ``sce_top_ss.lib``, ``sce_top_ff.lib``, ``sce_top_tt.lib``
+     - one timing model per corner at the base period (980.4 ps), each
+       written in a session with only that corner loaded
    * - Netlist
-     - final Verilog netlist with the scan chains
+     - ``sce_top.v``
+     - final Verilog netlist with the scan chains, without fill and taps
    * - SPEF
-     - extracted parasitics per corner
+     - ``sce_top_ss.spef`` and the other corners
+     - extracted parasitics (the kit's rules have one corner, so the files
+       are equal)
    * - SDC
-     - constraints by mode (``func`` and ``shift``)
+     - ``sce_top_func.sdc``, ``sce_top_shift.sdc``
+     - constraints by mode, as written from the final database
+   * - Scan order
+     - ``sce_top_scan_chains.txt``
+     - the flops of each chain from ``scan_in`` to ``scan_out``
 
 The Liberty views are written without ``set_driving_cell`` in their SDC,
 because the timing model would otherwise count the driver's delay into every
