@@ -160,3 +160,66 @@ The views (``sce_engine.lef``, ``sce_engine_ss.lib``, ``sce_engine_ff.lib``,
 Stage times on 8 threads were 59 s for the global route, 2 h 3 min for the
 detailed route, 3 min 13 s for fill and extraction, 10 s for the GDS and
 3 min 20 s for the three views.
+
+Second run
+----------
+
+The flow was run again from the floorplan (commits ``8977601`` and
+``ced0524``, ``make engine NUM_THREADS=8``) with four changes: a gap of
+2.88 um between the tile buffers, blocked for placement; a clock buffer of
+its own for each SRAM, a copy of its nearest flop's leaf buffer on the same
+parent net; a buffer on every signal port that met a cell directly (247
+ports); and a new stage ``6_1_groute`` that repairs slew, setup and hold on
+global-route parasitics, with incremental re-routing, before the detailed
+route. The placement ended at -29.2 ps and the tree at -17.6 ps (FF hold
++2.0 ps) at 943 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 943 ps, SS
+     - First run
+     - Second run
+   * - Global route, before repair: WNS, TNS (ps)
+     - -101.1, -18,909
+     - -49.0, -13,618
+   * - Global route, after repair: WNS, TNS (ps)
+     -
+     - -42.7, -814
+   * - FF hold at global route (ps)
+     - -12.3
+     - -8.1 before repair, +8.8 after
+   * - Routed and extracted: WNS, TNS (ps)
+     - -91.2, -9,643
+     - -49.8, -364
+   * - Routed and extracted: hold at SS, FF (ps)
+     - +0.2, -6.4
+     - +16.8, +2.1
+   * - Clock latency at SS (ps)
+     - 244.5 to 339.0
+     - 234.8 to 331.0
+   * - Router violations at the end
+     - 1
+     - 0
+
+The repair at global route took 687 s. It inserted 13 slew buffers, 96 setup
+buffers and 679 hold buffers (delay cells), resized 581 cells (494 of them to
+a faster flavour) and left 14 endpoints failing at 943 ps::
+
+   final |  6 | 581 | 96 | 4 | 181 | +0.1% | -41.961 | -1854.3 | -298.7 | 14 | u_requant.q3_low\[38\]_reg/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The detailed route started with 11,825 violations after its first pass and
+2,345 after the second, reached 2 after about two hours, and ended with
+none::
+
+   [INFO DRT-0267] cpu time = 15:27:32, elapsed time = 02:40:17, memory = 15151.51 (MB), peak = 17525.86 (MB)
+   route: 0 violations after detailed routing
+
+The routed block misses 943 ps by 49.8 ps on the path from
+``issue_group[0]_reg`` to ``operand[5]_reg``. The select fans out through
+four buffers to about a thousand loads (600 ps from the clock pin to the
+last buffer's output), and the capturing register is clocked 42.7 ps before
+the launching one (264.5 ps against 307.2 ps). At the sign-off period of
+980.4 ps the same path misses by about 12 ps. The SLVT share is 6.8% and the
+utilization 55.0%.
