@@ -109,3 +109,73 @@ buffers, a clock buffer of its own for each SRAM clock pin, and setup and
 hold repair on global-route parasitics before the detailed route. Each one
 needs the flow run again from the floorplan or the tree, and the detailed
 route alone took two hours here.
+
+Second sign-off
+---------------
+
+The block was routed again (``runs/sce_engine_route.rst``, second run) and
+signed off with ``signoff run signoff/sce_engine.toml -j 6 --record --out
+build/signoff/sce_engine`` on the final database and GDS of that run
+(commits ``ced0524`` and ``bd181b5`` for the RTL). The run took 33 minutes on
+6 threads, beside the top's detailed route. Its last line was::
+
+   SIGNOFF FAIL sce_engine (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The router marker, FF hold, the SRAM leaves' clock slew, the port buffers,
+the unread ``test_mode`` (now under ``[[allow]]``) and the gate-simulation
+failure are gone. Three items fail, each listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - ``slack`` setup/func/SS
+     - -12.4 ps at 980.4 ps, 2 of 13,736 endpoints, -18.3 ps in all
+     - ``issue_group[0]_reg`` to ``operand[5]_reg``: the select fans out
+       through four buffers to about a thousand loads, and the capturing
+       register is clocked 42.7 ps before the launching one.
+   * - ``clocks`` slew/func/TT and slew/shift/TT
+     - 63.8 ps (limit 60) at ``bias[242]_reg/CLK``, 15 of 6,515 pins
+     - A few leaf buffers of 16 flops within 30 um are over the limit once
+       routed.
+   * - ``electrical`` slew/func/SS and slew/shift/SS
+     - 11 pins, worst ``u_window.g_word[9].u_gate.u_icg/ENA`` 368.5 ps
+       (limit 320 ps)
+     - The window word gates' enables were repaired to the Liberty limit on
+       estimated wires, and the routed wires add up to 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off
+     - Second sign-off
+   * - Setup slack at SS (980.4 ps)
+     - -53.8 ps, 77 endpoints
+     - -12.4 ps, 2 endpoints
+   * - Hold slack (worst corner)
+     - -6.4 ps at FF
+     - +2.1 ps
+   * - Router markers
+     - 1
+     - 0
+   * - Power (TT), static IR drop
+     - 38.5 mW, 0.34%
+     - 38.5 mW, 0.34% (limit 0.4%)
+   * - Wire length
+     - 228,330 um
+     - 231,328 um
+   * - Gate simulation
+     - fails from seeds 1 and 3
+     - 18 of 18 runs pass
+   * - Clock arrival at SS (mean), skew, port skew
+     - 288.3 ps, 46.0 ps, 15.7 ps
+     - 287.0 ps, 51.2 ps, 17.1 ps
+
+Power and IR drop rest on the SRAMs' typical-only views and the
+specification's SRAM power, so they are estimates. The equivalence check
+compared only function mode, and 265 of 20,525 compare points rest on random
+simulation rather than a proof. The mutants item passed with three
+survivors, the same as in the function runs (``tb/pending``).
