@@ -78,3 +78,34 @@ beat registers on the west edge) to 600 ps (the scatter buffers).
 Open: the chains' delay is still estimated rather than measured while they
 are laid, and the register tree's own spread costs the stream ports most of
 their margin. Both bear on the 943 ps round.
+
+Global route
+------------
+
+The top was routed globally on M2 to M7 at a derating of 0.2 and repaired on
+the global route's parasitics (``make top-groute``, 1,545 s on 6 threads).
+The route left no overflow. The long wires across the hub cost most of the
+tree's margin at first, and the repair won most of it back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 943 ps, SS
+     - After the tree
+     - Global route
+     - After repair
+   * - Setup WNS, TNS (ps)
+     - -40.5, -89.7
+     - -183.7, -24,657
+     - -37.5, -779.0
+   * - Hold WNS at SS, FF (ps)
+     - -9.2, +4.2
+     - +4.6, -21.5
+     - +17.6, +3.5
+   * - Cells, SLVT share
+     - 36,886, 2.5%
+     - 36,886, 2.5%
+     - 37,907, 3.7%
+
+At the sign-off period of 980.4 ps the repaired route stands near 0 ps, an
+estimate that the detailed route and extraction will move.
