@@ -178,4 +178,4 @@ Power and IR drop rest on the SRAMs' typical-only views and the
 specification's SRAM power, so they are estimates. The equivalence check
 compared only function mode, and 265 of 20,525 compare points rest on random
 simulation rather than a proof. The mutants item passed with three
-survivors, the same as in the function runs (``tb/pending``).
+survivors, the same as in the function runs (``signoff/pending``).
