@@ -1,5 +1,5 @@
-sce_top: placement around the grown partition and the clock tree
-================================================================
+sce_top: placement around the grown partition, clock tree and routing
+=====================================================================
 
 The top was placed again around the partition of 100.66 x 198.72 um, with
 the engine's views from its first routed run, and given its clock tree with
@@ -109,3 +109,49 @@ tree's margin at first, and the repair won most of it back:
 
 At the sign-off period of 980.4 ps the repaired route stands near 0 ps, an
 estimate that the detailed route and extraction will move.
+
+Detailed route and final database
+---------------------------------
+
+The detailed route (``make top-route``, 6 threads) started with 12,496
+violations after its first pass and 1,917 after the second, held one M3
+spacing marker for several passes, and ended with none::
+
+   [INFO DRT-0267] cpu time = 11:36:14, elapsed time = 02:03:29, memory = 13964.76 (MB), peak = 16687.48 (MB)
+   route: 0 violations after detailed routing
+   [INFO ANT-0002] Found 0 net violations.
+
+The wire length is 613,681 um, most of it on M3 (207,948 um) and M2
+(126,544 um), with 96,606 um on M6 and 22,154 um on M7. The final database
+was filled and extracted, and streamed with the partition's GDS from the
+engine's second run (``make top-final``, 475 s on 10 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 943 ps, SS
+     - Global route after repair
+     - Routed and extracted
+   * - Setup WNS, TNS (ps)
+     - -37.5, -779.0
+     - -84.5, -2,767
+   * - Hold WNS at SS, FF (ps)
+     - +17.6, +3.5
+     - +1.1, -10.2
+   * - Registers' clock arrival at SS (ps)
+     -
+     - 323 to 552
+
+Every one of the 20 worst paths ends on a bank's write data. The worst
+starts at ``u_scatter.job_high_reg``, which drives about 140 loads through
+four buffers (565 ps from its output to the last buffer's), and hold repair
+put a 117 ps delay cell (``HB4xp67``) on its output ahead of that tree, where
+it lies on the setup path too. At the sign-off period of 980.4 ps this path
+misses by about 47 ps. The floorplan check and the SLVT check pass on the
+final database (notch empty and blocked on M1 to M9, widest channel 6.0 um,
+SLVT 3.7%).
+
+The top was placed and routed against the partition's views from the
+engine's first routed run. The second run's abstract has the same pins, but
+its obstructions reach 72 nm further east (100.139 um against 100.067 um),
+and the GDS merged here is the second run's.
