@@ -23,7 +23,8 @@ engine-cts-2,8977601,sce_engine,5_cts,943,-17.6,-122.3,2.0,,,36337,5467.9,54.6,r
 engine-groute-2,8977601,sce_engine,6_1_groute,943,-42.7,-814.1,8.8,0,,37123,5550.9,55.0,runs/sce_engine_route.rst
 engine-final-2,ced0524,sce_engine,7_final,943,-49.8,-364.1,2.1,0,0,37123,5550.9,55.0,runs/sce_engine_route.rst
 engine-signoff-2,ced0524,sce_engine,signoff,980.4,-12.4,-18.3,2.1,0,0,37123,5550.9,55.0,runs/sce_engine_signoff.rst
-top-place-3,a72af55,sce_top,4_place,943,-5.6,-16.8,-37.3,,,34030,5183.2,49.9,runs/sce_top_cts.rst
-top-cts-macro-tree,working tree,sce_top,5_cts,943,-76.4,-540.4,5.1,,,38284,5770.3,50.2,runs/sce_top_cts.rst
-top-cts-1,a72af55,sce_top,5_cts,943,-40.5,-89.7,-9.2,,,36886,5616.2,50.1,runs/sce_top_cts.rst
-top-groute-1,a72af55,sce_top,6_1_groute,943,-37.5,-779.0,3.5,0,,37907,5727.7,50.1,runs/sce_top_cts.rst
+top-place-3,a72af55,sce_top,4_place,943,-5.6,-16.8,-37.3,,,34030,5183.2,49.9,runs/sce_top_route.rst
+top-cts-macro-tree,working tree,sce_top,5_cts,943,-76.4,-540.4,5.1,,,38284,5770.3,50.2,runs/sce_top_route.rst
+top-cts-1,a72af55,sce_top,5_cts,943,-40.5,-89.7,-9.2,,,36886,5616.2,50.1,runs/sce_top_route.rst
+top-groute-1,a72af55,sce_top,6_1_groute,943,-37.5,-779.0,3.5,0,,37907,5727.7,50.1,runs/sce_top_route.rst
+top-final-1,29bb26f,sce_top,7_final,943,-84.5,-2767.2,-10.2,0,0,37907,5727.7,50.1,runs/sce_top_route.rst

@@ -27,7 +27,7 @@ fill, GDS and its views, and signed off whole in both modes: SIGNOFF FAIL
 with 24 checks passed and 3 failed, all three listed in `signoff/pending`
 (`runs/sce_engine_signoff.rst`, second sign-off; flow at commit `ced0524`).
 The top has been placed around the routed partition, given its clock tree
-and globally routed with repair (`runs/sce_top_cts.rst`). Its detailed route
+and globally routed with repair (`runs/sce_top_route.rst`). Its detailed route
 was still running at this landing, so the top has no final database, GDS,
 views or sign-off run yet, and nothing that needs them (flat timing, the
 top's scan shift on its final netlist) has run. Nothing is signed off.
@@ -40,16 +40,16 @@ figures are estimates.
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | -12.4 ps on 2 of 13,736 endpoints: fails | `signoff run`, `runs/sce_engine_signoff.rst` |
-| Main clock, base, top | 1.02 GHz (980.4 ps) | -37.5 ps at 943 ps at global route after repair, about 0 ps at 980.4 ps (estimate); not routed | `runs/sce_top_cts.rst`, `build/sce_top/reports` |
+| Main clock, base, top | 1.02 GHz (980.4 ps) | -37.5 ps at 943 ps at global route after repair, about 0 ps at 980.4 ps (estimate); not routed | `runs/sce_top_route.rst`, `build/sce_top/reports` |
 | Main clock after ECO | 1.06 GHz (943 ps) | not started; engine -49.8 ps at 943 ps routed | `runs/sce_engine_route.rst` |
 | Hold | no negative slack at any corner | engine +2.1 ps (FF); top +3.5 ps (FF) at global route | same runs |
 | Clock slew | 60 ps at TT | engine 63.8 ps on 15 leaf pins: fails | `runs/sce_engine_signoff.rst` |
 | Signal slew | 320 ps at SS | engine 368.5 ps on 11 clock-gate enables: fails | same run |
 | Shift clock | 100 MHz | engine met in shift mode | same run |
-| Clock tree | partitions started early by their own delay | engine 287.0 ps mean arrival, 51.2 ps skew (SS); top registers 389 to 654 ps, partitions' pins 309 to 374 ps against a target of 275.5 ps | `runs/sce_engine_signoff.rst`, `runs/sce_top_cts.rst` |
-| SLVT share | at most 32% of cells (25% kept at the base) | engine 6.8%, top 3.7% at global route | `scripts/check_slvt.tcl`, `runs/sce_top_cts.rst` |
+| Clock tree | partitions started early by their own delay | engine 287.0 ps mean arrival, 51.2 ps skew (SS); top registers 389 to 654 ps, partitions' pins 309 to 374 ps against a target of 275.5 ps | `runs/sce_engine_signoff.rst`, `runs/sce_top_route.rst` |
+| SLVT share | at most 32% of cells (25% kept at the base) | engine 6.8%, top 3.7% at global route | `scripts/check_slvt.tcl`, `runs/sce_top_route.rst` |
 | Partition utilization and aspect | 54%, near 1:2 | 55.0%, 100.66 x 198.72 um (0.507) | `scripts/check_floorplan.tcl` on the final engine |
-| Channels between partitions | at most 12 um | 6.0 um | `runs/sce_top_cts.rst` |
+| Channels between partitions | at most 12 um | 6.0 um | `runs/sce_top_route.rst` |
 | Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty in the placed top (219.31 x 208.72 um) | `scripts/check_floorplan.tcl` on the placed top |
 | Static IR drop | 1.6% top, 0.4% partition | engine 0.34% (estimate); top not run | `runs/sce_engine_signoff.rst` |
 | DRC, LVS, antennas | clean | engine DRC and LVS pass, no router marker, no antenna rules in the kit; top not run | same run |
