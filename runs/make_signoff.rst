@@ -1,0 +1,59 @@
+make signoff: stage times of this landing
+=========================================
+
+``make signoff`` (``scripts/signoff.sh``) builds both levels to GDS and
+views, runs ``signoff run`` on each, and then the own checks on the final
+databases. It has not yet run in one piece from a clean checkout. In this
+landing its steps ran one at a time from the same committed scripts, on a
+build folder that still held the synthesized netlists, with the top's
+stages running beside the engine's. The times below are those runs' own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+   * - Engine synthesis to placement (``2_floorplan`` to ``4_place``)
+     - 8
+     - about 9 min
+   * - Engine clock tree, global route with repair
+     - 8
+     - 5 min 33 s, 11 min 27 s
+   * - Engine detailed route
+     - 8
+     - 2 h 46 min (9,970 s)
+   * - Engine fill, extraction, GDS and three views
+     - 8
+     - about 6 min
+   * - Engine ``signoff run``
+     - 6
+     - 33 min
+   * - Top floorplan to placement
+     - 6
+     - about 18 min
+   * - Top clock tree, global route with repair
+     - 6
+     - 14 min 53 s, 25 min 45 s
+   * - Top detailed route
+     - 6
+     - 2 h 10 min (7,812 s)
+   * - Top fill, extraction and GDS
+     - 10
+     - 8 min 51 s
+   * - Top views (five sessions)
+     - 3
+     - about 9 min
+   * - Top ``signoff run``
+     - 10
+     - over 68 min; the DRC deck had not finished at this landing
+   * - Scan shift on the final netlists, engine and top
+     - 2
+     - 37 s and 35 s of simulation
+   * - Floorplan and SLVT checks on both final databases
+     - 1
+     - under a minute each
+
+On 15 cores with the two levels side by side, the critical path from
+synthesis to both sign-off runs is about six hours, most of it in the two
+detailed routes.

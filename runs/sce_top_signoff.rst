@@ -1,0 +1,81 @@
+sce_top: first sign-off
+=======================
+
+The top's sign-off ran as ``signoff run signoff/sce_top.toml -j 10 --out
+build/signoff/sce_top`` on ``build/sce_top/1_synth.v``, ``7_final.odb`` and
+``7_final.gds`` from ``make top-final`` (commit ``29bb26f`` for the flow),
+with the engine's second routed run as the partition (its LEF, Liberty and
+GDS under ``build/sce_engine``). The first attempt stopped at once::
+
+   SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one
+
+The bench's rows were moved into ``signoff/pending`` and the run started
+again at 08:24 UTC. The configuration then had no ``[[crossing]]`` entries
+and no ``[[allow]]`` for the two address bits that the interface ignores.
+Both were added while the run went on, and ``signoff run --only crossings``
+and ``--only structure`` pass with them on the same database
+(``build/signoff/top_crossings``, ``build/signoff/top_structure``).
+
+Results
+-------
+
+At this landing (09:32 UTC, 68 minutes in) every check had reported except
+``drc`` and the checks that follow it (``levels`` and ``record``), so the
+run has no verdict line yet. The items that had failed by then make it a
+SIGNOFF FAIL whatever the deck finds. The router's own check passed
+(``routing``, 6 of 6 items) with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - ``slack`` setup/func/SS
+     - -47.1 ps at 980.4 ps, 27 of 15,232 endpoints
+     - Bank write data behind ``u_scatter.job_high_reg`` (about 140 loads
+       through four buffers), with a 117 ps hold cell on the flag's output
+       (``runs/sce_top_route.rst``).
+   * - ``slack`` output_setup/func/SS
+     - -147.3 ps, 12 scan ports
+     - The engines' ``scan_out`` pins to the top's ``scan_out`` ports take the
+       clk budget in function mode, where they carry no data.
+   * - ``slack`` hold (SS, TT, FF, both modes)
+     - down to -30.0 ps, at most 13 endpoints
+     - ``rst_n`` to its synchronizer in shift mode, ``scan_in[29]`` to an
+       engine, and scan paths in the crossbar. Hold was repaired at global
+       route and not after extraction.
+   * - ``electrical`` slew and capacitance
+     - 40 pins over 320 ps at SS (worst 437.6 ps), 1 or 2 over capacitance
+     - Long hub wires repaired on estimated parasitics only.
+   * - ``clocks`` port_skew
+     - 101.1 ps at SS against 49.0 ps, 259 of 822 port registers
+     - The west-edge stream registers are clocked up to 100 ps before the
+       registers' mean.
+   * - ``clocks`` slew/TT
+     - 180.8 ps at ``g_engine[3].u_route.engine_fill_valid_reg/CLK``, 22 pins
+     - A leaf near the far partitions' port stages drives a long wire.
+   * - ``ir`` drop/VDD and drop/VSS
+     - 8.07% and 7.98% against 1.6%, worst inside E1 and E3
+     - Fed at the plan's bumps (305 and 240 points on the M9 straps). Where
+       the drop builds up is not yet diagnosed.
+   * - ``macros`` lef/sce_engine
+     - 11 differences in obstructions
+     - The top was built on the first routed run's abstract.
+   * - ``gatesim``
+     - 0 of 18 runs pass
+     - The engine's RTL assertions judge random state at the first edge,
+       before its reset has acted.
+   * - ``crossings`` unlisted/func, ``structure`` unread_input
+     - 275 crossings, 2 inputs
+     - No entries in the configuration at the time of the run (added since).
+
+Power (workload, TT) passed, each engine counted with its own run's
+38.53 mW. LVS, grid, placement, equivalence, the RTL checks, bench, coverage
+and mutants passed. Every timing and power figure through an SRAM or a
+partition rests on typical-only SRAM views and the partition's Liberty view,
+so it is an estimate. The own checks on the final database pass: the
+floorplan check (notch empty and blocked on M1 to M9, channels 6.0 um), the
+SLVT share (3.7%) and the scan shift through all nine top chains and, in
+the engine's run, its eight chains. Flat timing over both levels was not
+run in this landing.

@@ -26,11 +26,15 @@ The engine has been built by make from committed files through routing,
 fill, GDS and its views, and signed off whole in both modes: SIGNOFF FAIL
 with 24 checks passed and 3 failed, all three listed in `signoff/pending`
 (`runs/sce_engine_signoff.rst`, second sign-off; flow at commit `ced0524`).
-The top has been placed around the routed partition, given its clock tree
-and globally routed with repair (`runs/sce_top_route.rst`). Its detailed route
-was still running at this landing, so the top has no final database, GDS,
-views or sign-off run yet, and nothing that needs them (flat timing, the
-top's scan shift on its final netlist) has run. Nothing is signed off.
+The top has been built by make through routing, fill, GDS and its hand-off
+views, and taken through a `signoff run` in both modes whose every check but
+the DRC deck (still running at this landing) had reported, with setup, hold, slew, clock port skew and slew, IR drop, the partition's
+LEF, gate simulation, crossings and structure failing
+(`runs/sce_top_signoff.rst`). The last two were configuration gaps, mended
+since and passing with `--only`; the rest stand in `signoff/pending`. The
+top was built on the partition's views from the engine's first routed run,
+so it must be rebuilt on the current ones. Flat timing over both levels has
+not run. Nothing is signed off.
 
 Timing figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
 uncertainty. Every path through an SRAM rests on the kit's typical-only
@@ -40,28 +44,28 @@ figures are estimates.
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | -12.4 ps on 2 of 13,736 endpoints: fails | `signoff run`, `runs/sce_engine_signoff.rst` |
-| Main clock, base, top | 1.02 GHz (980.4 ps) | -37.5 ps at 943 ps at global route after repair, about 0 ps at 980.4 ps (estimate); not routed | `runs/sce_top_route.rst`, `build/sce_top/reports` |
+| Main clock, base, top | 1.02 GHz (980.4 ps), routed and extracted | -47.1 ps on 27 of 15,232 endpoints (bank write data): fails | `runs/sce_top_signoff.rst` |
 | Main clock after ECO | 1.06 GHz (943 ps) | not started; engine -49.8 ps at 943 ps routed | `runs/sce_engine_route.rst` |
-| Hold | no negative slack at any corner | engine +2.1 ps (FF); top +3.5 ps (FF) at global route | same runs |
-| Clock slew | 60 ps at TT | engine 63.8 ps on 15 leaf pins: fails | `runs/sce_engine_signoff.rst` |
-| Signal slew | 320 ps at SS | engine 368.5 ps on 11 clock-gate enables: fails | same run |
+| Hold | no negative slack at any corner | engine +2.1 ps (FF); top down to -30.0 ps (shift, SS): fails | `runs/sce_engine_signoff.rst`, `runs/sce_top_signoff.rst` |
+| Clock slew | 60 ps at TT | engine 63.8 ps on 15 leaf pins, top 180.8 ps on 22 pins: fail | both sign-off records |
+| Signal slew | 320 ps at SS | engine 368.5 ps on 11 clock-gate enables, top 437.6 ps on 40 pins: fail | both sign-off records |
 | Shift clock | 100 MHz | engine met in shift mode | same run |
 | Clock tree | partitions started early by their own delay | engine 287.0 ps mean arrival, 51.2 ps skew (SS); top registers 389 to 654 ps, partitions' pins 309 to 374 ps against a target of 275.5 ps | `runs/sce_engine_signoff.rst`, `runs/sce_top_route.rst` |
-| SLVT share | at most 32% of cells (25% kept at the base) | engine 6.8%, top 3.7% at global route | `scripts/check_slvt.tcl`, `runs/sce_top_route.rst` |
+| SLVT share | at most 32% of cells (25% kept at the base) | engine 6.8%, top 3.7% | `scripts/check_slvt.tcl` on both final databases |
 | Partition utilization and aspect | 54%, near 1:2 | 55.0%, 100.66 x 198.72 um (0.507) | `scripts/check_floorplan.tcl` on the final engine |
 | Channels between partitions | at most 12 um | 6.0 um | `runs/sce_top_route.rst` |
-| Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty in the placed top (219.31 x 208.72 um) | `scripts/check_floorplan.tcl` on the placed top |
-| Static IR drop | 1.6% top, 0.4% partition | engine 0.34% (estimate); top not run | `runs/sce_engine_signoff.rst` |
-| DRC, LVS, antennas | clean | engine DRC and LVS pass, no router marker, no antenna rules in the kit; top not run | same run |
+| Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty in the final top (219.31 x 208.72 um); the hand-off LEF has only its OVERLAP outline there | `scripts/check_floorplan.tcl`, `flow/top/outline.py` |
+| Static IR drop | 1.6% top, 0.4% partition | engine 0.34%; top 8.07% (VDD) fed at the plan's bumps: fails (estimates) | both sign-off records |
+| DRC, LVS, antennas | clean | engine DRC and LVS pass; top LVS passes, the top's DRC deck had not finished at this landing; no router marker at either level; no antenna rules in the kit | both sign-off records |
 | Power (TT, workload) | | engine 38.5 mW, 28.6 mW of it in the SRAMs (estimate) | same run |
-| Placed cells, all levels | about 130,000 | 4 x 37,123 + 37,907 at global route | same runs |
+| Placed cells, all levels | about 130,000 | 186,399 (4 x 37,123 + 37,907) | `runs/runs.csv` |
 | MAC lanes | 16 to 32 | 16, chosen from the first synthesis | `runs/sizing.rst` |
 | Tile step, dense layer | at most 1.10 x 36,864 / lanes | 2,356 cycles at 16 lanes (ratio 1.022) | `signoff run`, FIGURE step_cycles |
 | Bench, gate simulation | every run passes | 9 of 9 runs on the RTL, 18 of 18 on the engine's netlists | same run |
 | Coverage | 90% lines and branches | 100% lines, 99.4% branches | same run |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | same run |
 | Control outputs after reset | never unknown | none unknown (Icarus, from an all-X start) | `make fourstate` |
-| Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); the engine's chains flush on its final netlist | `make scan-shift`, `scripts/scan_shift.sh` with `SCAN_STAGE=7_final` |
+| Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); every chain flushes on both final netlists | `make scan-shift-final` |
 
 ### Closed
 
@@ -70,8 +74,8 @@ figures are estimates.
   coverage and mutants over their bars. Coverage runs in CI.
 - RTL of both levels, frozen at `bd181b5`.
 - Constraints for both modes at both levels.
-- The engine from RTL to GDS and views by `make engine`, and its whole
-  sign-off run, whose three failing items stand in `signoff/pending`.
+- Both levels from RTL to GDS and views by make, and a whole sign-off run
+  of each, whose failing items stand in `signoff/pending`.
 - Own checks, each seen to fail on a damaged input: floorplan and scan
   targets, SLVT share, the four-state reset run, the scan shift through
   every chain, flat timing (`scripts/flat_timing.sh`, proven on the engine
@@ -80,13 +84,10 @@ figures are estimates.
 ### Open
 
 - The engine's three sign-off failures (`signoff/pending`).
-- The top's detailed route, fill, GDS, hand-off views (`make top-views`) and
-  its `signoff run`. The top was built on the partition's views from the
-  engine's first routed run, whose abstract differs from the second run's
-  in its obstructions' east edge (100.067 um against 100.139 um), so the top
-  must be rebuilt on the current views before it is signed off.
-- Flat timing over both levels and the scan shift of the top's final
-  netlist, which need the top's sign-off run.
+- The top's sign-off failures (`signoff/pending`) and its rebuild on the
+  partition's current views. Its IR drop of 8% has not been diagnosed.
+- Flat timing over both levels (`make flat-timing`), which needs the top's
+  rebuilt sign-off run.
 - A whole `make signoff` from a clean checkout has not been run in one
   piece. Its stages ran one by one in this landing.
 - The 1.06 GHz ECO rounds.
