@@ -147,6 +147,8 @@ Every output is driven from a register, except ``scan_out``. Chains 0 to 31
 leave through a gate that holds them at 0 while ``scan_en`` is 0, and chains 32
 to 40 come straight from their last scan register, which in function mode
 holds functional state.
+The same gate holds the engines' scan inputs (chains 0 to 31) at 0 while
+``scan_en`` is 0.
 
 Map and stream format
 ---------------------

@@ -492,7 +492,9 @@ module sce_top
       .ready(engine_ready[engine]),
       .test_mode(test_mode),
       .scan_en(scan_en),
-      .scan_in(scan_in[engine*ENGINE_CHAINS +: ENGINE_CHAINS]),
+      // Gated like the chain ends: outside shift no scan_in bit reaches an
+      // engine, so function mode keeps no timed path from these ports.
+      .scan_in(scan_in[engine*ENGINE_CHAINS +: ENGINE_CHAINS] & {ENGINE_CHAINS{scan_en}}),
       .scan_out(engine_scan_out[engine*ENGINE_CHAINS +: ENGINE_CHAINS])
     );
 

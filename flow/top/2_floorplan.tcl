@@ -143,12 +143,20 @@ set_io_pin_constraint -pin_names [get_ports load_*] -region left:[expr {$west_mi
 set_io_pin_constraint -pin_names [get_ports unload_*] -region left:2-[expr {$west_mid - 1}]
 
 # Put the rest on the south edge, E2 and E3 scan ports under the strip
+# Scan chain 8e + k (k from 0 to 7) belongs to engine e; its ports reach the
+# engine through the gates that hold them at 0 outside shift.
 set far_scan {}
 foreach name [lrange $engines 2 3] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {![regexp {^scan_(in|out)} [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
-        foreach bterm [$net getBTerms] { lappend far_scan [$bterm getName] }
+    if {![regexp {g_engine\\?\[(\d+)\\?\]} $name -> engine]} {
+        error "floorplan: no engine index in $name"
+    }
+    for {set chain [expr {8 * $engine}]} {$chain < 8 * $engine + 8} {incr chain} {
+        lappend far_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+}
+foreach port $far_scan {
+    if {[$block findBTerm $port] eq "NULL"} {
+        error "floorplan: no port $port"
     }
 }
 set near [lmap port [get_ports {clk rst_n apb_* irq test_mode scan_*}] {
