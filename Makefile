@@ -9,6 +9,10 @@ NUM_THREADS ?= 8
 CLK_PERIOD ?= 943
 export NUM_THREADS CLK_PERIOD
 
+# Sign-off runs without the implementation period: the SDC signs off at
+# 980.4 ps unless CLK_PERIOD is set, and make exports 943 ps for the flow.
+SIGNOFF := env -u CLK_PERIOD signoff
+
 # ABC writes its scratch files under TMPDIR.
 export TMPDIR := /tmp
 
@@ -127,7 +131,7 @@ $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
 
 # Sign-off of the final engine
 engine-signoff: $(ENGINE)/7_final.gds
-	signoff run signoff/sce_engine.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_engine
+	$(SIGNOFF) run signoff/sce_engine.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_engine
 
 # Timing of the placed engine in both modes at the sign-off period
 engine-report: $(ENGINE)/4_place.odb
@@ -171,7 +175,7 @@ include flow/handoff.mk
 # Sign-off of the final top, and the whole build with every sign-off run
 .PHONY: top-signoff signoff
 top-signoff: $(TOP)/7_final.gds
-	signoff run signoff/sce_top.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_top
+	$(SIGNOFF) run signoff/sce_top.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_top
 signoff:
 	scripts/signoff.sh
 

@@ -6,6 +6,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The SDC signs off at 980.4 ps unless CLK_PERIOD is set, and make exports
+# the flow's 943 ps: sign-off runs without it, and the flow's make steps set
+# their own.
+unset CLK_PERIOD
+
 build=${BUILD:-build}
 threads=${NUM_THREADS:-8}
 logs=$build/signoff_logs

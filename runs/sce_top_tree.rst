@@ -1,0 +1,128 @@
+sce_top: clock tree by design
+=============================
+
+The top's tree from the stock builder reached its registers between 460 and
+745 ps at SS, put the clock gates near the root and left the stage at
+-98.5 ps at 943 ps (runs/sce_top_rebuild.rst). This record follows the
+trials that led to the tree of commit ``2519984`` (``flow/top/5_cts.tcl``)
+and the tree stage of the top built on it.
+
+All trials ran the tree stage alone (``openroad`` on ``flow/top/5_cts.tcl``,
+4 threads) on the top placed on the engine's second views, with parasitics
+estimated from placement. Every timing figure rests on the partition's
+Liberty view and the SRAMs' typical-only views, so all are estimates. Arrival
+figures are the mean clock arrival of a group of sinks at SS, with the SDC's
+5% late derate.
+
+How the tree is built
+---------------------
+
+1. The SRAMs', partitions' and clock gates' clock pins are taken off the
+   clock net. Each gate's output gets a clock of its own while the builder
+   runs, so that the builder makes one tree for the ungated registers and one
+   below each gate, and no macro tree. The gates' clocks are deleted once the
+   latency of each gate's tree is measured.
+2. A buffer stands at the clock port, and a trunk of buffers, one every
+   60 um, leads to the builder's root (6 buffers).
+3. Each gate joins the register tree by a chain of at least one buffer from a
+   net driven by the builder's own buffers, the trunk or the port buffer. The
+   first buffer stands at the tap's driver, so the tap takes one input pin and
+   no wire, and no tap takes more than 8 chains. The tap is the one whose
+   arrival comes closest to the registers' mean less the gate's delay (40 ps)
+   and its tree's latency, lateness counting three times.
+4. Each SRAM gets a copy of its nearest flop's leaf buffer, on the same parent
+   net and at the parent's driver.
+5. Drivers over 70 ps of sink slew are upsized, and registers still over it
+   get a buffer of their own.
+6. Every group of sinks (a gate's registers, a leaf's registers, an SRAM) is
+   padded at its own input by delay cells to the latest group's arrival, or
+   to the furthest partition's reach if that is later: whole stages of
+   HB4xp67 (LVT) first, then of BUFx2 (LVT), each pass counting the stage
+   delay measured on the chains just laid.
+7. Each partition is driven by a chain from the tap that comes closest below
+   the registers' mean less the partition's insertion delay (283.7 ps at SS
+   in the view), and its pin is padded to that target.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What it did
+     - What it showed
+   * - 1
+     - Gates on trees of their own; gates joined near the registers' mean
+       (their trees' latency read as 0, since the arc through the gate had
+       been disabled, which also stopped the gate's own clock); all groups
+       padded with BUFx2; partition chains from tree nets
+     - groups 731.2 to 753.2 ps, target 751 ps set by the furthest partition
+       (reached at 462 ps at the earliest), 1,394 pad cells; the stage ended
+       at -49.0 ps (TNS -4.05 ns) at 943 ps, FF hold +7.6 ps, 41,088 cells
+   * - 2
+     - Port buffer; chain stages every 120 um counted at 45 ps
+     - stages of 120 um took about 80 ps (60 um: 35 ps); the sink walk
+       stopped at delay cells, so the pass was discarded
+   * - 3 to 5
+     - A delay at the builder's root, on the path common to all registers;
+       chains whose first buffer stood one stage along
+     - the gates' chains loaded the upper nets and a delay cell (537 ps of
+       slew), and groups came out from 333 to 1,073 ps before padding; one
+       buffer at the port drove 310 um to the root with 309 ps of slew, hence
+       the trunk
+   * - 6
+     - Stage delay measured from each group's shift
+     - BUFx2 read 4.5 ps, since other arrivals moved too, and a group passed
+       the target by 90 ps; the delay is now measured on the pad chains
+   * - 7
+     - Root delay with the trunk
+     - the gates found no tap early enough near them (gated groups up to
+       938 ps before padding against 615 ps) and the partitions lost their
+       taps to the gates; the root delay was dropped
+   * - 8
+     - The committed form
+     - registers' mean 380.0 ps at SS after the builder, 407.5 ps with the
+       trunk; partitions reachable from 270.8 ps, their registers at
+       554.5 ps; groups 319.6 to 617.4 ps before padding (the latest an SRAM
+       buffer), 594.6 to 638.0 ps after 179 HB4xp67 and 189 BUFx2 stages;
+       partitions' registers 589.6 to 608.5 ps against the mean 607.8 ps;
+       the stage ended at -45.7 ps (TNS -3.09 ns) at 943 ps, SS hold -4.5 ps
+       on one endpoint, FF hold +8.1 ps, 40,625 cells
+
+The top built on the committed tree
+-----------------------------------
+
+The top was then built from synthesis (with the gate on the engines'
+``scan_in`` bits of the same commit) by ``make top-place`` on 4 threads, on a
+copy of the engine's second views, and its tree stage was run on the
+committed script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement, 943 ps, SS
+     - -23.9 ps, TNS -1.96 ns, 33,992 cells, utilization 49.8%
+   * - Tree: groups after padding
+     - 584.2 to 639.4 ps at SS (129 groups)
+   * - Tree: partitions' registers
+     - 580.6 to 622.3 ps at SS against the registers' mean 600.1 ps (pins at
+       296.9 to 338.6 ps)
+   * - Tree stage end, 943 ps
+     - setup -30.3 ps (TNS -37.2 ps) at SS, +153.9 ps at FF; hold +17.2 ps
+       at SS, +7.6 ps at FF; 40,052 cells, SLVT 4.2%
+   * - The same stage before (runs/sce_top_rebuild.rst)
+     - setup -98.5 ps (TNS -18.3 ns), 2,137 hold buffers
+
+Not judged here: the clock-pin slew, port skew and hold at sign-off, which
+need the routed top; the effect of the pads' own spread across corners
+(HB4xp67 scales from SS to FF by 1.76, the tree's BUFx12f by 1.62, per their
+Liberty tables at light load).
+
+Twice, run from make, the stage wrote its database and its last report line
+and then ended with a non-zero status, so that make deleted the database; the
+same script run directly ended with status 0 and the same figures. The cause
+is not known; the database of the top above comes from the direct run, with
+its stamp written by make for the same script.
