@@ -46,7 +46,7 @@ ENGINE := $(BUILD)/sce_engine
 ENGINE_RTL_LIST ?= flow/engine/rtl.f
 ENGINE_SETTINGS := flow/engine/settings.tcl
 ENGINE_SDC := constraints/sce_engine.sdc
-ENGINE_VIEW_SOURCE ?= 7_final.odb
+ENGINE_VIEW_SOURCE ?= 8_eco.odb
 
 # The views' SDC leaves out the port drivers, since write_timing_model would
 # count the clock driver into every arc.
@@ -61,7 +61,7 @@ engine-place: $(ENGINE)/4_place.odb
 engine-cts: $(ENGINE)/5_cts.odb
 engine-groute: $(ENGINE)/6_1_groute.odb
 engine-route: $(ENGINE)/6_route.odb
-engine-final: $(ENGINE)/7_final.gds
+engine-final: $(ENGINE)/8_eco.gds
 engine-views: $(ENGINE)/views/sce_engine.lef
 ci-engine: engine-gplace
 
@@ -112,14 +112,20 @@ $(ENGINE)/7_final.stamp: $(ENGINE)/6_route.odb FORCE
 $(ENGINE)/7_final.odb: $(ENGINE)/7_final.stamp
 	$(call run_stage,sce_engine,flow/engine/7_final.tcl,$(ENGINE_SETTINGS),7_final)
 
-# Stream the final DEF with the kit's layer map and cell layouts, read in place
+# ECO on the routed database: clock drivers of slow leaves
+$(ENGINE)/8_eco.stamp: $(ENGINE)/7_final.odb FORCE
+	@$(STAMP) $@ $< $(ENGINE)/7_final.spef flow/engine/8_eco.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+$(ENGINE)/8_eco.odb: $(ENGINE)/8_eco.stamp
+	$(call run_stage,sce_engine,flow/engine/8_eco.tcl,$(ENGINE_SETTINGS),8_eco)
+
+# Stream a final DEF with the kit's layer map and cell layouts, read in place
 # The fakeram macros have no layout in the kit and stay empty black boxes.
 KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(ENGINE)/7_final.gds: $(ENGINE)/7_final.odb flow/common/gds.py
-	@echo "gds: sce_engine"
-	$(PYTHON_EXE) flow/common/gds.py sce_engine $(ENGINE)/7_final.def $@.part \
+$(ENGINE)/%.gds: $(ENGINE)/%.odb flow/common/gds.py
+	@echo "gds: sce_engine $*"
+	$(PYTHON_EXE) flow/common/gds.py sce_engine $(ENGINE)/$*.def $@.part \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(ENGINE_LEFS) --gds $(KIT_GDS) \
-		--empty fakeram7_64x256 fakeram7_128x64 > $(ENGINE)/logs/7_gds.log || { tail -20 $(ENGINE)/logs/7_gds.log; exit 1; }
+		--empty fakeram7_64x256 fakeram7_128x64 > $(ENGINE)/logs/$*_gds.log || { tail -20 $(ENGINE)/logs/$*_gds.log; exit 1; }
 	mv $@.part $@
 
 $(ENGINE)/views.stamp: $(ENGINE)/$(ENGINE_VIEW_SOURCE) FORCE
@@ -130,7 +136,7 @@ $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
 	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_ss,$(VIEW_VARIABLES) VIEW_CORNER=SS)
 
 # Sign-off of the final engine
-engine-signoff: $(ENGINE)/7_final.gds
+engine-signoff: $(ENGINE)/8_eco.gds $(ENGINE)/views/sce_engine.lef
 	$(SIGNOFF) run signoff/sce_engine.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_engine
 
 # Timing of the placed engine in both modes at the sign-off period
@@ -158,7 +164,7 @@ runs/sce_engine_placed.png: $(ENGINE)/4_place.odb
 	$(PYTHON_EXE) flow/common/picture.py $(ENGINE)/4_place.def $@ 600 1200 $(ENGINE_LEFS)
 
 # Pictures of the routed engine and of its global route's congestion
-runs/sce_engine_routed.png: $(ENGINE)/7_final.gds
+runs/sce_engine_routed.png: $(ENGINE)/8_eco.gds
 	$(PYTHON_EXE) flow/common/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 600 1200 \
 		20/0 30/0 40/0 50/0
 runs/sce_engine_congestion.png: $(ENGINE)/5_cts.odb

@@ -65,7 +65,7 @@ $(eval $(call top_stage,6_route,6_1_groute))
 $(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl flow/common/ports.tcl))
 
 # Stream the top with the partition's own layout
-ENGINE_GDS ?= $(ENGINE)/7_final.gds
+ENGINE_GDS ?= $(ENGINE)/8_eco.gds
 TOP_LEFS := $(ENGINE_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef $(TOP_ENGINE_LEF)
 $(TOP)/7_final.gds: $(TOP)/7_final.odb $(ENGINE_GDS) flow/common/gds.py
 	@echo "gds: sce_top"

@@ -116,6 +116,35 @@ committed script.
    * - The same stage before (runs/sce_top_rebuild.rst)
      - setup -98.5 ps (TNS -18.3 ns), 2,137 hold buffers
 
+Global route of that top (``make top-groute`` on 4 threads, the same
+copy of the engine's second views), 943 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - First global route, before repair
+     - setup -154.8 ps (TNS -36.8 ns) at SS; hold -23.7 ps at FF (the
+       rebuild before: -252.8 ps, TNS -106.9 ns, stopped as not converging)
+   * - After repair on scaled global-route parasitics
+     - setup -20.1 ps (TNS -117.3 ps) at SS, +184.2 ps at FF; hold +32.5 ps
+       at SS, +20.8 ps at FF, in function mode; 42,956 cells, SLVT 4.9%,
+       utilization 50.4%; 46 minutes
+   * - Repair's last rows
+     - 266 buffers in 146 nets for slew and capacitance, 538 cells resized,
+       60 hold buffers; the worst setup endpoint at the end of setup repair
+       was the unload stream's clock gate enable
+       (``u_unload.u_front_gate.u_icg/ENA``, -20.9 ps)
+   * - Shift-mode hold left
+     - -92.6 ps at ``u_clk_reset.u_sync.stage1_n_reg/D`` (``rst_n``, which
+       shift mode times as a plain input), RSZ-0064
+
+At the sign-off period of 980.4 ps the setup figure above leaves about
+17 ps. This top was not routed in detail in this session: the engine's
+views changed under it (its third routed run and its ECO), and the top is
+being built again on those views.
+
 Not judged here: the clock-pin slew, port skew and hold at sign-off, which
 need the routed top; the effect of the pads' own spread across corners
 (HB4xp67 scales from SS to FF by 1.76, the tree's BUFx12f by 1.62, per their

@@ -3,8 +3,8 @@ design = "designs/sce_engine.json"
 
 [files]
 synth = "build/sce_engine/1_synth.v"
-odb = "build/sce_engine/7_final.odb"
-gds = "build/sce_engine/7_final.gds"
+odb = "build/sce_engine/8_eco.odb"
+gds = "build/sce_engine/8_eco.gds"
 
 [[mode]]
 name = "func"

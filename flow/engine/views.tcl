@@ -11,7 +11,7 @@ set ::clock_tree_built [expr {[file rootname $source] ni {4_place}}]
 open_checkpoint $level_dir/$source
 
 # Extract a routed source, estimate a placed one
-if {[string match 7_* $source]} {
+if {[regexp {^[78]_} $source]} {
     extract_routed $level_dir/views_[string tolower $corner].spef
 } else {
     estimate_parasitics -placement

@@ -1,0 +1,71 @@
+# sce_engine ECO on the routed database: clock drivers of slow leaves
+
+# The routed engine's sign-off read 66.8 ps of clock slew at TT on 3 of
+# 6,515 clock pins (limit 60 ps), all on one leaf whose 16 flops span 93 um
+# (runs/sce_engine_signoff.rst, third run). Each clock driver with a sink
+# over the limit less a margin, at TT on extracted wires, takes the SLVT
+# flavour of its cell, which has the same footprint and pins, so no cell
+# moves and no wire changes. A driver already in SLVT stops the stage.
+# On the third routed engine this took the 93 um leaf from 66.8 to 64.3 ps,
+# still over the limit: that leaf needs splitting, an ECO with rerouting.
+# The wires are read from the final stage's SPEF: extracting here would drop
+# the router's patches from the database, and they went missing from the
+# GDS when it did (7 wires and vias on M2).
+source flow/common/open.tcl
+set ::clock_tree_built 1
+set flow_corners {TT}
+open_checkpoint $level_dir/7_final.odb
+set_propagated_clock [all_clocks]
+read_spef $level_dir/7_final.spef
+
+set eco_slew_limit 60.0
+set eco_slew_margin 3.0
+set block [ord::get_db_block]
+set swapped {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $eco_slew_limit - $eco_slew_margin} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+        error "eco: [$inst getName] ($master) drives [$net getName] at $worst ps and has no faster flavour"
+    }
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    $inst swapMaster $faster
+    lappend swapped [$inst getName] $master $worst
+}
+foreach {name master worst} $swapped {
+    puts [format "eco: %s from %s to its SLVT flavour, sink slew %.1f ps at TT" $name $master $worst]
+}
+puts "eco: [expr {[llength $swapped] / 3}] clock drivers swapped"
+
+# Report the slowest register or macro clock pin at TT after the swap
+set worst 0.0
+set worst_pin ""
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $worst} {
+            set worst [get_property $pin slew_max]
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+puts [format "eco: slowest clock pin %s at %.1f ps at TT" $worst_pin $worst]
+check_slvt_share $place_slvt_budget
+
+# Write the database, the DEF for streaming and the netlist
+write_checkpoint 8_eco.odb
+write_def $level_dir/8_eco.def
+write_verilog $level_dir/8_eco.v
