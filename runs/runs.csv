@@ -41,3 +41,8 @@ engine-r3-groute-first,2b4e07c,sce_engine,6_1_groute,943,-50.8,-9750.7,-5.6,0,,3
 engine-r3-groute,2b4e07c,sce_engine,6_1_groute,943,-43.7,-336.9,3.0,0,,37289,5577.1,55.1,runs/sce_engine_r3_trial.rst
 engine-r3-groute-func,2b4e07c,sce_engine,6_1_groute,980.4,-3.0,-3.0,3.0,0,,37289,5577.1,55.1,runs/sce_engine_r3_trial.rst
 top-signoff-2,c798675,sce_top,signoff,980.4,-47.1,,-30.0,0,0,37907,5727.7,50.1,runs/sce_top_signoff.rst
+engine-r3-final,8f81042,sce_engine,7_final,943,-12.5,-47.4,2.9,,0,37289,5577.1,55.1,runs/sce_engine_signoff.rst
+engine-r3-signoff,8f81042,sce_engine,signoff,980.4,24.9,,2.9,,0,37289,5577.1,55.1,runs/sce_engine_signoff.rst
+top-tree-trial8,2519984,sce_top,5_cts,943,-45.7,-3087.7,-4.5,,,40625,6023.3,50.3,runs/sce_top_tree.rst
+top-tree-cts,2519984,sce_top,5_cts,943,-30.3,-37.2,7.6,,,40052,5940.3,50.2,runs/sce_top_tree.rst
+top-tree-groute,2519984,sce_top,6_1_groute,943,-20.1,-117.3,20.8,0,,42956,6251.6,50.4,runs/sce_top_tree.rst

@@ -179,3 +179,75 @@ specification's SRAM power, so they are estimates. The equivalence check
 compared only function mode, and 265 of 20,525 compare points rest on random
 simulation rather than a proof. The mutants item passed with three
 survivors, the same as in the function runs (``signoff/pending``).
+
+Third sign-off
+--------------
+
+The engine's third run (the leaf split and repair on scaled global-route
+parasitics of ``runs/sce_engine_r3_trial.rst``, flow at ``8f81042``) was
+routed by ``make engine`` on 8 threads: detailed route in 3 h 6 min with no
+router marker, then fill, GDS and views. At 943 ps its final stage read
+-12.5 ps at SS on extracted wires and +2.9 ps of hold at FF.
+
+Three sign-off runs were made on it:
+
+1. ``make engine-signoff``, which inherited make's implementation period,
+   so the function mode was signed off at 943 ps: setup -12.5 ps on 6 of
+   13,736 endpoints (``u_requant.q2_multiplier[2]_reg`` to
+   ``u_requant.q3_low[38]_reg``), and the power check failed because the
+   workload runs the clock at 980 ps. Sign-off now runs without that
+   variable (commit ``c9be9bc``).
+2. ``signoff run`` at 980.4 ps on the routed database: SIGNOFF FAIL with
+   24 checks passed; setup and signal slew passed, so their two pending rows
+   failed as stale; ``record`` failed on the setup figure, which moved from
+   -12.4 ps to +24.9 ps; ``clocks`` stayed open at 66.8 ps at TT on 3 of
+   6,515 clock pins, all on one leaf whose 16 flops span 93 um
+   (``clkbuf_leaf_16_u_mac.psum_clk``, a BUFx8).
+3. After the ECO stage (``flow/engine/8_eco.tcl``: that leaf's driver and one
+   upper driver at 60.5 ps took their SLVT flavour), ``signoff run --record``
+   on ``8_eco.odb`` and its GDS. A first try of the stage extracted the
+   wires itself, which dropped the router's patches, and LVS found 7 M2
+   wires and vias of the database missing from the GDS; the stage now reads
+   the final stage's SPEF. It ran 27 minutes on 8 threads, and its last line was::
+
+      SIGNOFF OPEN sce_engine (not signed off): 26 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+   Every check passes but the clock-pin slew, which stands in
+   ``signoff/pending`` at 64.3 ps (3 of 6,515 pins). The faster leaf driver
+   clocks its 16 flops earlier: setup fell to +19.2 ps and hold to +0.4 ps at
+   FF. The run's figures are recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (980.4 ps)
+     - Second sign-off
+     - Third, before the ECO (after it)
+   * - Setup slack at SS
+     - -12.4 ps, 2 endpoints
+     - +24.9 ps (+19.2 ps)
+   * - Hold slack (worst corner)
+     - +2.1 ps
+     - +2.9 ps at FF (+0.4 ps)
+   * - Clock-pin slew at TT
+     - 63.8 ps, 15 pins
+     - 66.8 ps, 3 pins (64.3 ps after the ECO)
+   * - Signal slew at SS
+     - 368.5 ps, 11 pins
+     - within 320 ps
+   * - Power (TT), static IR drop
+     - 38.5 mW, 0.34%
+     - 38.7 mW, 0.34%
+   * - Wire length
+     - 231,328 um
+     - 232,073 um
+   * - Clock arrival at SS (mean), skew, port skew
+     - 287.0 ps, 51.2 ps, 17.1 ps
+     - 290.1 ps, 50.8 ps, 19.3 ps
+   * - Placed cells, cell area
+     - 37,123
+     - 37,289, 5,577.1 um2
+
+The ECO stage's own SLVT count (3.2% of 313,490) counts the filler cells;
+the engine's share without them is 7.1% (2,657 of 37,289 cells). Power and IR
+drop rest on the SRAMs' typical-only views and are estimates.

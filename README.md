@@ -19,28 +19,39 @@ in `flow/` and the run records in `runs/`.
 
 ## Status
 
-RTL is frozen at commit `bd181b5`. One change has come since, for a failing
-sign-off item: commit `92f5ef6` holds the engines' `scan_out` ports at 0
-while `scan_en` is 0 (the top's output setup in function mode). Later RTL
-changes need a reason from a report, a review finding or a failing test.
+RTL is frozen at commit `bd181b5`. Two changes have come since, each for a
+failing item: commit `92f5ef6` holds the engines' `scan_out` ports at 0
+while `scan_en` is 0 (the top's output setup in function mode), and commit
+`2519984` holds the engines' `scan_in` bits at 0 while `scan_en` is 0 (flat
+timing from `scan_in` in function mode). Later RTL changes need a reason from
+a report, a review finding or a failing test.
 
-The engine has been built by make from committed files through routing,
-fill, GDS and its views, and signed off whole in both modes: SIGNOFF FAIL
-with 24 checks passed and 3 failed, all three listed in `signoff/pending`
-(`runs/sce_engine_signoff.rst`, second sign-off; flow at commit `ced0524`).
-Fixes for those three were tried on the engine to global route
-(`runs/sce_engine_r3_trial.rst`) and are not yet in a routed engine.
+The engine's third run was built by make from committed files through
+routing, fill, GDS and an ECO stage on the routed database
+(`flow/engine/8_eco.tcl`), with its views. Signed off at 980.4 ps before the
+ECO it passed setup (+24.9 ps), hold (+2.9 ps at FF), signal slew, power and
+IR drop (0.34%), and missed only the clock-pin slew at TT: 66.8 ps on 3 of
+6,515 pins of one 93 um leaf. The ECO took that leaf's driver to SLVT, which
+left 64.3 ps; the run after the ECO gave SIGNOFF OPEN with 26 checks passed
+and only that item open, in `signoff/pending`, with setup at +19.2 ps and hold
+at +0.4 ps (`runs/sce_engine_signoff.rst`, third sign-off; flow at
+`7b9b241`). The engine is not signed off.
 
-The top on record was built by make through routing, fill, GDS and its
-hand-off views on the partition's views from the engine's first routed run
-(flow at `29bb26f`). Its second `signoff run` in both modes reached its verdict, SIGNOFF FAIL
-with 22 checks passed (DRC among them) and the failing items in
-`signoff/pending` (`runs/sce_top_signoff.rst`).
-Flat timing over both levels ran on the two sign-off folders and fails
-(`runs/flat_timing.rst`). The top was then rebuilt from synthesis on the
-engine's current views with the fixes drawn from those runs, and stopped at
-global route because its clock tree came out too deep to close
-(`runs/sce_top_rebuild.rst`). Nothing is signed off.
+The top's clock tree is now built by design (`runs/sce_top_tree.rst`): the
+register groups land within 584 to 639 ps at SS and the partitions' registers
+within 20 ps of the top's mean, against 460 to 745 ps before. On the engine's
+second views the rebuilt top reached global route at -20.1 ps at 943 ps
+(TNS -117 ps, FF hold +20.8 ps), against -252.8 ps and no convergence before.
+It was not routed in detail: the engine's views changed under it, and the top
+is being built again on the engine's final views. The top on record is still
+the one built on the engine's first views (flow at `29bb26f`), whose second
+`signoff run` gave SIGNOFF FAIL with 22 checks passed
+(`runs/sce_top_signoff.rst`); flat timing over both levels ran on that top
+and fails (`runs/flat_timing.rst`). The top is not signed off.
+
+`make ci` (14 steps) passed on a clean clone of `7b9b241` with an empty
+HOME in 21 minutes; later commits change only this file, `runs/` and
+`signoff/pending`.
 
 Timing figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
 uncertainty. Every path through an SRAM rests on the kit's typical-only
@@ -49,23 +60,23 @@ figures are estimates.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | -12.4 ps on 2 of 13,736 endpoints: fails | `signoff run`, `runs/sce_engine_signoff.rst` |
-| Main clock, base, top | 1.02 GHz (980.4 ps), routed and extracted | -47.1 ps on 27 of 15,232 endpoints (bank write data): fails | `runs/sce_top_signoff.rst` |
+| Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | +19.2 ps (SS) after its ECO, +24.9 ps before: met | `signoff run` on the third engine, `runs/sce_engine_signoff.rst` |
+| Main clock, base, top | 1.02 GHz (980.4 ps), routed and extracted | top on record: -47.1 ps on 27 of 15,232 endpoints (bank write data): fails; top on the new tree: -20.1 ps at 943 ps at global route, not routed | `runs/sce_top_signoff.rst`, `runs/sce_top_tree.rst` |
 | Main clock, base, flat over both levels | 1.02 GHz (980.4 ps) | -86.0 ps on 266 endpoints (engine chain ends to `scan_out`, since gated in RTL), -52.6 ps on a stream port's clock gate: fails | `runs/flat_timing.rst` |
-| Main clock after ECO | 1.06 GHz (943 ps) | not started; engine -49.8 ps at 943 ps routed | `runs/sce_engine_route.rst` |
-| Hold | no negative slack at any corner | engine +2.1 ps (FF); top down to -30.0 ps (shift, SS); flat -14.3 ps (shift, FF) and -9.6 ps into the partitions (FF): fails | `runs/sce_engine_signoff.rst`, `runs/sce_top_signoff.rst`, `runs/flat_timing.rst` |
-| Clock slew | 60 ps at TT | engine 63.8 ps on 15 leaf pins, top 180.8 ps on 22 pins: fail | both sign-off records |
-| Signal slew | 320 ps at SS | engine 368.5 ps on 11 clock-gate enables, top 437.6 ps on 40 pins: fail | both sign-off records |
+| Main clock after ECO | 1.06 GHz (943 ps) | not started; engine -12.5 ps at 943 ps routed (third run) | `runs/sce_engine_signoff.rst` |
+| Hold | no negative slack at any corner | engine +0.4 ps (FF) after its ECO, +2.9 ps before; top on record down to -30.0 ps (shift, SS); flat -14.3 ps (shift, FF) and -9.6 ps into the partitions (FF): fails; top on the new tree at global route: +20.8 ps (FF) in function mode, -92.6 ps in shift mode on `rst_n` into its synchronizer | `runs/sce_engine_signoff.rst`, `runs/sce_top_signoff.rst`, `runs/flat_timing.rst`, `runs/sce_top_tree.rst` |
+| Clock slew | 60 ps at TT | engine 66.8 ps on 3 pins of one leaf, 64.3 ps after its ECO: fails; top on record 180.8 ps on 22 pins: fails | both sign-off records |
+| Signal slew | 320 ps at SS | engine met; top on record 437.6 ps on 40 pins: fails | both sign-off records |
 | Shift clock | 100 MHz | engine met in shift mode | same run |
-| Clock tree | partitions started early by their own delay | engine 287.0 ps mean arrival, 51.2 ps skew (SS); top on record: registers 389 to 654 ps, partitions' registers 34 to 99 ps after the mean; rebuilt top: registers 460.7 to 745.5 ps, partitions' registers 25 ps before to 42 ps after the mean | `runs/sce_engine_signoff.rst`, `runs/sce_top_route.rst`, `runs/sce_top_rebuild.rst` |
-| SLVT share | at most 32% of cells (25% kept at the base) | engine 6.8%, top 3.7% | `scripts/check_slvt.tcl` on both final databases |
+| Clock tree | partitions started early by their own delay | engine 290.1 ps mean arrival, 50.8 ps skew, 19.3 ps port skew (SS); top on record: registers 389 to 654 ps, partitions' registers 34 to 99 ps after the mean; top on the new tree: register groups 584.2 to 639.4 ps, partitions' registers 19.5 ps before to 22.2 ps after the mean (SS, estimated wires) | `runs/sce_engine_signoff.rst`, `runs/sce_top_route.rst`, `runs/sce_top_tree.rst` |
+| SLVT share | at most 32% of cells (25% kept at the base) | engine 7.1% (2,657 of 37,289 cells after its ECO), top on record 3.7%, top on the new tree 4.9% at global route | the stages' own count; `scripts/check_slvt.tcl` on the top on record |
 | Partition utilization and aspect | 54%, near 1:2 | 55.0%, 100.66 x 198.72 um (0.507) | `scripts/check_floorplan.tcl` on the final engine |
 | Channels between partitions | at most 12 um | 6.0 um | `runs/sce_top_route.rst` |
 | Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty in the final top (219.31 x 208.72 um); the hand-off LEF has only its OVERLAP outline there | `scripts/check_floorplan.tcl`, `flow/top/outline.py` |
-| Static IR drop | 1.6% top, 0.4% partition | engine 0.34%; top 8.07% (VDD) with the partitions' own power and 1.86% (VDD), 3.05% (VSS) with their Liberty power only, fed at the plan's bumps: fails (estimates); the rebuilt top's grid estimates 0.8% (VDD) and 1.2% (VSS) at its own cells before their own power is added | both sign-off records, `runs/sce_top_rebuild.rst` |
+| Static IR drop | 1.6% top, 0.4% partition | engine 0.34%; top on record 8.07% (VDD) with the partitions' own power and 1.86% (VDD), 3.05% (VSS) with their Liberty power only, fed at the plan's bumps: fails (estimates); the new grid estimates 0.8% (VDD) and 1.2% (VSS) at the top's own cells, and 8.9/9.6 mV with the partitions' current spread along their pins (`make ir-estimate`) | both sign-off records, `runs/sce_top_rebuild.rst` |
 | DRC, LVS, antennas | clean | engine DRC and LVS pass; top DRC passes on the 396 windows the deck drew (133,040 markers in the 17 rules that stock blocks also break, not judged) and LVS passes; no router marker at either level; no antenna rules in the kit | both sign-off records |
-| Power (TT, workload) | | engine 38.5 mW, 28.6 mW of it in the SRAMs (estimate) | same run |
-| Placed cells, all levels | about 130,000 | 186,399 (4 x 37,123 + 37,907) | `runs/runs.csv` |
+| Power (TT, workload) | | engine 38.7 mW, 28.6 mW of it in the SRAMs (estimate) | third engine sign-off, after its ECO |
+| Placed cells, all levels | about 130,000 | 187,063 (4 x 37,289 + 37,907), engine's third run and top on record | `runs/runs.csv` |
 | MAC lanes | 16 to 32 | 16, chosen from the first synthesis | `runs/sizing.rst` |
 | Tile step, dense layer | at most 1.10 x 36,864 / lanes | 2,356 cycles at 16 lanes (ratio 1.022) | `signoff run`, FIGURE step_cycles |
 | Bench, gate simulation | every run passes | 9 of 9 runs on the RTL, 18 of 18 on the engine's netlists | same run |
@@ -79,11 +90,17 @@ figures are estimates.
 - Specification, design review table and integration notes in `doc/`.
 - Reference model, generated vectors and the self-checking bench, with
   coverage and mutants over their bars. Coverage runs in CI.
-- RTL of both levels, frozen at `bd181b5`, with one later change (`92f5ef6`).
+- RTL of both levels, frozen at `bd181b5`, with two later changes
+  (`92f5ef6`, `2519984`).
 - Constraints for both modes at both levels.
 - Both levels from RTL to GDS and views by make, and a whole sign-off run
   of each in both modes, whose failing items stand in `signoff/pending`.
-- Flat timing over both levels from the two sign-off folders.
+- The engine's setup, hold, signal slew, power and IR drop at sign-off
+  (third run, SIGNOFF OPEN with the clock-pin slew open).
+- The top's clock tree by design, judged at global route on the engine's
+  second views (`runs/sce_top_tree.rst`).
+- Flat timing over both levels from the two sign-off folders of the earlier
+  runs.
 - Own checks, each seen to fail on a damaged input: floorplan and scan
   targets, SLVT share, the four-state reset run, the scan shift through
   every chain, flat timing, the hand-off LEF's outline, the bump feed points
@@ -91,11 +108,13 @@ figures are estimates.
 
 ### Open
 
-- The engine's three sign-off failures (`signoff/pending`); their fixes
-  have been judged at global route only.
-- The top's sign-off failures (`signoff/pending`). The top rebuilt on the
-  partition's current views stopped at global route: its clock tree needs
-  a shallower design before it can be routed.
+- The engine's clock-pin slew at TT (64.3 ps against 60 ps on one leaf):
+  the leaf needs a split in an ECO with rerouting (`signoff/pending`).
+- The top on the engine's final views and the new tree: it is being built
+  again, and then needs detailed routing, its whole sign-off and flat timing
+  with the engine's third run. Its shift-mode hold on `rst_n` into the reset
+  synchronizer (-92.6 ps at global route) is not repaired by the flow.
+- The top's sign-off failures of the top on record (`signoff/pending`).
 - The partitions' IR figure at the top rests on an analysis that injects
   each partition's current at one node (`signoff/pending`).
 - The top's gate simulation, which fails on the engine's RTL assertions
@@ -114,7 +133,7 @@ command, which is the project's sign-off tool.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: every check that runs on each landing (about 20 minutes) |
-| `make engine` | takes `sce_engine` from RTL to its final database, GDS and views in `build/sce_engine/` |
+| `make engine` | takes `sce_engine` from RTL through routing, fill and the ECO stage to its final database (`8_eco.odb`), GDS and views in `build/sce_engine/` |
 | `make engine-signoff` | runs `signoff run` on the final engine |
 | `make top-final` | takes `sce_top` from RTL to its final database and GDS with the engine's views and GDS |
 | `make top-views`, `make handoff` | writes the top's hand-off views (LEF with the L outline, Liberty per corner, netlist, SPEF, SDC, scan order), and with `handoff` the engine's too |
@@ -127,7 +146,7 @@ command, which is the project's sign-off tool.
 | `python3 model/gen_cases.py` | writes the testbench's vectors into `tests/cases/` |
 
 Each stage reruns only when the content of its inputs changes. The detailed
-route takes about 2 h 40 min for the engine on 8 threads, and a whole engine
+route takes about 3 hours for the engine on 8 threads (3 h 6 min in its third run), and a whole engine
 sign-off run about 35 minutes on 6 threads.
 
 `make ci` runs `signoff run` on the function checks of the top (lock, design,
