@@ -251,3 +251,8 @@ Three sign-off runs were made on it:
 The ECO stage's own SLVT count (3.2% of 313,490) counts the filler cells;
 the engine's share without them is 7.1% (2,657 of 37,289 cells). Power and IR
 drop rest on the SRAMs' typical-only views and are estimates.
+
+``runs/sce_engine_routed.png`` is now drawn from the third run's
+``8_eco.gds`` (``make runs/sce_engine_routed.png``). It shows the logic packed
+in the middle column between the memories, with M5 (orange) nearly solid
+over it. Where the detailed route spent its 3 hours was not measured.
