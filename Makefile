@@ -135,6 +135,22 @@ $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
 	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_tt,$(VIEW_VARIABLES) VIEW_CORNER=TT)
 	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_ss,$(VIEW_VARIABLES) VIEW_CORNER=SS)
 
+# Early views from the globally routed engine
+# They let the top start before the engine's detailed route ends:
+# make top ENGINE_VIEWS=$(ENGINE)/views_early. The abstract is the final
+# one, since the power grid and the SRAMs already occupy M1 to M5, on which
+# the engine routes; the timing views carry global-route parasitics.
+ENGINE_EARLY_VIEWS := $(ENGINE)/views_early
+EARLY_VIEW_VARIABLES = SKIP_PORT_DRIVERS=1 VIEW_SOURCE=6_1_groute.odb VIEWS_DIR=$(ENGINE_EARLY_VIEWS)
+$(ENGINE)/views_early.stamp: $(ENGINE)/6_1_groute.odb FORCE
+	@$(STAMP) $@ $< flow/engine/views.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC)
+$(ENGINE_EARLY_VIEWS)/sce_engine.lef: $(ENGINE)/views_early.stamp
+	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_early_ff,$(EARLY_VIEW_VARIABLES) VIEW_CORNER=FF)
+	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_early_tt,$(EARLY_VIEW_VARIABLES) VIEW_CORNER=TT)
+	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_early_ss,$(EARLY_VIEW_VARIABLES) VIEW_CORNER=SS)
+.PHONY: engine-early-views
+engine-early-views: $(ENGINE_EARLY_VIEWS)/sce_engine.lef
+
 # Sign-off of the final engine
 engine-signoff: $(ENGINE)/8_eco.gds $(ENGINE)/views/sce_engine.lef
 	$(SIGNOFF) run signoff/sce_engine.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_engine

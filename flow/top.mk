@@ -59,8 +59,8 @@ $(TOP)/$(1).odb: $(TOP)/$(1).stamp
 	$$(call run_stage,sce_top,flow/top/$(1).tcl,$$(TOP_SETTINGS),$(1))
 endef
 TOP_ENGINE_LIBS = $(foreach corner,ss ff,$(ENGINE_VIEWS)/sce_engine_$(corner).lib)
-$(eval $(call top_stage,5_cts,4_place))
-$(eval $(call top_stage,6_1_groute,5_cts))
+$(eval $(call top_stage,5_cts,4_place,flow/top/hold.tcl))
+$(eval $(call top_stage,6_1_groute,5_cts,flow/top/hold.tcl))
 $(eval $(call top_stage,6_route,6_1_groute))
 $(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl flow/common/ports.tcl))
 

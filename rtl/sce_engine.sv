@@ -328,8 +328,20 @@ module sce_engine
     filling <= tile_we;
   end
 
+  // The checks below start once a reset has been seen at a clock edge. In
+  // the top's gate-level simulation this RTL starts from random state under
+  // a reset pin that the top's own random registers drive for the first
+  // edges, and judging that state fails every run. The flag has no load in
+  // synthesis, where the checks are removed.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset_sequencer) begin
+    if (reset_sequencer)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset_sequencer) begin
       assert (!(step_valid_q && (tile_we[step_slot_q] || filling[step_slot_q])))
         else $error("sce_engine: step on slot %0d while it is still filling", step_slot_q);
       assert (!(tile_write && tile_read && tile_write_slot == tile_read_slot))

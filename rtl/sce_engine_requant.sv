@@ -240,8 +240,20 @@ module sce_engine_requant (
   assign busy = |row_full || psum_read || q1_valid || q2_valid || q3_valid || q4_valid || q5_valid;
 
   // invariants
+  // The checks below start once a reset has been seen at a clock edge. In
+  // the top's gate-level simulation this RTL starts from random state under
+  // a reset pin that the top's own random registers drive for the first
+  // edges, and judging that state fails every run. The flag has no load in
+  // synthesis, where the checks are removed.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (credits <= 4'd8)
         else $error("sce_engine: result credits exceed 8");
       assert (!(psum_write && row_full[psum_address[5:3]]))

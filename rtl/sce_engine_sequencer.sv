@@ -334,8 +334,20 @@ module sce_engine_sequencer
   end
 
   // queue overflow
+  // The checks below start once a reset has been seen at a clock edge. In
+  // the top's gate-level simulation this RTL starts from random state under
+  // a reset pin that the top's own random registers drive for the first
+  // edges, and judging that state fails every run. The flag has no load in
+  // synthesis, where the checks are removed.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(push && current_valid && next_valid && !finish))
         else $error("sce_engine: step queued while two steps are held");
     end

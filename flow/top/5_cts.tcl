@@ -2,6 +2,7 @@
 
 source flow/common/open.tcl
 source flow/top/engine_ports.tcl
+source flow/top/hold.tcl
 open_checkpoint $level_dir/4_place.odb
 read_engine_views
 set block [ord::get_db_block]
@@ -673,6 +674,9 @@ proc repair_hold {} {
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_utilization $place_max_utilization
 repair_hold
 repair_shift_hold $cts_hold_margin $route_hold_setup_margin
+read_mode_constraints shift
+mend_port_hold $cts_hold_margin $port_hold_cell $port_hold_cells_per_pin
+read_mode_constraints func
 
 # Legalize, then mend the hold that legalization lost
 detailed_placement

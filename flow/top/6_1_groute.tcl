@@ -2,6 +2,7 @@
 
 source flow/common/open.tcl
 source flow/top/engine_ports.tcl
+source flow/top/hold.tcl
 set ::clock_tree_built 1
 open_checkpoint $level_dir/5_cts.odb
 read_engine_views
@@ -39,6 +40,9 @@ repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_hold_se
     -max_utilization $place_max_utilization -max_buffer_percent $cts_hold_buffer_percent
 set_dont_use [get_lib_cells $cts_hold_cells]
 repair_shift_hold $route_hold_margin $route_hold_setup_margin
+read_mode_constraints shift
+mend_port_hold $route_hold_margin $port_hold_cell $port_hold_cells_per_pin
+read_mode_constraints func
 reroute_touched
 check_placement -verbose
 global_connect

@@ -72,9 +72,12 @@ set place_max_utilization 70
 set place_slvt_budget 25
 
 # Clock tree
-# The partitions' clock pins stay on the tree, which starts them early by
-# their own insertion delay from the views. The SRAMs leave it and each gets
-# a buffer of its own beside its nearest register leaf.
+# flow/top/5_cts.tcl builds the tree by design: a buffer at each clock port
+# and a trunk to the root, the ungated registers and each clock gate's own
+# registers built as trees of their own, then gates, SRAMs and partitions
+# joined by chains from the tree's buffers, the partitions started early by
+# their own insertion delay from the views, and every group of sinks padded
+# with delay cells to the latest group (runs/sce_top_tree.rst).
 set cts_wire_layers {M5 M6}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -94,6 +97,10 @@ set route_layer_adjustment 0.2
 set route_setup_margin 0
 # Hold misses of up to 30 ps came back after extraction with 10 ps here.
 set route_hold_margin 25
+# Delay cell and the most of them in series at one pin, for port paths that
+# hold repair leaves (flow/top/hold.tcl)
+set port_hold_cell HB4xp67_ASAP7_75t_R
+set port_hold_cells_per_pin 8
 # Setup slack that a hold repair must leave on the paths it delays
 set route_hold_setup_margin 30
 # Slew and capacitance margins of the repair on global-route parasitics, in

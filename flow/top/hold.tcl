@@ -1,0 +1,52 @@
+# sce_top: hold at port paths that repair_timing leaves
+
+# repair_timing -hold stopped with RSZ-0064 on the shift-mode path from rst_n
+# to its synchronizer's first stage (-65.5 ps after the tree, -92.6 ps after
+# global route, runs/sce_top_tree.rst), and the stage went on with it. Here
+# each endpoint still under the margin on a path from an input port takes
+# delay cells in series at its own pin, one at a time, until it meets the
+# margin or the limit of cells for one pin is reached. Only paths from input
+# ports are mended: in function mode rst_n and apb_presetn are bounded by a
+# full period from the pin, and the scan inputs are held at 0 outside shift,
+# so a few delay cells there cost no setup that counts.
+proc mend_port_hold {margin cell max_cells_per_pin} {
+    set inserted 0
+    set left {}
+    set seen {}
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set round 0} {$round < 200} {incr round} {
+        set paths [find_timing_paths -from [all_inputs] -path_delay min -slack_max $margin \
+                       -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+        set target ""
+        foreach path $paths {
+            set start [get_property $path startpoint]
+            if {[get_property $start is_port] != 1} continue
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {[dict exists $seen $name] && [dict get $seen $name] >= $max_cells_per_pin} {
+                if {$name ni $left} {
+                    lappend left $name
+                }
+                continue
+            }
+            set target $pin
+            set slack [get_property $path slack]
+            break
+        }
+        if {$target eq ""} break
+        set name [get_full_name $target]
+        dict incr seen $name
+        set iterm [sta::sta_to_db_pin $target]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set count [dict get $seen $name]
+        regsub -all {[^A-Za-z0-9_]} $name _ base
+        insert_buffer -buffer_cell $cell -load_pins $target -location [list $x $y] \
+            -buffer_name hold_port_${base}_$count -net_name hold_port_${base}_net
+        incr inserted
+        puts [format "hold: %s at %.1f ps takes %s number %d" $name $slack $cell $count]
+    }
+    puts "hold: $inserted delay cells at port paths, [llength $left] endpoints left at the limit of $max_cells_per_pin"
+    return $inserted
+}
