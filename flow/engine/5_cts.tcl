@@ -92,7 +92,11 @@ foreach {iterm flop_clock_pins} $sram_clock_pins {
 # also leaves a leaf buffer at its branch point, up to 35 um from its flops
 # (clkbuf_2_2__f_u_params.g_channel[7].channel_clk, 66 ps at its far flop),
 # so every leaf buffer is placed at the middle of its flops and legalized
-# with the repairs below.
+# with the repairs below. A leaf that also drives another clock buffer (the
+# builder hung clkbuf_leaf_15 of u_mac.psum_clk on leaf 16, whose 14 flops
+# then spanned 79 um, routed 93 um, and missed the clock slew at 66.8 ps in
+# the third run's sign-off) is split by its flops alone; the other sinks stay
+# on the first buffer, which is then placed at the middle of its half and them.
 set leaf_span_limit 30.0
 set dbu [$block getDbUnitsPerMicron]
 set split_count 0
@@ -106,15 +110,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set leaf_buffer [$driver getInst]
         if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
         set sinks {}
+        set others {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
             if {[$iterm getInst] eq $leaf_buffer} continue
-            if {![regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
-                set sinks {}
-                break
-            }
             lassign [pin_centre $iterm] x y
-            lappend sinks [list $iterm $x $y]
+            if {[regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks [list $iterm $x $y]
+            } else {
+                lappend others [list $iterm $x $y]
+            }
         }
         if {[llength $sinks] < 4} continue
         set xs [lmap sink $sinks {lindex $sink 1}]
@@ -122,7 +127,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
         set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
         if {max($width, $height) <= $leaf_span_limit} {
-            if {$pass == 0} {
+            if {$pass == 0 && [llength $others] == 0} {
                 set x [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
                 set y [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
                 $leaf_buffer setLocation $x $y
@@ -145,7 +150,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             [lindex $sink 0] disconnect
             [lindex $sink 0] connect $copy_net
         }
-        foreach {inst group} [list $leaf_buffer [lrange $sinks 0 $half-1] $copy [lrange $sinks $half end]] {
+        foreach {inst group} [list $leaf_buffer [concat [lrange $sinks 0 $half-1] $others] $copy [lrange $sinks $half end]] {
             set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]] / [llength $group])}]
             set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]] / [llength $group])}]
             $inst setLocation $x $y

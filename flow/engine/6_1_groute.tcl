@@ -69,6 +69,16 @@ reroute_touched
 # Report on the kit's own layer values
 source $::kit_rc_script
 estimate_parasitics -global_routing
+
+# Repair hold once more on the kit's own layer values
+# The scaled capacitance slows the data paths, so hold repaired on it reads
+# worse on the kit's values: the fourth run read FF hold at -4.4 ps on one
+# endpoint here after the repair above.
+unset_dont_use [get_lib_cells $cts_hold_cells]
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $place_max_utilization \
+    -max_buffer_percent $cts_hold_buffer_percent
+set_dont_use [get_lib_cells $cts_hold_cells]
+reroute_touched
 check_placement -verbose
 global_connect
 check_supplies
