@@ -13,8 +13,10 @@ scan-shift:
 	CHECKS_BUILD=$(CHECKS) scripts/scan_shift.sh sce_engine sce_top
 
 # The same run on the final databases of engine-final and top-final
+# The engine's final database is its ECO stage's, the top's its final stage's.
 scan-shift-final:
-	CHECKS_BUILD=$(CHECKS)/final SCAN_STAGE=7_final scripts/scan_shift.sh sce_engine sce_top
+	CHECKS_BUILD=$(CHECKS)/final_engine SCAN_STAGE=8_eco scripts/scan_shift.sh sce_engine
+	CHECKS_BUILD=$(CHECKS)/final_top SCAN_STAGE=7_final scripts/scan_shift.sh sce_top
 
 # Show that each check fails on a broken input
 # The four-state run gets an APB register file whose IRQ_ENABLE has lost its

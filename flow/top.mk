@@ -6,8 +6,16 @@ TOP_SETTINGS := flow/top/settings.tcl
 TOP_SDC := constraints/sce_top.sdc
 TOP_THREADS ?= 4
 ENGINE_VIEWS ?= $(ENGINE)/views
-TOP_ENGINE_LEF := $(ENGINE_VIEWS)/sce_engine.lef
 export ENGINE_VIEWS
+
+# The top is placed, clocked and routed on the engine's early views, from
+# its global route, so that it can be built beside the engine's detailed
+# route; its GDS, hand-off views and sign-off take the final views. The
+# abstract is the same in both (the engine's power grid and SRAMs occupy
+# M1 to M5 before routing), and the timing views differ by global-route
+# against extracted parasitics.
+ENGINE_IMPL_VIEWS ?= $(ENGINE_EARLY_VIEWS)
+TOP_ENGINE_LEF := $(ENGINE_IMPL_VIEWS)/sce_engine.lef
 
 .PHONY: top top-synth top-floorplan top-pdn top-gplace top-place top-cts top-groute top-route top-final
 top: top-final
@@ -58,7 +66,7 @@ $(TOP)/$(1).stamp: $(TOP)/$(2).odb FORCE
 $(TOP)/$(1).odb: $(TOP)/$(1).stamp
 	$$(call run_stage,sce_top,flow/top/$(1).tcl,$$(TOP_SETTINGS),$(1))
 endef
-TOP_ENGINE_LIBS = $(foreach corner,ss ff,$(ENGINE_VIEWS)/sce_engine_$(corner).lib)
+TOP_ENGINE_LIBS = $(foreach corner,ss ff,$(ENGINE_IMPL_VIEWS)/sce_engine_$(corner).lib)
 $(eval $(call top_stage,5_cts,4_place,flow/top/hold.tcl))
 $(eval $(call top_stage,6_1_groute,5_cts,flow/top/hold.tcl))
 $(eval $(call top_stage,6_route,6_1_groute))
@@ -66,8 +74,8 @@ $(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl flow/common/port
 
 # Stream the top with the partition's own layout
 ENGINE_GDS ?= $(ENGINE)/8_eco.gds
-TOP_LEFS := $(ENGINE_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef $(TOP_ENGINE_LEF)
-$(TOP)/7_final.gds: $(TOP)/7_final.odb $(ENGINE_GDS) flow/common/gds.py
+TOP_LEFS := $(ENGINE_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef $(ENGINE_VIEWS)/sce_engine.lef
+$(TOP)/7_final.gds: $(TOP)/7_final.odb $(ENGINE_GDS) $(ENGINE_VIEWS)/sce_engine.lef flow/common/gds.py
 	@echo "gds: sce_top"
 	$(PYTHON_EXE) flow/common/gds.py sce_top $(TOP)/7_final.def $@.part \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(KIT_GDS) $(ENGINE_GDS) \
@@ -98,3 +106,5 @@ runs/sce_top_placed.png: $(TOP)/4_place.odb
 # The top runs beside the engine, so its stages take their own thread count.
 $(foreach stage,2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_groute 6_route 7_final,$(TOP)/$(stage).odb) top-report: \
 	NUM_THREADS = $(TOP_THREADS)
+$(foreach stage,2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_groute 6_route 7_final,$(TOP)/$(stage).odb) top-report: \
+	ENGINE_VIEWS = $(ENGINE_IMPL_VIEWS)

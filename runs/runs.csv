@@ -46,3 +46,8 @@ engine-r3-signoff,8f81042,sce_engine,signoff,980.4,24.9,,2.9,,0,37289,5577.1,55.
 top-tree-trial8,2519984,sce_top,5_cts,943,-45.7,-3087.7,-4.5,,,40625,6023.3,50.3,runs/sce_top_tree.rst
 top-tree-cts,2519984,sce_top,5_cts,943,-30.3,-37.2,7.6,,,40052,5940.3,50.2,runs/sce_top_tree.rst
 top-tree-groute,2519984,sce_top,6_1_groute,943,-20.1,-117.3,20.8,0,,42956,6251.6,50.4,runs/sce_top_tree.rst
+engine-r4-place,cc71a77,sce_engine,4_place,943,-0.2,-0.2,-12.0,,,30830,4821.1,51.2,runs/sce_engine_signoff.rst
+engine-r4-cts,7f1834b,sce_engine,5_cts,943,-2.3,-8.1,1.8,,,36382,5495.0,54.7,runs/sce_engine_signoff.rst
+engine-r4-groute-one-hold-repair,working tree,sce_engine,6_1_groute,943,-4.0,-7.7,-4.4,,,37904,5661.9,55.6,runs/sce_engine_signoff.rst
+engine-r4-groute,7f1834b,sce_engine,6_1_groute,943,-4.0,-7.7,10.0,2,,37972,5668.8,55.6,runs/sce_engine_signoff.rst
+top-r4-place,cc71a77,sce_top,4_place,943,-8.2,-15.8,0.2,,,33981,5158.9,49.8,runs/sce_top_signoff.rst

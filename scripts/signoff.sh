@@ -17,10 +17,10 @@ logs=$build/signoff_logs
 mkdir -p "$logs"
 summary=$logs/summary.txt
 : > "$summary"
-failed=0
 started=$(date +%s)
 
-# Run one step and record its result
+# Run one step and record its result; the summary's FAIL lines are counted
+# at the end, since steps also run in background subshells
 step() {
   local name=$1
   shift
@@ -29,18 +29,28 @@ step() {
   "$@" > "$logs/$name.log" 2>&1
   local status=$?
   local verdict=PASS
-  [ $status -eq 0 ] || { verdict=FAIL; failed=$((failed + 1)); }
+  [ $status -eq 0 ] || verdict=FAIL
   local last
   last=$(tail -n 1 "$logs/$name.log")
   printf '%-18s %s %6d s  %s\n' "$name" "$verdict" $(($(date +%s) - begin)) "$last" | tee -a "$summary"
 }
 
-# Engine to GDS and views, then its sign-off
-step engine make engine NUM_THREADS="$threads"
-step engine_signoff signoff run signoff/sce_engine.toml -j "$threads" --out "$build/signoff/sce_engine"
+# Engine to global route and its early views
+step engine_early make engine-early-views NUM_THREADS="$threads"
 
-# Top to GDS and views, then its sign-off
-step top make top-final top-views NUM_THREADS="$threads" TOP_THREADS="$threads"
+# Beside the engine's detailed route, the top is built on those early views
+# up to its final database; then its GDS with the engine's final GDS, its
+# hand-off views, and both sign-off runs on the final views
+top_threads=${TOP_THREADS:-6}
+top_views=ENGINE_IMPL_VIEWS="$build/sce_engine/views_early"
+(
+  step engine make engine NUM_THREADS="$threads"
+  step engine_signoff signoff run signoff/sce_engine.toml -j "$threads" --out "$build/signoff/sce_engine"
+) &
+engine_job=$!
+step top_layout make "$build/sce_top/7_final.odb" "$top_views" TOP_THREADS="$top_threads"
+wait $engine_job
+step top make top-final top-views "$top_views" NUM_THREADS="$threads" TOP_THREADS="$threads"
 step top_signoff signoff run signoff/sce_top.toml -j "$threads" --out "$build/signoff/sce_top"
 
 # Own checks on the final databases
@@ -48,12 +58,15 @@ step flat_timing make flat-timing
 step fourstate make fourstate
 step scan_shift make scan-shift-final
 for level in sce_engine sce_top; do
-  step ${level}_floorplan env LEVEL=$level CHECK_DB="$build/$level/7_final.odb" \
+  final=7_final.odb
+  [ $level = sce_engine ] && final=8_eco.odb
+  step ${level}_floorplan env LEVEL=$level CHECK_DB="$build/$level/$final" \
     CHECK_CHAINS="$build/$level/scan_chains.txt" \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-  step ${level}_slvt env CHECK_DB="$build/$level/7_final.odb" \
+  step ${level}_slvt env CHECK_DB="$build/$level/$final" \
     openroad -no_init -no_splash -exit scripts/check_slvt.tcl
 done
 
+failed=$(grep -c '^[^ ]* *FAIL ' "$summary")
 echo "signoff: $failed steps failed, $(($(date +%s) - started)) s in all" | tee -a "$summary"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]
