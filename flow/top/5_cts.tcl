@@ -476,42 +476,29 @@ foreach inst $gates {
 }
 estimate_parasitics -placement
 
-# Give each SRAM a clock buffer of its own beside its nearest flop's leaf
-# The SRAM's buffer is a copy of the leaf buffer, driven by the same parent
-# net, so the SRAM is clocked with the flops around it. It stands at the
-# parent's driver, so that the parent net takes no wire for it.
+# Join each SRAM to the tree
+# An SRAM's clock pin joins, by a chain of at least one buffer, the upper
+# tree net whose arrival with the chain comes latest without passing the
+# registers' mean, and padding then brings it to the registers' target, as
+# for the groups of registers. Each SRAM had been given a copy of its
+# nearest leaf's buffer on that leaf's parent net. Standing at the parent's
+# driver, the copy drove the whole wire to the pin alone: on the top built
+# on the engine's fourth early views the placement estimate put g_bank[1]'s
+# SRAM 208 ps behind that driver, the latest of all groups, so that every
+# register was padded to 620.9 ps, and global route read the same net at
+# 115 ps (227 ps of slew at the pin); the SRAM was then clocked about 110 ps
+# before the registers that write it, and setup read -177.1 ps (TNS -105 ns,
+# 980 of the 1,981 failing endpoints on SRAM inputs). Standing at the pin,
+# the copy left the parent net 107 um wide with 148 ps of slew at SS.
 foreach {iterm flop_clock_pins} $sram_clock_pins {
     lassign [pin_centre $iterm] x y
-    set best ""
-    set best_distance inf
-    foreach flop_pin $flop_clock_pins {
-        lassign [pin_centre $flop_pin] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$distance < $best_distance} {
-            set best $flop_pin
-            set best_distance $distance
-        }
-    }
-    set leaf [$best getNet]
-    set leaf_buffer [[$leaf getFirstOutput] getInst]
-    set leaf_master [[$leaf_buffer getMaster] getName]
-    if {![string match BUF* $leaf_master]} {
-        error "cts: leaf [$leaf getName] is driven by $leaf_master, not a buffer"
-    }
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set sram [$iterm getInst]
-    set name [$sram getName]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${name}_clkbuf"]
-    set clock_net [odb::dbNet_create $block "${name}_clk"]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $clock_net
-    $iterm connect $clock_net
-    $buffer setLocation {*}[[[$parent getFirstOutput] getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s/%s has its own %s on %s, beside leaf %s (%.1f um from %s)" $name $cts_sram_clock_pin \
-              $leaf_master [$parent getName] [$leaf getName] [expr {$best_distance / double($dbu)}] \
-              [[$best getInst] getName]]
+    lassign [outside_blocks $x $y] x y
+    lassign [best_tap $upper $x $y $register_mean] tap tap_x tap_y stages arrival
+    dict incr ::tap_count $tap
+    set name [[$iterm getInst] getName]
+    $iterm connect [lay_chain $tap $tap_x $tap_y $x $y $stages $branch_master $name]
+    puts [format "cts: %s/%s from %s through %d buffers, estimated at %.1f ps against %.1f ps" \
+              $name $cts_sram_clock_pin [$tap getName] $stages $arrival $register_mean]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -671,6 +658,7 @@ proc repair_hold {} {
 }
 
 # Repair setup, then hold in both modes
+hold_clock_tree 1
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_utilization $place_max_utilization
 repair_hold
 repair_shift_hold $cts_hold_margin $route_hold_setup_margin
@@ -690,6 +678,7 @@ global_connect
 check_supplies
 
 estimate_parasitics -placement
+hold_clock_tree 0
 report_stage 5_cts
 report_corners 5_cts
 report_clock_tree 5_cts

@@ -32,6 +32,7 @@ proc reroute_touched {} {
     global_route -end_incremental -congestion_report_file $level_dir/reports/6_1_groute_congestion.rpt
     estimate_parasitics -global_routing
 }
+hold_clock_tree 1
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 reroute_touched
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization $place_max_utilization
@@ -47,6 +48,7 @@ reroute_touched
 check_placement -verbose
 global_connect
 check_supplies
+hold_clock_tree 0
 report_stage 6_1_groute
 report_corners 6_1_groute
 check_slvt_share $place_slvt_budget

@@ -50,3 +50,31 @@ proc mend_port_hold {margin cell max_cells_per_pin} {
     puts "hold: $inserted delay cells at port paths, [llength $left] endpoints left at the limit of $max_cells_per_pin"
     return $inserted
 }
+
+# Keep timing repair off the clock tree
+# On the top built on the engine's fourth early views, setup repair in the
+# tree stage swapped the port buffer, the trunk and the gates' chain and pad
+# cells to SLVT (2,373 SLVT cells against 1,074 when it left them alone),
+# which moved the stream gates' clock pins about 100 ps earlier than the tree
+# had placed them: u_load.u_beat_gate.u_icg's registers came out near 500 ps
+# against the registers' target of 614.8 ps, and its enable, from the
+# load_tvalid port, missed setup by 114 ps. Every driver of a clock net is
+# held with the database's do-not-touch flag while the stage repairs, and
+# let go before its checkpoint is written.
+proc clock_tree_drivers {} {
+    set insts {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lappend insts [$driver getInst]
+    }
+    return [lsort -unique $insts]
+}
+proc hold_clock_tree {on} {
+    set insts [clock_tree_drivers]
+    foreach inst $insts {
+        $inst setDoNotTouch $on
+    }
+    puts "clock: [llength $insts] clock drivers [expr {$on ? {held from} : {let go after}}] repair"
+}
