@@ -103,7 +103,7 @@ $(ENGINE)/6_1_groute.odb: $(ENGINE)/6_1_groute.stamp
 	$(call run_stage,sce_engine,flow/engine/6_1_groute.tcl,$(ENGINE_SETTINGS),6_1_groute)
 
 $(ENGINE)/6_route.stamp: $(ENGINE)/6_1_groute.odb FORCE
-	@$(STAMP) $@ $< flow/engine/6_route.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+	@$(STAMP) $@ $< flow/engine/6_route.tcl flow/engine/route_mend.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
 $(ENGINE)/6_route.odb: $(ENGINE)/6_route.stamp
 	$(call run_stage,sce_engine,flow/engine/6_route.tcl,$(ENGINE_SETTINGS),6_route)
 

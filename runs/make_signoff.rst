@@ -57,3 +57,19 @@ stages running beside the engine's. The times below are those runs' own.
 On 15 cores with the two levels side by side, the critical path from
 synthesis to both sign-off runs is about six hours, most of it in the two
 detailed routes.
+
+Schedule with the top on the engine's early views
+-------------------------------------------------
+
+Since ``f51915a`` the top is built on the engine's views from its global
+route (``make engine-early-views``), and ``scripts/signoff.sh`` runs the
+engine's detailed route, final stages and ``signoff run`` in the background
+while the top is built to its final database on those views (6 threads);
+the top's GDS, hand-off views and ``signoff run`` follow once both are done.
+From the stage times above, the critical path becomes the engine to global
+route (about 35 minutes), then the longer of the engine's detailed route
+with its finishing and sign-off (about 4 hours) and the top to its final
+database (about 3 hours), then the top's GDS, views and sign-off (over an
+hour). This schedule has not yet run in one piece; in the latest session
+the engine's fourth detailed route ended with 2 markers after 3 h 12 min,
+and the top's tree was reworked at the tree stage instead.

@@ -51,3 +51,7 @@ engine-r4-cts,7f1834b,sce_engine,5_cts,943,-2.3,-8.1,1.8,,,36382,5495.0,54.7,run
 engine-r4-groute-one-hold-repair,working tree,sce_engine,6_1_groute,943,-4.0,-7.7,-4.4,,,37904,5661.9,55.6,runs/sce_engine_signoff.rst
 engine-r4-groute,7f1834b,sce_engine,6_1_groute,943,-4.0,-7.7,10.0,2,,37972,5668.8,55.6,runs/sce_engine_signoff.rst
 top-r4-place,cc71a77,sce_top,4_place,943,-8.2,-15.8,0.2,,,33981,5158.9,49.8,runs/sce_top_signoff.rst
+top-r4-cts-sram-at-parent,cc71a77,sce_top,5_cts,943,-31.7,-60.2,1.5,,,40322,5963.7,50.3,runs/sce_top_tree.rst
+top-r4-groute-first-sram-at-parent,cc71a77,sce_top,6_1_groute_first,943,-177.1,-105037.1,-64.8,,,40322,5963.7,50.3,runs/sce_top_tree.rst
+top-r4-cts-sram-chains,working tree,sce_top,5_cts,943,-110.3,-165.9,1.6,,,39992,5941.5,50.2,runs/sce_top_tree.rst
+top-r4-groute-first-sram-chains,working tree,sce_top,6_1_groute_first,943,-121.3,-10036.4,-35.3,,,39992,5941.5,50.2,runs/sce_top_tree.rst

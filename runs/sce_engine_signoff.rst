@@ -256,3 +256,62 @@ drop rest on the SRAMs' typical-only views and are estimates.
 ``8_eco.gds`` (``make runs/sce_engine_routed.png``). It shows the logic packed
 in the middle column between the memories, with M5 (orange) nearly solid
 over it. Where the detailed route spent its 3 hours was not measured.
+
+Fourth run
+----------
+
+The build folder was lost with the machine before this run, so the engine
+was built again from the committed files by make on 8 threads, with three
+changes (``cc71a77``, ``7f1834b``):
+
+- RTL: the engine's own checks start once a reset has been seen (a flag with
+  an initial value, which synthesis drops with the checks; the synthesized
+  engine has 27,963 cells and 6,515 flops and no such register).
+- Tree stage: a leaf that also drives another clock buffer is split by its
+  flops alone. The builder had hung ``clkbuf_leaf_15`` of
+  ``u_mac.psum_clk`` on leaf 16, whose 14 flops spanned 79 um after the tree
+  stage (the third run's 93 um leaf and its clock-pin slew miss); such
+  leaves had been skipped whole. 117 leaves were split against 54.
+- Global route: hold is repaired once more on the kit's own layer values
+  at the end of the stage, since the repair on scaled capacitance read FF
+  hold at -4.4 ps on one endpoint there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (943 ps)
+     - Setup WNS, TNS
+     - Hold WNS (FF)
+     - Cells, utilization
+   * - Placement
+     - -0.2 ps, -0.2 ps
+     - -12.0 ps (before the tree)
+     - 30,830, 51.2%
+   * - Tree stage
+     - -2.3 ps, -8.1 ps (third run: -17.7 ps)
+     - +1.8 ps
+     - 36,382, 54.7%
+   * - Global route, one hold repair
+     - -4.0 ps, -7.7 ps
+     - -4.4 ps
+     - 37,904, 55.6%
+   * - Global route (the stage as committed)
+     - -4.0 ps, -7.7 ps (third run: -43.7 ps)
+     - +10.0 ps
+     - 37,972, 55.6%
+
+The global route's congestion report lists 2 gcells over capacity by one
+track (``psum_rdata`` and clock nets beside the partial-sum SRAM).
+
+The detailed route ran 3 h 12 min and ended with 2 markers at one place
+(Metal Spacing and end-of-line spacing on M4, 3 nm, between
+``psum_write_data[210]`` and the partial-sum SRAM ``u_psum.u_ram``), so the
+stage stopped and wrote ``6_route_failed.odb``; the third run's route had
+converged. The stage now routes the nets named in its marker report again
+(``flow/engine/route_mend.tcl``, up to three rounds) before it judges the
+count. That mend was started directly on the failed database, as the stage
+would run it: its first round's first pass reported 66 markers at 40% after
+7 minutes. MEND_RESULT
+
+The engine was not signed off in this run: the final stage, the ECO stage,
+the GDS, the final views and ``signoff run`` wait for the routed database.

@@ -155,3 +155,64 @@ and then ended with a non-zero status, so that make deleted the database; the
 same script run directly ended with status 0 and the same figures. The cause
 is not known; the database of the top above comes from the direct run, with
 its stamp written by make for the same script.
+
+The top on the engine's fourth early views
+------------------------------------------
+
+The engine's fourth run (``runs/sce_engine_signoff.rst``, fourth section)
+writes early views from its global route (``make engine-early-views``), and
+the top is now placed, clocked and routed on those (``ENGINE_IMPL_VIEWS``),
+so that it runs beside the engine's detailed route. The top below was built
+by make with ``ENGINE_IMPL_VIEWS`` naming a copy of those views in another
+folder, content-equal (``cmp``), on 6 threads. Figures at 943 ps, SS, with
+the stages' own reports.
+
+Synthesis gave 29,063 cells and 6,711 flops; placement ended at -8.2 ps
+(TNS -15.8 ps), 33,981 cells, 49.8% utilization. The early views put the
+engine's clock tree path at 221.5 to 234.6 ps at FF, and the engine's clock
+pin at 22.4 fF.
+
+Four tree trials followed, each judged at the tree stage or at the first
+global route and stopped once its cause was read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (flow)
+     - What it showed
+   * - A: SRAM buffer at its parent's driver (``f51915a``)
+     - Tree stage -31.7 ps (TNS -60.2 ps), FF hold +1.5 ps. The latest
+       group before padding was ``g_bank[1]``'s SRAM at 620.9 ps (its buffer
+       208 ps behind ``clkbuf_2_1_0_clk`` on the placement estimate), so every
+       register group was padded to 620.9 ps (597.3 to 668.0 ps after it).
+       First global route: -177.1 ps, TNS -105.0 ns, FF hold -64.8 ps, 1,981
+       failing endpoints (980 SRAM write data, 456 ``fill_data``, 237
+       ``unload_tdata``, 233 ``u_unload.skid``, 30 ``tile_count``, 28 SRAM
+       addresses). A separate OpenSTA session on the global route showed the
+       SRAM's clock net at 56.5 fF with 227.3 ps of slew and 90.6 ps of wire
+       at the pin, the SRAM clocked about 110 ps before the registers that
+       write it. Repair was stopped after 50 minutes.
+   * - B: SRAM buffer at the SRAM's pin (working tree)
+     - The parent net ``clknet_2_1_0_clk`` then spanned 107 x 76 um with
+       148 ps of slew at SS, and ``g_bank[1]`` came out 24 ps after the
+       latest register group; stopped in the tree stage.
+   * - C: SRAMs joined by chains from the upper tree (``f36f5b7`` less the
+       guard)
+     - Register groups 589.9 to 658.4 ps after padding, partitions 262.6 to
+       295.9 ps. Tree stage -110.3 ps (TNS -165.9 ps, 2 endpoints), FF hold
+       +1.6 ps; first global route -121.3 ps, TNS -10.0 ns, FF hold -35.3 ps.
+       The two worst endpoints were the enables of the stream gates
+       ``u_load.u_beat_gate.u_icg`` (from ``load_tvalid``, -149.5 ps on the
+       tree's own estimate) and ``u_unload.u_front_gate.u_icg`` (from
+       ``unload_tready``, -74.1 ps). Setup repair had swapped the port
+       buffer, the trunk and the gates' chain and pad cells to SLVT (2,373
+       SLVT cells against 1,074 in trial A), and the beat gate's registers
+       arrived at 498 to 507 ps against the 614.8 ps target, its clock pin at
+       353.9 ps; the ICG's setup time there is 79.7 ps at SS with 153 ps of
+       slew on the enable.
+   * - D: C with every clock driver held from repair (``f36f5b7`` and the
+       fix below)
+     - The first run stopped in the tree stage: ``global_connect`` skips
+       cells with the do-not-touch flag (ODB-0383), and the supply check
+       failed. The flag is now let go before legalization and
+       ``global_connect``. RESULT_D

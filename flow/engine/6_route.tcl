@@ -15,6 +15,8 @@ check_antennas -report_file $level_dir/reports/6_antenna.rpt
 detailed_route -output_drc $level_dir/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
+source flow/engine/route_mend.tcl
+set violations [mend_route $level_dir/reports/6_route_drc.rpt 3 $violations]
 if {$violations > 0} {
     write_checkpoint 6_route_failed.odb
     error "route: $violations violations remain"

@@ -670,6 +670,7 @@ read_mode_constraints func
 detailed_placement
 estimate_parasitics -placement
 repair_hold
+hold_clock_tree 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -678,7 +679,6 @@ global_connect
 check_supplies
 
 estimate_parasitics -placement
-hold_clock_tree 0
 report_stage 5_cts
 report_corners 5_cts
 report_clock_tree 5_cts

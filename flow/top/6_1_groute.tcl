@@ -44,11 +44,11 @@ repair_shift_hold $route_hold_margin $route_hold_setup_margin
 read_mode_constraints shift
 mend_port_hold $route_hold_margin $port_hold_cell $port_hold_cells_per_pin
 read_mode_constraints func
+hold_clock_tree 0
 reroute_touched
 check_placement -verbose
 global_connect
 check_supplies
-hold_clock_tree 0
 report_stage 6_1_groute
 report_corners 6_1_groute
 check_slvt_share $place_slvt_budget

@@ -60,7 +60,9 @@ proc mend_port_hold {margin cell max_cells_per_pin} {
 # against the registers' target of 614.8 ps, and its enable, from the
 # load_tvalid port, missed setup by 114 ps. Every driver of a clock net is
 # held with the database's do-not-touch flag while the stage repairs, and
-# let go before its checkpoint is written.
+# let go before the stage legalizes and joins the supplies, since
+# global_connect skips a cell so flagged (ODB-0383) and the supply check
+# then stopped the tree stage.
 proc clock_tree_drivers {} {
     set insts {}
     foreach net [[ord::get_db_block] getNets] {

@@ -19,39 +19,52 @@ in `flow/` and the run records in `runs/`.
 
 ## Status
 
-RTL is frozen at commit `bd181b5`. Two changes have come since, each for a
+RTL is frozen at commit `bd181b5`. Three changes have come since, each for a
 failing item: commit `92f5ef6` holds the engines' `scan_out` ports at 0
-while `scan_en` is 0 (the top's output setup in function mode), and commit
+while `scan_en` is 0 (the top's output setup in function mode), commit
 `2519984` holds the engines' `scan_in` bits at 0 while `scan_en` is 0 (flat
-timing from `scan_in` in function mode). Later RTL changes need a reason from
-a report, a review finding or a failing test.
+timing from `scan_in` in function mode), and commit `cc71a77` arms the
+engine's own checks only once a reset has been seen (the top's gate
+simulation, whose runs on the synthesized netlist now pass; the engine's
+synthesized netlist has no such register). Later RTL changes need a reason
+from a report, a review finding or a failing test.
 
-The engine's third run was built by make from committed files through
-routing, fill, GDS and an ECO stage on the routed database
-(`flow/engine/8_eco.tcl`), with its views. Signed off at 980.4 ps before the
-ECO it passed setup (+24.9 ps), hold (+2.9 ps at FF), signal slew, power and
-IR drop (0.34%), and missed only the clock-pin slew at TT: 66.8 ps on 3 of
-6,515 pins of one 93 um leaf. The ECO took that leaf's driver to SLVT, which
-left 64.3 ps; the run after the ECO gave SIGNOFF OPEN with 26 checks passed
-and only that item open, in `signoff/pending`, with setup at +19.2 ps and hold
-at +0.4 ps (`runs/sce_engine_signoff.rst`, third sign-off; flow at
-`7b9b241`). The engine is not signed off.
+The build folder was lost with the machine before the latest session, and
+both levels are being built again from the committed files. The engine's
+fourth run (`runs/sce_engine_signoff.rst`, fourth section) splits the leaf
+behind the third run's clock-slew miss in its tree stage and repairs hold
+once more at global route: global route read -4.0 ps at 943 ps (third run
+-43.7 ps) and FF hold +10.0 ps. Its detailed route (3 h 12 min) ended with 2
+markers at one place beside the partial-sum SRAM, which the third run's did
+not; the stage now routes the marked nets again, and that mend was running
+at this landing. The engine on record is still the third run (flow at
+`7b9b241`): SIGNOFF OPEN with 26 checks passed and only the clock-pin slew
+open (64.3 ps on 3 of 6,515 pins), setup +19.2 ps and hold +0.4 ps at
+980.4 ps (`runs/sce_engine_signoff.rst`, third sign-off). The engine is not
+signed off.
 
-The top's clock tree is now built by design (`runs/sce_top_tree.rst`): the
-register groups land within 584 to 639 ps at SS and the partitions' registers
-within 20 ps of the top's mean, against 460 to 745 ps before. On the engine's
-second views the rebuilt top reached global route at -20.1 ps at 943 ps
-(TNS -117 ps, FF hold +20.8 ps), against -252.8 ps and no convergence before.
-It was not routed in detail: the engine's views changed under it, and the top
-is being built again on the engine's final views. The top on record is still
-the one built on the engine's first views (flow at `29bb26f`), whose second
-`signoff run` gave SIGNOFF FAIL with 22 checks passed
-(`runs/sce_top_signoff.rst`); flat timing over both levels ran on that top
-and fails (`runs/flat_timing.rst`). The top is not signed off.
+The top is now placed, clocked and routed on the engine's early views, from
+its global route (`make engine-early-views`), so that it builds beside the
+engine's detailed route (`ENGINE_IMPL_VIEWS`); its GDS, hand-off views and
+sign-off take the final views, and `make signoff` runs the two side by side.
+On the fourth engine's early views four tree trials were judged at the tree
+stage and the first global route (`runs/sce_top_tree.rst`, last section): an
+SRAM's clock buffer at its parent's driver left the SRAMs about 110 ps early
+at global route (-177.1 ps, TNS -105 ns at 943 ps); SRAMs now join the tree
+by chains (first global route -121.3 ps, TNS -10.0 ns); setup repair had
+swapped clock cells to SLVT and clocked the stream gates early, which left
+the enables of `u_load.u_beat_gate` and `u_unload.u_front_gate` from the
+stream ports at -114 ps, and the tree is now held from repair. None of these
+tops was routed in detail. The top on record is still the one built on the
+engine's first views (flow at `29bb26f`), whose second `signoff run` gave
+SIGNOFF FAIL with 22 checks passed (`runs/sce_top_signoff.rst`); flat timing
+over both levels ran on that top and fails (`runs/flat_timing.rst`). The top
+is not signed off.
 
-`make ci` (14 steps) passed on a clean clone of `7b9b241` with an empty
-HOME in 21 minutes; later commits change only this file, `runs/` and
-`signoff/pending`.
+`make ci` (14 steps) passed on a clean clone of `f36f5b7` with an empty
+HOME in 19 minutes; later commits change only the top's tree-stage guard,
+the engine's route stage, this file, `runs/` and `signoff/pending`, none of
+which CI runs.
 
 Timing figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
 uncertainty. Every path through an SRAM rests on the kit's typical-only
@@ -79,9 +92,9 @@ figures are estimates.
 | Placed cells, all levels | about 130,000 | 187,063 (4 x 37,289 + 37,907), engine's third run and top on record | `runs/runs.csv` |
 | MAC lanes | 16 to 32 | 16, chosen from the first synthesis | `runs/sizing.rst` |
 | Tile step, dense layer | at most 1.10 x 36,864 / lanes | 2,356 cycles at 16 lanes (ratio 1.022) | `signoff run`, FIGURE step_cycles |
-| Bench, gate simulation | every run passes | 9 of 9 runs on the RTL, 18 of 18 on the engine's netlists | same run |
-| Coverage | 90% lines and branches | 100% lines, 99.4% branches | same run |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | same run |
+| Bench, gate simulation | every run passes | 9 of 9 runs on the RTL, 18 of 18 on the engine's netlists (earlier run); the top's synthesized netlist 9 of 9 since `cc71a77`, its final netlist not yet built | `signoff run --only gatesim` on the top |
+| Coverage | 90% lines and branches | 100% lines, 99.75% branches | `signoff run --only coverage,mutants`, RTL of `cc71a77` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | same run as coverage |
 | Control outputs after reset | never unknown | none unknown (Icarus, from an all-X start) | `make fourstate` |
 | Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); every chain flushes on both final netlists | `make scan-shift-final` |
 
@@ -90,11 +103,15 @@ figures are estimates.
 - Specification, design review table and integration notes in `doc/`.
 - Reference model, generated vectors and the self-checking bench, with
   coverage and mutants over their bars. Coverage runs in CI.
-- RTL of both levels, frozen at `bd181b5`, with two later changes
-  (`92f5ef6`, `2519984`).
+- RTL of both levels, frozen at `bd181b5`, with three later changes
+  (`92f5ef6`, `2519984`, `cc71a77`).
 - Constraints for both modes at both levels.
 - Both levels from RTL to GDS and views by make, and a whole sign-off run
-  of each in both modes, whose failing items stand in `signoff/pending`.
+  of each in both modes, whose failing items stand in `signoff/pending`
+  (earlier runs; the build folder holding them was lost with the machine).
+- Coverage and mutants of the top with the current RTL: 100% lines, 99.75%
+  branches, mutants 93.3% and 95.0% in control (`signoff run --only
+  coverage,mutants` on the RTL of `cc71a77`).
 - The engine's setup, hold, signal slew, power and IR drop at sign-off
   (third run, SIGNOFF OPEN with the clock-pin slew open).
 - The top's clock tree by design, judged at global route on the engine's
@@ -108,19 +125,23 @@ figures are estimates.
 
 ### Open
 
-- The engine's clock-pin slew at TT (64.3 ps against 60 ps on one leaf):
-  the leaf needs a split in an ECO with rerouting (`signoff/pending`).
-- The top on the engine's final views and the new tree: it is being built
-  again, and then needs detailed routing, its whole sign-off and flat timing
-  with the engine's third run. Its shift-mode hold on `rst_n` into the reset
-  synchronizer (-92.6 ps at global route) is not repaired by the flow.
+- The engine's fourth run: the mend of its 2 router markers, then its final
+  and ECO stages, GDS, views and `signoff run`. The third run's clock-pin
+  slew miss (`signoff/pending`) is what its tree stage now splits.
+- The top on the engine's fourth views: the tree with SRAM chains and the
+  clock cells held from repair (trial D) was in its tree stage at this
+  landing; then global route, detailed route, its whole sign-off and flat
+  timing. The enables of the stream gates from `load_tvalid` and
+  `unload_tready` are the top's worst setup paths: the 45% port budget,
+  the gate's clock pin about 150 ps before the registers' mean and the
+  ICG's setup of about 80 ps at SS leave little for the wire from the port.
 - The top's sign-off failures of the top on record (`signoff/pending`).
 - The partitions' IR figure at the top rests on an analysis that injects
   each partition's current at one node (`signoff/pending`).
-- The top's gate simulation, which fails on the engine's RTL assertions
-  before reset has acted.
+- The top's gate simulation on its final netlist, which waits for the
+  routed top.
 - A whole `make signoff` from a clean checkout has not been run in one
-  piece. Its stages ran one by one (`runs/make_signoff.rst`).
+  piece (`runs/make_signoff.rst`).
 - The 1.06 GHz ECO rounds.
 
 ## Building and testing
@@ -138,7 +159,8 @@ command, which is the project's sign-off tool.
 | `make top-final` | takes `sce_top` from RTL to its final database and GDS with the engine's views and GDS |
 | `make top-views`, `make handoff` | writes the top's hand-off views (LEF with the L outline, Liberty per corner, netlist, SPEF, SDC, scan order), and with `handoff` the engine's too |
 | `make top-signoff` | runs `signoff run` on the final top |
-| `make signoff` | all of the above in order, then the own checks on the final databases (`scripts/signoff.sh`) |
+| `make signoff` | the engine to global route and its early views, then the engine's detailed route and sign-off beside the top built on those views, the top's GDS and views and its sign-off, then the own checks on the final databases (`scripts/signoff.sh`) |
+| `make engine-early-views` | the engine's views from its global route, in `build/sce_engine/views_early`, on which the top is built (`ENGINE_IMPL_VIEWS`) |
 | `make flat-timing` | times both levels flat in OpenSTA from their sign-off runs |
 | `make ir-estimate` | estimates the top's static IR drop at the plan's bump feed points, with each partition's current at one node or spread along its pins (`IR_ENGINE_MODEL`), on `IR_DATABASE` |
 | `make fourstate`, `make scan-shift-final` | the four-state reset run, and the scan shift through every chain of the final netlists |
