@@ -215,4 +215,6 @@ global route and stopped once its cause was read:
      - The first run stopped in the tree stage: ``global_connect`` skips
        cells with the do-not-touch flag (ODB-0383), and the supply check
        failed. The flag is now let go before legalization and
-       ``global_connect``. RESULT_D
+       ``global_connect``. Its second run was in setup repair of the tree stage
+       at this landing (1,920 failing endpoints before repair), so it has no
+       figure yet.
