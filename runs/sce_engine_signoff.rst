@@ -311,7 +311,9 @@ converged. The stage now routes the nets named in its marker report again
 (``flow/engine/route_mend.tcl``, up to three rounds) before it judges the
 count. That mend was started directly on the failed database, as the stage
 would run it: its first round's first pass reported 66 markers at 40% after
-7 minutes. MEND_RESULT
+7 minutes, and the pass ended with 145, since it rechecks and reroutes
+across the whole block; the second pass was running at this landing, about
+45 minutes in, so the mend's outcome is not known.
 
 The engine was not signed off in this run: the final stage, the ECO stage,
 the GDS, the final views and ``signoff run`` wait for the routed database.
