@@ -102,8 +102,14 @@ $(ENGINE)/6_1_groute.stamp: $(ENGINE)/5_cts.odb FORCE
 $(ENGINE)/6_1_groute.odb: $(ENGINE)/6_1_groute.stamp
 	$(call run_stage,sce_engine,flow/engine/6_1_groute.tcl,$(ENGINE_SETTINGS),6_1_groute)
 
-$(ENGINE)/6_route.stamp: $(ENGINE)/6_1_groute.odb FORCE
-	@$(STAMP) $@ $< flow/engine/6_route.tcl flow/engine/route_mend.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+$(ENGINE)/6_2_droute.stamp: $(ENGINE)/6_1_groute.odb FORCE
+	@$(STAMP) $@ $< flow/engine/6_2_droute.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+$(ENGINE)/6_2_droute.odb: $(ENGINE)/6_2_droute.stamp
+	$(call run_stage,sce_engine,flow/engine/6_2_droute.tcl,$(ENGINE_SETTINGS),6_2_droute)
+
+$(ENGINE)/6_route.stamp: $(ENGINE)/6_2_droute.odb FORCE
+	@$(STAMP) $@ $< $(ENGINE)/reports/6_2_droute_drc.rpt flow/engine/6_route.tcl flow/common/markers.tcl $(COMMON) \
+		$(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
 $(ENGINE)/6_route.odb: $(ENGINE)/6_route.stamp
 	$(call run_stage,sce_engine,flow/engine/6_route.tcl,$(ENGINE_SETTINGS),6_route)
 

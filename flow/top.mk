@@ -69,7 +69,7 @@ endef
 TOP_ENGINE_LIBS = $(foreach corner,ss ff,$(ENGINE_IMPL_VIEWS)/sce_engine_$(corner).lib)
 $(eval $(call top_stage,5_cts,4_place,flow/top/hold.tcl))
 $(eval $(call top_stage,6_1_groute,5_cts,flow/top/hold.tcl))
-$(eval $(call top_stage,6_route,6_1_groute))
+$(eval $(call top_stage,6_route,6_1_groute,flow/common/markers.tcl))
 $(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl flow/common/ports.tcl))
 
 # Stream the top with the partition's own layout

@@ -99,6 +99,10 @@ else
   record engine_slvt_heavy 1
 fi
 
+# Read the router's marker reports, and see the reader stop on broken ones
+tclsh tests/cases/markers.tcl > "$logs/markers.log" 2>&1
+record markers $?
+
 # Run the four-state reset run and the engine's scan shift, and see each fail on a bad input
 make fourstate > "$logs/fourstate.log" 2>&1
 record fourstate $?
