@@ -144,8 +144,8 @@ $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
 # Early views from the globally routed engine
 # They let the top start before the engine's detailed route ends:
 # make top ENGINE_VIEWS=$(ENGINE)/views_early. The abstract is the final
-# one, since the power grid and the SRAMs already occupy M1 to M5, on which
-# the engine routes; the timing views carry global-route parasitics.
+# one, since each obstruction covers the outline (flow/engine/views.tcl);
+# the timing views carry global-route parasitics.
 ENGINE_EARLY_VIEWS := $(ENGINE)/views_early
 EARLY_VIEW_VARIABLES = SKIP_PORT_DRIVERS=1 VIEW_SOURCE=6_1_groute.odb VIEWS_DIR=$(ENGINE_EARLY_VIEWS)
 $(ENGINE)/views_early.stamp: $(ENGINE)/6_1_groute.odb FORCE

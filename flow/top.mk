@@ -11,8 +11,8 @@ export ENGINE_VIEWS
 # The top is placed, clocked and routed on the engine's early views, from
 # its global route, so that it can be built beside the engine's detailed
 # route; its GDS, hand-off views and sign-off take the final views. The
-# abstract is the same in both (the engine's power grid and SRAMs occupy
-# M1 to M5 before routing), and the timing views differ by global-route
+# abstract is the same in both, since each obstruction covers the outline
+# (flow/engine/views.tcl), and the timing views differ by global-route
 # against extracted parasitics.
 ENGINE_IMPL_VIEWS ?= $(ENGINE_EARLY_VIEWS)
 TOP_ENGINE_LEF := $(ENGINE_IMPL_VIEWS)/sce_engine.lef

@@ -21,3 +21,22 @@ proc name_port_nets {} {
     }
     puts "ports: $renamed port nets renamed after their ports"
 }
+
+# Stop on a net that bears an instance's name
+# Verilog keeps nets and instances in one name space, so such a netlist is
+# refused by its readers (Yosys stopped the top's gate simulation on the
+# final netlist of the fourth early-view top at clkbuf_leaf_10_clk_p1_pad_1,
+# a delay cell of the tree stage and its output net).
+proc check_name_clashes {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {[llength $clashes]} {
+        error "ports: [llength $clashes] nets bear an instance's name: [lrange $clashes 0 9]"
+    }
+    puts "ports: no net bears an instance's name"
+}

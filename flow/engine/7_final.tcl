@@ -6,6 +6,7 @@ source flow/common/ports.tcl
 set ::clock_tree_built 1
 open_checkpoint $level_dir/6_route.odb
 name_port_nets
+check_name_clashes
 set_propagated_clock [all_clocks]
 
 # Fill every gap in the rows

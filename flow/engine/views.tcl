@@ -38,9 +38,52 @@ set name ${level}_[string tolower $corner]
 write_timing_model -library_name $name -cell_name $level $views_dir/$name.lib
 puts "views: wrote $views_dir/$name.lib"
 
+# Cover the outline with each obstruction
+# write_abstract_lef bloats the bounding box of each layer's shapes, and that
+# box grows once the block is routed in detail: in the fourth run it began
+# 0.684 um from the left edge at global route and 0.211 um after detailed
+# route, where the engine's own wires run, so a top built on the early
+# abstract routed over them. Each obstruction rectangle becomes the whole
+# outline, which no stage changes, so that the early and final abstracts are
+# the same.
+proc cover_outline {path} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outline [format "RECT  %s %s %s %s ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+                     [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    set out {}
+    set in_obs 0
+    set covered 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+            set line "$indent$outline"
+            # One rectangle a layer is enough
+            if {[lindex $out end] eq $line} continue
+            incr covered
+        }
+        lappend out $line
+    }
+    if {!$covered} {
+        error "views: no obstruction in $path"
+    }
+    set file [open $path w]
+    puts -nonewline $file [join $out "\n"]
+    close $file
+    puts "views: $covered obstruction layers cover the outline"
+}
+
 # The abstract is the same at every corner, so the slow session writes it.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef.part
+    cover_outline $views_dir/$level.lef.part
     file rename -force $views_dir/$level.lef.part $views_dir/$level.lef
     puts "views: wrote $views_dir/$level.lef"
 }

@@ -254,7 +254,7 @@ proc pad_pin {iterm stages master name} {
     set pads {}
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set buffer [odb::dbInst_create $block $master "${name}_pad_$stage"]
-        set output [odb::dbNet_create $block "${name}_pad_$stage"]
+        set output [odb::dbNet_create $block "${name}_padnet_$stage"]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output

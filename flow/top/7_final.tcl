@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 open_checkpoint $level_dir/6_route.odb
 read_engine_views
 name_port_nets
+check_name_clashes
 set_propagated_clock [all_clocks]
 
 # Fill every gap in the rows
