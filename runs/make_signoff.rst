@@ -73,3 +73,41 @@ database (about 3 hours), then the top's GDS, views and sign-off (over an
 hour). This schedule has not yet run in one piece; in the latest session
 the engine's fourth detailed route ended with 2 markers after 3 h 12 min,
 and the top's tree was reworked at the tree stage instead.
+
+
+Fourth pass (flow at ``060e84e``)
+---------------------------------
+
+Not run in one piece either: the steps ran by make on the build folder of the
+session before, which held both levels to global route, with the engine's
+and the top's stages side by side. The stages' own times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+   * - Top clock tree, global route with repair
+     - 6
+     - 37 min, 70 min
+   * - Top detailed route
+     - 7
+     - 1 h 48 min (beside the engine's detailed route on 8)
+   * - Top final stage (fill, extraction) and GDS
+     - 7
+     - 11 min, 1 min
+   * - Engine detailed route
+     - 8
+     - 3 h 12 min in the session before; run again here beside the top's,
+       it matched that run's marker count pass for pass for 28 passes and
+       was stopped at 3 h 28 min, about a quarter slower
+   * - Engine route, final, ECO stages, GDS and three views
+     - 8
+     - 9 min
+   * - Engine ``signoff run``
+     - 8
+     - 26 min
+   * - Top ``signoff run``
+     - 7
+     - still running at this record's writing (started 07:39 UTC)

@@ -55,3 +55,11 @@ top-r4-cts-sram-at-parent,cc71a77,sce_top,5_cts,943,-31.7,-60.2,1.5,,,40322,5963
 top-r4-groute-first-sram-at-parent,cc71a77,sce_top,6_1_groute_first,943,-177.1,-105037.1,-64.8,,,40322,5963.7,50.3,runs/sce_top_tree.rst
 top-r4-cts-sram-chains,working tree,sce_top,5_cts,943,-110.3,-165.9,1.6,,,39992,5941.5,50.2,runs/sce_top_tree.rst
 top-r4-groute-first-sram-chains,working tree,sce_top,6_1_groute_first,943,-121.3,-10036.4,-35.3,,,39992,5941.5,50.2,runs/sce_top_tree.rst
+top-r4-cts-held-tree,2031fff,sce_top,5_cts,943,-57.3,-72.0,1.6,,,39903,5934.9,50.2,runs/sce_top_tree.rst
+top-r4-groute-first-held-tree,2031fff,sce_top,6_1_groute_first,943,-104.8,-32631.1,-23.0,,,39903,5934.9,50.2,runs/sce_top_tree.rst
+top-r4-groute-held-tree,2031fff,sce_top,6_1_groute,943,-31.5,-78.7,17.8,0,,43197,6282.4,50.4,runs/sce_top_tree.rst
+engine-r4-final,060e84e,sce_engine,7_final,943,-5.5,-5.5,3.8,,2,37972,5668.8,55.6,runs/sce_engine_signoff.rst
+engine-r4-signoff,060e84e,sce_engine,signoff,980.4,25.6,0.0,4.0,,2,37972,5668.8,55.6,runs/sce_engine_signoff.rst
+top-r4-route-held-tree,060e84e,sce_top,6_route,943,24.3,0.0,-42.8,,0,43197,6282.4,50.4,runs/sce_top_signoff.rst
+top-r4-final-held-tree,060e84e,sce_top,7_final,943,-39.1,-366.5,-1.0,,0,43197,6282.4,50.4,runs/sce_top_signoff.rst
+top-r4-signoff-held-tree,060e84e,sce_top,signoff,980.4,-1.7,-1.7,-23.8,,0,43197,6282.4,50.4,runs/sce_top_signoff.rst

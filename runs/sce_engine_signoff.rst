@@ -306,14 +306,88 @@ track (``psum_rdata`` and clock nets beside the partial-sum SRAM).
 The detailed route ran 3 h 12 min and ended with 2 markers at one place
 (Metal Spacing and end-of-line spacing on M4, 3 nm, between
 ``psum_write_data[210]`` and the partial-sum SRAM ``u_psum.u_ram``), so the
-stage stopped and wrote ``6_route_failed.odb``; the third run's route had
-converged. The stage now routes the nets named in its marker report again
-(``flow/engine/route_mend.tcl``, up to three rounds) before it judges the
-count. That mend was started directly on the failed database, as the stage
-would run it: its first round's first pass reported 66 markers at 40% after
-7 minutes, and the pass ended with 145, since it rechecks and reroutes
-across the whole block; the second pass was running at this landing, about
-45 minutes in, so the mend's outcome is not known.
+stage as it then stood stopped and wrote ``6_route_failed.odb``; the third
+run's route had converged. The wire is an M4 jog whose via to M5 stands on
+the M5 track 26 nm left of the SRAM's edge (x = 66.300 um against 66.326 um),
+so that the via's M4 enclosure ends 3 nm from the SRAM's obstruction. The
+SRAM pins themselves are reached on M4 without a via.
 
-The engine was not signed off in this run: the final stage, the ECO stage,
-the GDS, the final views and ``signoff run`` wait for the routed database.
+A mend that rerouted the marked nets (``2031fff``) was run directly on the
+failed database: in a new session the router rechecked and reworked the
+whole block, 21 minutes a pass on 8 threads, and its first pass ended with
+145 markers, so it was stopped and dropped. OpenROAD's bare checker
+(``drt::check_drc``) on the failed database, read in a new session, gives 393
+markers, most of them M2 spacing on a few rows of tile edges (y = 103.75,
+111.69, 139.66, 147.60 um), the false markers that sign-off's routing check
+leaves out.
+
+Since ``060e84e`` the detailed route is a stage of its own
+(``flow/engine/6_2_droute.tcl``, the same commands), and the route stage
+lists the markers it left (``reports/6_route_markers.txt``) and writes
+``6_route.odb``, so that sign-off's routing check judges them. make ran the
+new stage from the same global route on 8 threads, beside the top's detailed
+route on 7: its marker count after each of the first 28 passes (12,597,
+2,760, 2,371, 517, 259, ... 4, 3) was the first run's, pass for pass, but it
+ran about a quarter slower with the top beside it, and it was stopped at
+3 h 28 min in its 28th pass. ``6_2_droute.odb`` and its marker report are
+the first run's (the same commands on the same global route), placed under
+the new stage's stamp; a clean checkout routes again.
+
+From the routed database, make (``make engine``, 8 threads, flow at
+``060e84e``) ran the route stage (52 s; 2 markers listed), the final stage
+(fill, extraction: -5.5 ps at 943 ps at SS, hold +3.8 ps at FF, 3 min 26 s),
+the ECO stage (18 clock drivers to their SLVT flavour; slowest register clock
+pin 64.1 ps at TT), the GDS and the three views, each corner in a session of
+its own, in 9 minutes in all.
+
+The final abstract is not the early one: write_abstract_lef bloats the
+bounding box of the shapes, which began 0.684 um off the left edge at global
+route and 0.211 um after detailed route (0.311 um off the right edge against
+0.684 um), since the engine's own wires run there (a scratch OpenROAD probe
+found 98 wire segments of the engine on M2 to M5 in those strips). Since
+``7087645`` each obstruction covers the whole outline, which makes both
+abstracts the same; that has not been run.
+
+Fourth sign-off
+---------------
+
+``signoff run signoff/sce_engine.toml -j 8 --record`` on the ECO stage's
+database, both modes, 26 minutes (started 07:27, beside the top's final
+stage and sign-off run):
+``SIGNOFF FAIL sce_engine (not signed off): 24 passed; failed: routing,
+electrical; open: clocks``. The pending list that the run read still held
+the third run's rows; the rows for these misses were written during the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +25.6 ps at SS (980.4 ps), +235.5 ps at TT; hold +7.8 ps at SS,
+       +4.0 ps at FF, in both modes: pass
+   * - clocks
+     - clock slew 64.1 ps against 60 ps at TT at ``fill_tag_q[4]_reg/CLK``,
+       1 of 6,515 pins, a flop on the tree's upper net
+       ``clknet_3_0_0_clk_regs`` (14 sinks over 29.5 x 25.4 um); mean
+       latency 296.3 ps, skew 101.7 ps, port skew 42.9 ps: open
+   * - electrical
+     - signal slew up to 410.4 ps against 320 ps on the test enables (SE) of
+       the ``u_window`` clock gates, 20 pins at SS, 12 at TT and FF; one
+       BUFx16f drives 47 of them over 4.2 x 88.3 um: fail
+   * - routing
+     - the 2 router markers on M4 beside ``u_psum.u_ram``; no open or short;
+       241,579 um of wire, 386,769 vias: fail
+   * - drc, lvs, ir, power
+     - DRC 0 markers outside the 16,320 stock markers that signoff sets
+       apart; LVS pass; IR 0.34% (2.38 mV); 38.6 mW at TT on the workload,
+       28.6 mW of it in the SRAMs (estimate): pass
+   * - gatesim, equiv, mutants, coverage, bench
+     - 18 of 18 gate-level runs; equivalence with 264 of 20,525 compare
+       points resting on 20,000 random cycles; pass
+
+Cells 37,972 placed, 55.6% utilization; SLVT 7.5% of cells
+(``scripts/check_slvt.tcl``); floorplan and scan targets pass
+(``scripts/check_floorplan.tcl``); the scan shift flushes all 8 chains of the
+ECO stage's netlist (``make scan-shift-final``). Power, IR and every path
+through an SRAM rest on the kit's typical-only SRAM views and are estimates.

@@ -140,3 +140,82 @@ fails three items), and ``record`` because the top has no row in
 would write. Both stand in ``signoff/pending`` now. The run's figures
 include 63.8 mW of power with the partitions at their Liberty power.
 
+
+Fourth pass: the top on the engine's early views
+-------------------------------------------------
+
+The top was built by make from the committed files (flow at ``060e84e``),
+placed, clocked and globally routed on 6 threads and routed in detail on 7,
+on the engine's early views (a content-equal copy of
+``build/sce_engine/views_early``, written from the fourth engine's global
+route), with the tree of trial D (``runs/sce_top_tree.rst``). Figures at
+943 ps, SS, from the stages' own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS
+     - Hold WNS
+     - Time
+   * - Tree stage
+     - -57.3 ps, -72.0 ps
+     - +1.6 ps (FF)
+     - 37 min
+   * - Global route, after repair (no overflow)
+     - -31.5 ps, -78.7 ps
+     - +17.8 ps (FF)
+     - 70 min
+   * - Detailed route (0 markers)
+     - 
+     - 
+     - 1 h 48 min on 7 threads
+   * - Final stage (fill, extraction)
+     - -39.1 ps, -366.5 ps
+     - +4.6 ps (SS), -1.0 ps (FF)
+     - 11 min
+
+Its GDS merges the engine's final GDS (``8_eco.gds`` of the fourth engine).
+``signoff run signoff/sce_top.toml -j 7`` then ran on the final views, both
+modes, from 07:39 UTC. The checks that had reported at this record's
+writing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup -1.7 ps at 980.4 ps on 1 of 15,200 endpoints
+       (``u_unload.read_bank[1]_reg`` to ``unload_tdata[61]_reg``); hold
+       -23.8 ps at SS on 164 endpoints, all partition outputs into the
+       top's registers: fail
+   * - ``clocks``
+     - clock slew 71.7 ps on 21 of 6,711 pins at TT; port skew passes: fail
+   * - ``electrical``
+     - 145 pins over 320 ps at SS, worst 489.2 ps: fail
+   * - ``parasitics``
+     - 353 of 44,514 nets without parasitics, all outputs of the tree
+       stage's delay cells that share their cells' names: fail
+   * - ``gatesim``
+     - the synthesized netlist's 9 runs pass; the final netlist is refused
+       by Yosys for the same shared names: open
+   * - ``macros``
+     - ``lef/sce_engine``: 11 obstruction layers of the final abstract
+       differ from the early one the top was built on: open
+   * - ``routing``, ``lvs``, ``grid``, ``placement``, ``corners``,
+       ``exceptions``, ``constrained``, ``sdc``, ``bench``, ``coverage``,
+       ``mutants``, ``design``, ``size``, ``lock``
+     - pass
+
+The early abstract's obstructions began 0.684 um off the engine's left edge
+and the final abstract's 0.211 um, since the engine's detailed route put
+wires there. A scratch OpenROAD probe of the routed top found wire segments
+of about 10 top nets on M2 to M5 in that strip over ``g_engine[2]``;
+LVS passes. Commit ``7087645`` makes each obstruction of the engine's
+abstract cover its outline, and names the tree stage's pad nets apart from
+their cells; both need the top built again from its floorplan, which has not
+been done.
+
+At this record's writing the DRC deck, power, IR and the remaining checks were
+still running.

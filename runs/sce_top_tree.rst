@@ -215,6 +215,13 @@ global route and stopped once its cause was read:
      - The first run stopped in the tree stage: ``global_connect`` skips
        cells with the do-not-touch flag (ODB-0383), and the supply check
        failed. The flag is now let go before legalization and
-       ``global_connect``. Its second run was in setup repair of the tree stage
-       at this landing (1,920 failing endpoints before repair), so it has no
-       figure yet.
+       ``global_connect`` (``2031fff``). Run again by make on 6 threads
+       (1,543 clock drivers held): after the tree and the port budgets
+       -228.1 ps on 1,920 endpoints, FF hold -83.2 ps; tree stage -57.3 ps
+       (TNS -72.0 ps, worst ``u_unload.u_front_gate.u_icg/ENA``), FF hold
+       +1.6 ps, 39,903 cells, SLVT 5.9%, 37 min. First global route
+       -104.8 ps (TNS -32.6 ns), FF hold -23.0 ps; after repair -31.5 ps
+       (TNS -78.7 ps, worst ``u_scatter.job_data[61]_reg/D``), hold +30.2 ps
+       at SS and +17.8 ps at FF, 43,197 cells, SLVT 6.6%, utilization 50.4%,
+       no overflow, 70 min. The stream gates' enables are no longer the
+       worst endpoints. This top went on to detailed route.

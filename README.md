@@ -29,42 +29,38 @@ simulation, whose runs on the synthesized netlist now pass; the engine's
 synthesized netlist has no such register). Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
-The build folder was lost with the machine before the latest session, and
-both levels are being built again from the committed files. The engine's
-fourth run (`runs/sce_engine_signoff.rst`, fourth section) splits the leaf
-behind the third run's clock-slew miss in its tree stage and repairs hold
-once more at global route: global route read -4.0 ps at 943 ps (third run
--43.7 ps) and FF hold +10.0 ps. Its detailed route (3 h 12 min) ended with 2
-markers at one place beside the partial-sum SRAM, which the third run's did
-not; the stage now routes the marked nets again, and that mend was running
-at this landing. The engine on record is still the third run (flow at
-`7b9b241`): SIGNOFF OPEN with 26 checks passed and only the clock-pin slew
-open (64.3 ps on 3 of 6,515 pins), setup +19.2 ps and hold +0.4 ps at
-980.4 ps (`runs/sce_engine_signoff.rst`, third sign-off). The engine is not
-signed off.
+The fourth pass ran this session from the committed files (flow at
+`060e84e`): both levels routed in detail, finished to GDS and views, and
+`signoff run` on each in both modes.
 
-The top is now placed, clocked and routed on the engine's early views, from
-its global route (`make engine-early-views`), so that it builds beside the
-engine's detailed route (`ENGINE_IMPL_VIEWS`); its GDS, hand-off views and
-sign-off take the final views, and `make signoff` runs the two side by side.
-On the fourth engine's early views four tree trials were judged at the tree
-stage and the first global route (`runs/sce_top_tree.rst`, last section): an
-SRAM's clock buffer at its parent's driver left the SRAMs about 110 ps early
-at global route (-177.1 ps, TNS -105 ns at 943 ps); SRAMs now join the tree
-by chains (first global route -121.3 ps, TNS -10.0 ns); setup repair had
-swapped clock cells to SLVT and clocked the stream gates early, which left
-the enables of `u_load.u_beat_gate` and `u_unload.u_front_gate` from the
-stream ports at -114 ps, and the tree is now held from repair. None of these
-tops was routed in detail. The top on record is still the one built on the
-engine's first views (flow at `29bb26f`), whose second `signoff run` gave
-SIGNOFF FAIL with 22 checks passed (`runs/sce_top_signoff.rst`); flat timing
-over both levels ran on that top and fails (`runs/flat_timing.rst`). The top
-is not signed off.
+- Engine (`runs/sce_engine_signoff.rst`, fourth run and fourth sign-off):
+  SIGNOFF FAIL with 24 checks passed; setup +25.6 ps at 980.4 ps and hold
+  +4.0 ps at FF, DRC, LVS, IR (0.34%), gate simulation (18 of 18) pass. Its
+  misses: 2 router markers on M4 beside the partial-sum SRAM (the detailed
+  route left them after 60 passes; the route stage now writes the routed
+  database with its markers, and sign-off judges them), the test enables of
+  the `u_window` clock gates at 410 ps of slew, and one flop's clock pin at
+  64.1 ps against 60 ps at TT. The engine is not signed off.
+- Top (`runs/sce_top_signoff.rst`, fourth sign-off), placed, clocked and
+  routed on the engine's early views from its global route, with the tree
+  of `runs/sce_top_tree.rst` (trial D): detailed route 0 markers in 1 h 48 min
+  on 7 threads; sign-off setup -1.7 ps on 1 endpoint at 980.4 ps, hold
+  -23.8 ps on 164 partition-output endpoints, 145 slew pins, clock slew
+  71.7 ps on 21 pins, 353 nets without parasitics and the gate simulation's
+  final netlist refused, both from a delay cell and its net sharing a name,
+  and the engine's final abstract differing from the early one it was built
+  on. The run had not reached its verdict at this commit (its DRC deck was
+  running). The top is not signed off.
+- Flow fixes for those two causes are committed (`7087645`) and not yet run:
+  the tree stage names pad nets apart from their cells, both final stages
+  stop on a net bearing an instance's name, and the engine's abstract
+  covers its outline with each obstruction so that the early and final
+  abstracts are the same. With them the top must be built again from its
+  floorplan.
 
-`make ci` (14 steps) passed on a clean clone of `f36f5b7` with an empty
-HOME in 19 minutes; later commits change only the top's tree-stage guard,
-the engine's route stage, this file, `runs/` and `signoff/pending`, none of
-which CI runs.
+`make ci` (15 steps) passed on a clean clone of `7087645` with an empty HOME
+in 16 min 40 s; later commits change only this file, `runs/` and
+`signoff/pending`.
 
 Timing figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
 uncertainty. Every path through an SRAM rests on the kit's typical-only
@@ -73,30 +69,30 @@ figures are estimates.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | +19.2 ps (SS) after its ECO, +24.9 ps before: met | `signoff run` on the third engine, `runs/sce_engine_signoff.rst` |
-| Main clock, base, top | 1.02 GHz (980.4 ps), routed and extracted | top on record: -47.1 ps on 27 of 15,232 endpoints (bank write data): fails; top on the new tree: -20.1 ps at 943 ps at global route, not routed | `runs/sce_top_signoff.rst`, `runs/sce_top_tree.rst` |
-| Main clock, base, flat over both levels | 1.02 GHz (980.4 ps) | -86.0 ps on 266 endpoints (engine chain ends to `scan_out`, since gated in RTL), -52.6 ps on a stream port's clock gate: fails | `runs/flat_timing.rst` |
-| Main clock after ECO | 1.06 GHz (943 ps) | not started; engine -12.5 ps at 943 ps routed (third run) | `runs/sce_engine_signoff.rst` |
-| Hold | no negative slack at any corner | engine +0.4 ps (FF) after its ECO, +2.9 ps before; top on record down to -30.0 ps (shift, SS); flat -14.3 ps (shift, FF) and -9.6 ps into the partitions (FF): fails; top on the new tree at global route: +20.8 ps (FF) in function mode, -92.6 ps in shift mode on `rst_n` into its synchronizer | `runs/sce_engine_signoff.rst`, `runs/sce_top_signoff.rst`, `runs/flat_timing.rst`, `runs/sce_top_tree.rst` |
-| Clock slew | 60 ps at TT | engine 66.8 ps on 3 pins of one leaf, 64.3 ps after its ECO: fails; top on record 180.8 ps on 22 pins: fails | both sign-off records |
-| Signal slew | 320 ps at SS | engine met; top on record 437.6 ps on 40 pins: fails | both sign-off records |
+| Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | +25.6 ps (SS) after its ECO stage: met | fourth engine sign-off, `runs/sce_engine_signoff.rst` |
+| Main clock, base, top | 1.02 GHz (980.4 ps), routed and extracted | -1.7 ps on 1 of 15,200 endpoints (`u_unload.read_bank[1]_reg` to `unload_tdata[61]_reg`): fails; timed on the engine's final views, with 353 nets of the top without parasitics (estimate) | fourth top sign-off, `runs/sce_top_signoff.rst` |
+| Main clock, base, flat over both levels | 1.02 GHz (980.4 ps) | not run on the fourth pass; the earlier pass read -86.0 ps on 266 endpoints and -52.6 ps on a stream port's clock gate | `runs/flat_timing.rst` |
+| Main clock after ECO | 1.06 GHz (943 ps) | not started; engine -5.5 ps at 943 ps at its final stage, top -39.1 ps (fourth pass, the stages' own reports) | `runs/runs.csv` |
+| Hold | no negative slack at any corner | engine +4.0 ps (FF): met; top -23.8 ps (SS) on 164 endpoints, all partition outputs into the top's registers (built on the early views, judged on the final ones): fails | fourth sign-off of each level |
+| Clock slew | 60 ps at TT | engine 64.1 ps on 1 pin (a flop on an upper tree net): fails; top 71.7 ps on 21 pins: fails | fourth sign-off of each level |
+| Signal slew | 320 ps at SS | engine 404.4 ps on 20 clock-gate test enables: fails; top 489.2 ps on 145 pins (a BUFx5 with 143 loads among them): fails | fourth sign-off of each level |
 | Shift clock | 100 MHz | engine met in shift mode | same run |
-| Clock tree | partitions started early by their own delay | engine 290.1 ps mean arrival, 50.8 ps skew, 19.3 ps port skew (SS); top on record: registers 389 to 654 ps, partitions' registers 34 to 99 ps after the mean; top on the new tree: register groups 584.2 to 639.4 ps, partitions' registers 19.5 ps before to 22.2 ps after the mean (SS, estimated wires) | `runs/sce_engine_signoff.rst`, `runs/sce_top_route.rst`, `runs/sce_top_tree.rst` |
-| SLVT share | at most 32% of cells (25% kept at the base) | engine 7.1% (2,657 of 37,289 cells after its ECO), top on record 3.7%, top on the new tree 4.9% at global route | the stages' own count; `scripts/check_slvt.tcl` on the top on record |
-| Partition utilization and aspect | 54%, near 1:2 | 55.0%, 100.66 x 198.72 um (0.507) | `scripts/check_floorplan.tcl` on the final engine |
-| Channels between partitions | at most 12 um | 6.0 um | `runs/sce_top_route.rst` |
+| Clock tree | partitions started early by their own delay | engine 296.3 ps mean latency, 101.7 ps skew, 42.9 ps port skew; top: partitions' pins at 262.6 to 295.9 ps and their registers 0.6 ps before to 32.8 ps after the registers' mean of 607.1 ps (SS, tree stage, estimated wires); port skew passes at sign-off | fourth engine sign-off, `runs/sce_top_tree.rst` |
+| SLVT share | at most 32% of cells (25% kept at the base) | engine 7.5%, top 6.6% (fourth pass, final databases) | `scripts/check_slvt.tcl` |
+| Partition utilization and aspect | 54%, near 1:2 | 55.6%, 100.66 x 198.72 um (0.507) | `scripts/check_floorplan.tcl` on the fourth engine |
+| Channels between partitions | at most 12 um | 6.0 um | `scripts/check_floorplan.tcl` on the fourth top |
 | Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty in the final top (219.31 x 208.72 um); the hand-off LEF has only its OVERLAP outline there | `scripts/check_floorplan.tcl`, `flow/top/outline.py` |
 | Static IR drop | 1.6% top, 0.4% partition | engine 0.34%; top on record 8.07% (VDD) with the partitions' own power and 1.86% (VDD), 3.05% (VSS) with their Liberty power only, fed at the plan's bumps: fails (estimates); the new grid estimates 0.8% (VDD) and 1.2% (VSS) at the top's own cells, and 8.9/9.6 mV with the partitions' current spread along their pins (`make ir-estimate`) | both sign-off records, `runs/sce_top_rebuild.rst` |
 | DRC, LVS, antennas | clean | engine DRC and LVS pass; top DRC passes on the 396 windows the deck drew (133,040 markers in the 17 rules that stock blocks also break, not judged) and LVS passes; no router marker at either level; no antenna rules in the kit | both sign-off records |
-| Power (TT, workload) | | engine 38.7 mW, 28.6 mW of it in the SRAMs (estimate) | third engine sign-off, after its ECO |
-| Placed cells, all levels | about 130,000 | 187,063 (4 x 37,289 + 37,907), engine's third run and top on record | `runs/runs.csv` |
+| Power (TT, workload) | | engine 38.6 mW, 28.6 mW of it in the SRAMs (estimate) | fourth engine sign-off |
+| Placed cells, all levels | about 130,000 | 195,085 (4 x 37,972 + 43,197), fourth pass | `runs/runs.csv` |
 | MAC lanes | 16 to 32 | 16, chosen from the first synthesis | `runs/sizing.rst` |
 | Tile step, dense layer | at most 1.10 x 36,864 / lanes | 2,356 cycles at 16 lanes (ratio 1.022) | `signoff run`, FIGURE step_cycles |
-| Bench, gate simulation | every run passes | 9 of 9 runs on the RTL, 18 of 18 on the engine's netlists (earlier run); the top's synthesized netlist 9 of 9 since `cc71a77`, its final netlist not yet built | `signoff run --only gatesim` on the top |
+| Bench, gate simulation | every run passes | engine 18 of 18 on its netlists; top 9 of 10, its final netlist refused by Yosys (a cell and a net of one name) | fourth sign-off of each level |
 | Coverage | 90% lines and branches | 100% lines, 99.75% branches | `signoff run --only coverage,mutants`, RTL of `cc71a77` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | same run as coverage |
 | Control outputs after reset | never unknown | none unknown (Icarus, from an all-X start) | `make fourstate` |
-| Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); every chain flushes on both final netlists | `make scan-shift-final` |
+| Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); every chain of the engine's final netlist flushes; the top's final netlist does not compile in Icarus (the same name clash) | `make scan-shift-final` |
 
 ### Closed
 
@@ -107,39 +103,32 @@ figures are estimates.
   (`92f5ef6`, `2519984`, `cc71a77`).
 - Constraints for both modes at both levels.
 - Both levels from RTL to GDS and views by make, and a whole sign-off run
-  of each in both modes, whose failing items stand in `signoff/pending`
-  (earlier runs; the build folder holding them was lost with the machine).
-- Coverage and mutants of the top with the current RTL: 100% lines, 99.75%
-  branches, mutants 93.3% and 95.0% in control (`signoff run --only
-  coverage,mutants` on the RTL of `cc71a77`).
-- The engine's setup, hold, signal slew, power and IR drop at sign-off
-  (third run, SIGNOFF OPEN with the clock-pin slew open).
-- The top's clock tree by design, judged at global route on the engine's
-  second views (`runs/sce_top_tree.rst`).
-- Flat timing over both levels from the two sign-off folders of the earlier
-  runs.
+  of the engine in both modes on the fourth pass (SIGNOFF FAIL, its misses in
+  `signoff/pending`); the engine's setup, hold, DRC, LVS, IR drop and gate
+  simulation pass there.
+- The top routed in detail with no router marker, its GDS merged with the
+  engine's, and its sign-off run on the fourth pass (see Status).
 - Own checks, each seen to fail on a damaged input: floorplan and scan
   targets, SLVT share, the four-state reset run, the scan shift through
-  every chain, flat timing, the hand-off LEF's outline, the bump feed points
-  and the static IR estimate (`scripts/ir_estimate.tcl`).
+  every chain, flat timing, the hand-off LEF's outline, the bump feed points,
+  the static IR estimate (`scripts/ir_estimate.tcl`) and the router marker
+  report's reader (`tests/cases/markers.tcl`). On the fourth pass the
+  floorplan, SLVT and four-state checks pass at both levels, and the scan
+  shift on the engine's final netlist.
 
 ### Open
 
-- The engine's fourth run: the mend of its 2 router markers, then its final
-  and ECO stages, GDS, views and `signoff run`. The third run's clock-pin
-  slew miss (`signoff/pending`) is what its tree stage now splits.
-- The top on the engine's fourth views: the tree with SRAM chains and the
-  clock cells held from repair (trial D) was in its tree stage at this
-  landing; then global route, detailed route, its whole sign-off and flat
-  timing. The enables of the stream gates from `load_tvalid` and
-  `unload_tready` are the top's worst setup paths: the 45% port budget,
-  the gate's clock pin about 150 ps before the registers' mean and the
-  ICG's setup of about 80 ps at SS leave little for the wire from the port.
-- The top's sign-off failures of the top on record (`signoff/pending`).
+- The top built again from its floorplan with `7087645` (pad nets named
+  apart, the engine's abstract covering its outline), then its detailed
+  route, sign-off, gate simulation and scan shift on the final netlist.
+- The top's hold on the partition outputs (-23.8 ps), clock slew (71.7 ps),
+  signal slew (489 ps) and the last setup endpoint (-1.7 ps)
+  (`signoff/pending`).
+- The engine's 2 router markers beside the partial-sum SRAM, the clock-gate
+  test enables' slew, and one flop's clock-pin slew (`signoff/pending`).
+- Flat timing over both levels on the fourth pass.
 - The partitions' IR figure at the top rests on an analysis that injects
   each partition's current at one node (`signoff/pending`).
-- The top's gate simulation on its final netlist, which waits for the
-  routed top.
 - A whole `make signoff` from a clean checkout has not been run in one
   piece (`runs/make_signoff.rst`).
 - The 1.06 GHz ECO rounds.
@@ -168,8 +157,8 @@ command, which is the project's sign-off tool.
 | `python3 model/gen_cases.py` | writes the testbench's vectors into `tests/cases/` |
 
 Each stage reruns only when the content of its inputs changes. The detailed
-route takes about 3 hours for the engine on 8 threads (3 h 6 min in its third run), and a whole engine
-sign-off run about 35 minutes on 6 threads.
+route takes about 3 hours for the engine on 8 threads (3 h 12 min in its fourth run), and a whole engine
+sign-off run about 26 minutes on 8 threads.
 
 `make ci` runs `signoff run` on the function checks of the top (lock, design,
 bench, coverage, mutants) and of the engine, takes the engine through placement, runs `signoff run --early` on the placed engine and on the
