@@ -246,4 +246,42 @@ Not yet run
 -----------
 
 The flat run has not timed a top built on the engine's current views, since
-the top rebuilt on them had not been routed at this landing.
+the top rebuilt on them had not been routed at that landing (see the
+fourth pass below).
+
+Fourth pass
+-----------
+
+``make flat-timing`` on the sign-off folders of the fourth engine and of the
+fourth top (flow at ``060e84e``; the top's run was still in its DRC deck, and
+its netlist and SPEF were complete), both modes, SS and FF, 10 min 25 s. The
+script failed, as it must, on the top's SPEF: 5,577 warnings on read, the
+first at a pin of ``g_bank[0].u_port.u_sram.u_ram_clkbuf_5_p1_pad_3``, one of
+the tree stage's delay cells whose output net bears the cell's own name
+(``signoff/pending``, ``sce_top:parasitics``). The figures it printed with
+those nets unextracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func SS
+     - -1.7 ps on 1 endpoint (as the top's sign-off)
+     - -58.9 ps on 214 endpoints
+   * - func FF
+     -
+     - -40.4 ps on 120 endpoints
+   * - shift SS, FF
+     - met
+     - -58.9 ps, -40.4 ps
+
+Every hold miss is a partition output into the top's registers, worst
+``g_engine[2].u_engine/res_row[0]_reg`` to ``g_engine[2].u_route.res_row[0]_reg``;
+paths from the top into the partitions hold by +3.1 ps at FF and +111.5 ps
+at SS, and setup across the boundary has 215.7 ps (into) and 313.3 ps (out
+of the partitions) at SS. The top's own sign-off, on the partition's Liberty
+view, read -23.8 ps on these paths at SS; flat timing reads them 35.1 ps
+worse. The cause (the view's output arcs against the partition's own
+extracted clock and data paths) has not been read.

@@ -71,7 +71,7 @@ figures are estimates.
 | --- | --- | --- | --- |
 | Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | +25.6 ps (SS) after its ECO stage: met | fourth engine sign-off, `runs/sce_engine_signoff.rst` |
 | Main clock, base, top | 1.02 GHz (980.4 ps), routed and extracted | -1.7 ps on 1 of 15,200 endpoints (`u_unload.read_bank[1]_reg` to `unload_tdata[61]_reg`): fails; timed on the engine's final views, with 353 nets of the top without parasitics (estimate) | fourth top sign-off, `runs/sce_top_signoff.rst` |
-| Main clock, base, flat over both levels | 1.02 GHz (980.4 ps) | not run on the fourth pass; the earlier pass read -86.0 ps on 266 endpoints and -52.6 ps on a stream port's clock gate | `runs/flat_timing.rst` |
+| Main clock, base, flat over both levels | 1.02 GHz (980.4 ps) | setup -1.7 ps on 1 endpoint; hold -58.9 ps (SS) and -40.4 ps (FF) on partition outputs into the top's registers; the run fails on 5,577 SPEF warnings of the top's unextracted nets: fails | `make flat-timing`, `runs/flat_timing.rst` (fourth pass) |
 | Main clock after ECO | 1.06 GHz (943 ps) | not started; engine -5.5 ps at 943 ps at its final stage, top -39.1 ps (fourth pass, the stages' own reports) | `runs/runs.csv` |
 | Hold | no negative slack at any corner | engine +4.0 ps (FF): met; top -23.8 ps (SS) on 164 endpoints, all partition outputs into the top's registers (built on the early views, judged on the final ones): fails | fourth sign-off of each level |
 | Clock slew | 60 ps at TT | engine 64.1 ps on 1 pin (a flop on an upper tree net): fails; top 71.7 ps on 21 pins: fails | fourth sign-off of each level |
@@ -126,7 +126,8 @@ figures are estimates.
   (`signoff/pending`).
 - The engine's 2 router markers beside the partial-sum SRAM, the clock-gate
   test enables' slew, and one flop's clock-pin slew (`signoff/pending`).
-- Flat timing over both levels on the fourth pass.
+- Flat timing over both levels on a top with sound parasitics; the fourth
+  pass's run fails on the top's unextracted nets (`runs/flat_timing.rst`).
 - The partitions' IR figure at the top rests on an analysis that injects
   each partition's current at one node (`signoff/pending`).
 - A whole `make signoff` from a clean checkout has not been run in one
