@@ -346,7 +346,12 @@ route and 0.211 um after detailed route (0.311 um off the right edge against
 0.684 um), since the engine's own wires run there (a scratch OpenROAD probe
 found 98 wire segments of the engine on M2 to M5 in those strips). Since
 ``7087645`` each obstruction covers the whole outline, which makes both
-abstracts the same; that has not been run.
+abstracts the same. ``flow/engine/views.tcl`` of that commit, run once
+directly on the fourth engine's ECO database (the slow-corner session, into
+another folder), wrote an abstract that differs from the one on record only
+in those 11 rectangles, each now the outline (0, 0) - (100.656, 198.72) um,
+and a byte-equal slow Liberty view; make has not run it, and no top has been
+built on it.
 
 Fourth sign-off
 ---------------
