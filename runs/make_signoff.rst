@@ -110,4 +110,4 @@ and the top's stages side by side. The stages' own times:
      - 26 min
    * - Top ``signoff run``
      - 7
-     - still running at this record's writing (started 07:39 UTC)
+     - 1 h 22 min, 82 min of it in the DRC deck

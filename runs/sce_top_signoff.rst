@@ -177,8 +177,7 @@ route), with the tree of trial D (``runs/sce_top_tree.rst``). Figures at
 
 Its GDS merges the engine's final GDS (``8_eco.gds`` of the fourth engine).
 ``signoff run signoff/sce_top.toml -j 7`` then ran on the final views, both
-modes, from 07:39 UTC. The checks that had reported at this record's
-writing:
+modes, from 07:39 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -217,5 +216,22 @@ abstract cover its outline, and names the tree stage's pad nets apart from
 their cells; both need the top built again from its floorplan, which has not
 been done.
 
-At this record's writing the DRC deck, power, IR and the remaining checks were
-still running.
+The run ended at 09:01 UTC after 1 h 22 min, 82 minutes of it in the DRC
+deck::
+
+   PASS  drc          3 of 3 items passed, 4893 s
+           note: the deck ran on 396 of the die's 1980 windows; --seed draws others
+           note: 208136 markers lie in 17 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail sce_engine: build/signoff/sce_engine/report.json says FAIL
+   SIGNOFF FAIL sce_top (not signed off): 16 passed; failed: equiv, rtl,
+   structure, crossings, power, ir, parasitics, slack, clocks, electrical;
+   open: gatesim, macros, levels, record
+
+``rtl``, ``structure``, ``crossings``, ``equiv``, ``power`` and ``ir`` could
+not run: each reads the final netlist that signoff writes from the
+database, and Yosys refused it at ``clkbuf_leaf_10_clk_p1_pad_1``, the same
+net and cell name pair as in the gate simulation. ``levels`` is open because
+the engine's own run fails. ``record`` is open since the top has no row in
+``runs/signoff.csv``. DRC passes on the windows that the deck drew, LVS and
+routing pass.

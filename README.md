@@ -49,8 +49,10 @@ The fourth pass ran this session from the committed files (flow at
   71.7 ps on 21 pins, 353 nets without parasitics and the gate simulation's
   final netlist refused, both from a delay cell and its net sharing a name,
   and the engine's final abstract differing from the early one it was built
-  on. The run had not reached its verdict at this commit (its DRC deck was
-  running). The top is not signed off.
+  on. The run's verdict: SIGNOFF FAIL with 16 checks passed (DRC, LVS and
+  routing among them); `rtl`, `structure`, `crossings`, `equiv`, `power`
+  and `ir` could not run, since Yosys refuses the final netlist for the
+  same name clash. The top is not signed off.
 - Flow fixes for those two causes are committed (`7087645`) and not yet run:
   the tree stage names pad nets apart from their cells, both final stages
   stop on a net bearing an instance's name, and the engine's abstract
@@ -81,9 +83,9 @@ figures are estimates.
 | SLVT share | at most 32% of cells (25% kept at the base) | engine 7.5%, top 6.6% (fourth pass, final databases) | `scripts/check_slvt.tcl` |
 | Partition utilization and aspect | 54%, near 1:2 | 55.6%, 100.66 x 198.72 um (0.507) | `scripts/check_floorplan.tcl` on the fourth engine |
 | Channels between partitions | at most 12 um | 6.0 um | `scripts/check_floorplan.tcl` on the fourth top |
-| Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty in the final top (219.31 x 208.72 um); the hand-off LEF has only its OVERLAP outline there | `scripts/check_floorplan.tcl`, `flow/top/outline.py` |
-| Static IR drop | 1.6% top, 0.4% partition | engine 0.34%; top on record 8.07% (VDD) with the partitions' own power and 1.86% (VDD), 3.05% (VSS) with their Liberty power only, fed at the plan's bumps: fails (estimates); the new grid estimates 0.8% (VDD) and 1.2% (VSS) at the top's own cells, and 8.9/9.6 mV with the partitions' current spread along their pins (`make ir-estimate`) | both sign-off records, `runs/sce_top_rebuild.rst` |
-| DRC, LVS, antennas | clean | engine DRC and LVS pass; top DRC passes on the 396 windows the deck drew (133,040 markers in the 17 rules that stock blocks also break, not judged) and LVS passes; no router marker at either level; no antenna rules in the kit | both sign-off records |
+| Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty in the fourth final top (219.3 x 208.7 um); the hand-off LEF has only its OVERLAP outline there | `scripts/check_floorplan.tcl`, `flow/top/outline.py` |
+| Static IR drop | 1.6% top, 0.4% partition | engine 0.34% (fourth run): met (estimate); top: the check could not run on the fourth pass (final netlist refused); an earlier top read 1.86% (VDD) and 3.05% (VSS) with the partitions at their Liberty power, and `make ir-estimate` 8.9/9.6 mV on the rebuilt grid with the partitions' current spread along their pins: fails (estimates) | fourth sign-off of each level, `runs/sce_top_rebuild.rst` |
+| DRC, LVS, antennas | clean | engine DRC and LVS pass, 2 router markers on M4; top DRC passes on the 396 windows the deck drew (208,136 markers in the 17 rules that stock blocks also break, not judged), LVS passes, no router marker; no antenna rules in the kit | fourth sign-off of each level |
 | Power (TT, workload) | | engine 38.6 mW, 28.6 mW of it in the SRAMs (estimate) | fourth engine sign-off |
 | Placed cells, all levels | about 130,000 | 195,085 (4 x 37,972 + 43,197), fourth pass | `runs/runs.csv` |
 | MAC lanes | 16 to 32 | 16, chosen from the first synthesis | `runs/sizing.rst` |
