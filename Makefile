@@ -142,10 +142,12 @@ $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
 	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_ss,$(VIEW_VARIABLES) VIEW_CORNER=SS)
 
 # Early views from the globally routed engine
-# They let the top start before the engine's detailed route ends:
-# make top ENGINE_VIEWS=$(ENGINE)/views_early. The abstract is the final
-# one, since each obstruction covers the outline (flow/engine/views.tcl);
-# the timing views carry global-route parasitics.
+# make top ENGINE_IMPL_VIEWS=$(ENGINE)/views_early starts the top before the
+# engine's detailed route ends. The abstract is the final one, since each
+# obstruction covers the outline (flow/engine/views.tcl); the timing views
+# carry global-route parasitics, and their clock-to-output arcs come 18 to
+# 42 ps later at FF than the final views' (flow/top.mk), so a top built on
+# them is repaired against the wrong outputs.
 ENGINE_EARLY_VIEWS := $(ENGINE)/views_early
 EARLY_VIEW_VARIABLES = SKIP_PORT_DRIVERS=1 VIEW_SOURCE=6_1_groute.odb VIEWS_DIR=$(ENGINE_EARLY_VIEWS)
 $(ENGINE)/views_early.stamp: $(ENGINE)/6_1_groute.odb FORCE

@@ -8,13 +8,15 @@ TOP_THREADS ?= 4
 ENGINE_VIEWS ?= $(ENGINE)/views
 export ENGINE_VIEWS
 
-# The top is placed, clocked and routed on the engine's early views, from
-# its global route, so that it can be built beside the engine's detailed
-# route; its GDS, hand-off views and sign-off take the final views. The
-# abstract is the same in both, since each obstruction covers the outline
-# (flow/engine/views.tcl), and the timing views differ by global-route
-# against extracted parasitics.
-ENGINE_IMPL_VIEWS ?= $(ENGINE_EARLY_VIEWS)
+# The top is placed, clocked and routed on the engine's final views, the
+# ones its sign-off reads. A top built on the early views (from the engine's
+# global route) missed hold by 23.8 ps on 164 partition outputs at sign-off:
+# the early views' clock-to-output arcs are 17.6 to 41.5 ps later at FF
+# (mean 37.5 ps) and 41 to 84 ps later at SS than the final ones, since the
+# global-route parasitics overstate the engine's own clock tree, so the top
+# was repaired against outputs that come later than they do.
+# ENGINE_IMPL_VIEWS=$(ENGINE_EARLY_VIEWS) still starts the top early.
+ENGINE_IMPL_VIEWS ?= $(ENGINE)/views
 TOP_ENGINE_LEF := $(ENGINE_IMPL_VIEWS)/sce_engine.lef
 
 .PHONY: top top-synth top-floorplan top-pdn top-gplace top-place top-cts top-groute top-route top-final

@@ -35,22 +35,15 @@ step() {
   printf '%-18s %s %6d s  %s\n' "$name" "$verdict" $(($(date +%s) - begin)) "$last" | tee -a "$summary"
 }
 
-# Engine to global route and its early views
-step engine_early make engine-early-views NUM_THREADS="$threads"
-
-# Beside the engine's detailed route, the top is built on those early views
-# up to its final database; then its GDS with the engine's final GDS, its
-# hand-off views, and both sign-off runs on the final views
-top_threads=${TOP_THREADS:-6}
-top_views=ENGINE_IMPL_VIEWS="$build/sce_engine/views_early"
-(
-  step engine make engine NUM_THREADS="$threads"
-  step engine_signoff signoff run signoff/sce_engine.toml -j "$threads" --out "$build/signoff/sce_engine"
-) &
+# The engine to its GDS and final views; the top is built on those views
+# (flow/top.mk says why not on the early ones from the engine's global
+# route), beside the engine's sign-off run
+top_threads=${TOP_THREADS:-$threads}
+step engine make engine NUM_THREADS="$threads"
+( step engine_signoff signoff run signoff/sce_engine.toml -j 4 --out "$build/signoff/sce_engine" ) &
 engine_job=$!
-step top_layout make "$build/sce_top/7_final.odb" "$top_views" TOP_THREADS="$top_threads"
+step top make top-final top-views NUM_THREADS="$threads" TOP_THREADS="$top_threads"
 wait $engine_job
-step top make top-final top-views "$top_views" NUM_THREADS="$threads" TOP_THREADS="$threads"
 step top_signoff signoff run signoff/sce_top.toml -j "$threads" --out "$build/signoff/sce_top"
 
 # Own checks on the final databases

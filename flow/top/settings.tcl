@@ -86,8 +86,12 @@ set cts_cluster_diameter 30
 set cts_sram_clock_pin clk
 set cts_clock_ports {clk apb_pclk}
 set cts_delay_buffer_derate 0.5
-# Sink slew at SS above which a clock driver is upsized (sign-off allows 60 ps at TT)
-set cts_sink_slew_limit 70
+# Sink slew at SS, on the tree stage's estimated wires, above which a clock
+# driver is upsized or a register gets a buffer of its own (sign-off allows
+# 60 ps at TT). With 70 here the fourth top's routed leaves of one gated
+# subtree read up to 74.5 ps at SS and 71.7 ps at TT (23 registers behind
+# BUFx12f drivers with 9 to 15 loads).
+set cts_sink_slew_limit 55
 set cts_hold_margin 10
 set cts_hold_buffer_percent 40
 set cts_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
