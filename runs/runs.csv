@@ -63,3 +63,6 @@ engine-r4-signoff,060e84e,sce_engine,signoff,980.4,25.6,0.0,4.0,,2,37972,5668.8,
 top-r4-route-held-tree,060e84e,sce_top,6_route,943,24.3,0.0,-42.8,,0,43197,6282.4,50.4,runs/sce_top_signoff.rst
 top-r4-final-held-tree,060e84e,sce_top,7_final,943,-39.1,-366.5,-1.0,,0,43197,6282.4,50.4,runs/sce_top_signoff.rst
 top-r4-signoff-held-tree,060e84e,sce_top,signoff,980.4,-1.7,-1.7,-23.8,,0,43197,6282.4,50.4,runs/sce_top_signoff.rst
+top-r5-cts,2c2b547,sce_top,5_cts,943,-51.5,-8622.6,1.7,,,39939,5937.3,50.2,runs/sce_top_signoff.rst
+top-r5-groute,2c2b547,sce_top,6_1_groute,943,-17.9,-127.2,15.1,,,43249,6286.4,50.4,runs/sce_top_signoff.rst
+top-r5-final,2c2b547,sce_top,7_final,943,-21.6,-42.2,-4.0,,0,43249,6286.4,50.4,runs/sce_top_signoff.rst

@@ -235,3 +235,74 @@ net and cell name pair as in the gate simulation. ``levels`` is open because
 the engine's own run fails. ``record`` is open since the top has no row in
 ``runs/signoff.csv``. DRC passes on the windows that the deck drew, LVS and
 routing pass.
+
+Fifth pass: the top on the engine's final views
+-----------------------------------------------
+
+The engine's early views (from its global route) give clock-to-output arcs
+17.6 to 41.5 ps later at FF (mean 37.5 ps over 88 outputs) and 41.3 to
+83.6 ps later at SS than its final views, and input setup arcs 22.4 ps
+larger on average at SS in the final views: the global-route parasitics
+overstate the engine's own clock tree. The fourth top was repaired against
+those late outputs, which is the cause of its -23.8 ps hold on 164
+partition outputs at sign-off. Commit ``2c2b547`` builds the top on the
+final views (``ENGINE_IMPL_VIEWS`` now defaults to ``build/sce_engine/views``),
+repairs slew again after setup repair at global route (setup repair had
+unbuffered one net to 144 loads), releases the test controls during that
+repair as placement does, and lowers the tree stage's sink slew limit from
+70 to 55 ps at SS.
+
+The engine under it is the fourth engine: ``make engine`` at ``2c2b547``
+re-ran its ECO stage (its final stage had been re-run with the name check
+of ``7087645``; the ECO stage again swapped the same 18 clock drivers and
+read 64.1 ps at ``fill_tag_q[4]_reg/CLK``), its GDS, and its views, whose
+abstract now covers the outline with each obstruction. The engine's own
+``signoff run`` on that build (``-j 3``, 63 min) reads as the fourth one:
+SIGNOFF OPEN, 24 passed, open routing, clocks and electrical, each under
+its ``signoff/pending`` row.
+
+The top was built by ``make top-final top-views TOP_THREADS=12`` from
+synthesis, 11:02 to 14:08 UTC (3 h 6 min). Figures at 943 ps, SS, from the
+stages' own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS
+     - Hold WNS
+     - Time
+   * - Tree stage
+     - -51.5 ps, -8,622.6 ps
+     - +1.7 ps (FF)
+     - 33 min
+   * - Global route, after repair
+     - -17.9 ps, -127.2 ps
+     - +15.1 ps (FF)
+     - 60 min
+   * - Detailed route (0 markers)
+     - 
+     - 
+     - 52 min on 12 threads (peak 20.2 GB)
+   * - Final stage (fill, extraction)
+     - -21.6 ps, -42.2 ps
+     - +5.8 ps (SS), -4.0 ps (FF)
+     - 9 min
+
+The tree stage started the partitions' clock pins at 246.4 to 283.5 ps at
+SS so that their registers sit at 580.4 to 617.5 ps against the top
+registers' mean of 592.9 ps, and gave 36 registers over 55 ps of clock slew
+a buffer of their own. Its TNS at 943 ps (-8.6 ns before global route,
+against -72 ps in the fourth pass) comes mostly from paths into the
+partitions, whose final views ask 22 ps more setup than the early ones; at
+global route it was down to -127.2 ps. The global route wrote no congestion
+report (it writes one only when edges overflow), and the detailed route
+ended with 0 violations.
+
+Own checks on the final databases of this pass (the top's ``7_final.odb``
+and the engine's ``8_eco.odb``): ``make scan-shift-final`` flushes all 8
+chains of the engine and all 41 of the top (9 top chains and the 32 chain
+stand-ins through the partitions); ``make fourstate`` passes;
+``scripts/check_floorplan.tcl`` passes at both levels (widest channel
+6.0 um, notch 219.3 x 208.7 um empty, 9 top chains of at most 799 flops);
+``scripts/check_slvt.tcl`` reads 7.5% (engine) and 6.8% (top).
