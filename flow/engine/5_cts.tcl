@@ -162,6 +162,59 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$split_this_pass == 0} break
 }
 puts "cts: $split_count leaves split at a span of $leaf_span_limit um, $moved_count leaf buffers moved to their flops"
+
+# Move registers off the tree's upper nets
+# The builder can leave a register on a net that also drives clock buffers:
+# fill_tag_q[4]_reg sat on clknet_3_0_0_clk_regs, a net that spans the tree's
+# upper level, and read 64.1 ps of clock slew at TT against 60 in the fourth
+# run's sign-off. Each such register joins the leaf of its net's nearest
+# child buffer, and so the next level down until it reaches a leaf.
+proc clock_buffer_children {net} {
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+        lappend children $inst
+    }
+    return $children
+}
+set lifted 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set lifted_this_pass 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set children [clock_buffer_children $net]
+        if {[llength $children] == 0} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^S?DF} [[$inst getMaster] getName]]} continue
+            lassign [pin_centre $iterm] x y
+            set best ""
+            set best_distance inf
+            foreach child $children {
+                set box [$child getBBox]
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+                if {$distance < $best_distance} {
+                    set best $child
+                    set best_distance $distance
+                }
+            }
+            set leaf [[$best findITerm Y] getNet]
+            puts [format "cts: %s moved from upper net %s to %s (%.1f um from %s)" [$inst getName] [$net getName] \
+                      [$leaf getName] [expr {$best_distance / double($dbu)}] [$best getName]]
+            $iterm disconnect
+            $iterm connect $leaf
+            incr lifted_this_pass
+        }
+    }
+    incr lifted $lifted_this_pass
+    if {$lifted_this_pass == 0} break
+}
+puts "cts: $lifted register moves off upper tree nets"
 estimate_parasitics -placement
 report_stage 5_cts_tree
 report_clock_tree 5_cts_tree

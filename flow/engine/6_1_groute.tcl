@@ -57,7 +57,20 @@ report_stage 6_1_groute_scaled
 report_corners 6_1_groute_scaled
 
 # Repair slew and capacitance, then setup and hold
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# repair_design leaves nets under case analysis alone, so the test controls
+# are released while it runs, as in placement: held here in the fourth run,
+# the clock gates' SE pins read 404 to 410 ps of slew at sign-off behind one
+# BUFx16f on 47 pins over 88 um. (A second repair after setup repair, as the
+# top has, found 43 slew misses on global-route parasitics and cost 10 ps of
+# setup; the fourth engine had no other slew miss at sign-off.)
+proc repair_route_design {} {
+    global slew_margin cap_margin
+    set test_controls [get_ports {test_mode scan_en}]
+    unset_case_analysis $test_controls
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 $test_controls
+}
+repair_route_design
 reroute_touched
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization $place_max_utilization
 unset_dont_use [get_lib_cells $cts_hold_cells]
