@@ -285,3 +285,39 @@ of the partitions) at SS. The top's own sign-off, on the partition's Liberty
 view, read -23.8 ps on these paths at SS; flat timing reads them 35.1 ps
 worse. The cause (the view's output arcs against the partition's own
 extracted clock and data paths) has not been read.
+
+Fifth pass
+----------
+
+``make flat-timing`` on the sign-off folders of the engine (the fourth
+engine, views re-made at ``2c2b547``) and of the fifth top (built at
+``2c2b547`` on the engine's final views; its sign-off run was still in its
+DRC deck, with its netlist and SPEF complete), both modes, SS and FF, four
+sessions in 853 s. The top's SPEF now reads without warnings; 2,141 nets
+without loads carry no parasitics. The script fails on hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func SS
+     - +15.8 ps (``u_unload.read_bank[1]_reg`` to ``unload_tdata[22]_reg``)
+     - -18.4 ps on 52 endpoints (TNS -405.1 ps)
+   * - func FF
+     -
+     - -4.0 ps on 14 endpoints (TNS -23.9 ps)
+   * - shift SS, FF
+     - met
+     - -18.4 ps, -4.0 ps (the same paths)
+
+The SS hold misses are partition outputs into the top's registers, worst
+``g_engine[1].u_engine/res_tile[4]_reg`` to ``g_engine[1].u_route.res_tile[4]_reg``
+(-18.4 ps; the top's sign-off on the view reads -8.5 ps on this path, so
+flat timing reads it 9.9 ps worse, against 35.1 ps in the fourth pass). At
+FF, engine to top is -2.0 ps (``g_engine[2]`` ``res_row[0]``) and the worst
+is the top's own SRAM address path of its sign-off (-4.0 ps). Paths from
+the top into the partitions hold by +5.2 ps at FF and +117.2 ps at SS;
+setup across the boundary has 217.3 ps (into) and 303.8 ps (out of the
+partitions) at SS.

@@ -111,3 +111,55 @@ and the top's stages side by side. The stages' own times:
    * - Top ``signoff run``
      - 7
      - 1 h 22 min, 82 min of it in the DRC deck
+
+
+Fifth pass (flow at ``2c2b547``)
+--------------------------------
+
+Since ``2c2b547`` the top is built on the engine's final views, so
+``scripts/signoff.sh`` runs the engine to its GDS and views first, then the
+top beside the engine's sign-off run, then the top's sign-off and the own
+checks. Not run in one piece: the engine on record is the fourth one (its
+detailed route 3 h 12 min on 8 threads in an earlier session; its ECO
+stage, GDS and views re-made here by ``make engine`` in 4 minutes). Times
+of this session's steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+   * - Engine ECO stage, GDS, three views (``make engine``)
+     - 8
+     - about 4 min
+   * - Engine ``signoff run``
+     - 3
+     - 63 min
+   * - Top synthesis to placement
+     - 12
+     - 20 min
+   * - Top tree stage, global route with repair
+     - 12
+     - 33 min, 60 min
+   * - Top detailed route (0 markers)
+     - 12
+     - 52 min
+   * - Top final stage, GDS, five views
+     - 12
+     - 9 min, 1 min, 8 min
+   * - Top ``signoff run``
+     - 12
+     - 1 h 17 min, 77 minutes of it in the DRC deck
+   * - Flat timing, four sessions
+     - 4
+     - 14 min
+   * - Scan shift on both final netlists, four-state run, floorplan and
+       SLVT checks
+     - 1
+     - about 5 min
+
+From clean, the serial order costs about 3 h 45 min for the engine (synthesis
+to views, most of it the detailed route), 3 h 6 min for the top on 12
+threads and over an hour for the top's sign-off: about 8 hours, more than a
+session. The engine's detailed route is the step to shorten.

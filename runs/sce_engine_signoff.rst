@@ -396,3 +396,46 @@ Cells 37,972 placed, 55.6% utilization; SLVT 7.5% of cells
 (``scripts/check_floorplan.tcl``); the scan shift flushes all 8 chains of the
 ECO stage's netlist (``make scan-shift-final``). Power, IR and every path
 through an SRAM rest on the kit's typical-only SRAM views and are estimates.
+
+Fourth engine, views re-made at ``2c2b547``
+-------------------------------------------
+
+``make engine`` at ``2c2b547`` re-ran the ECO stage (the final stage had
+been re-run with the name check of ``7087645``, which passed), the GDS and
+the three views, each corner in a session of its own. The ECO stage again
+swapped the same 18 clock drivers to SLVT and read 64.1 ps at
+``fill_tag_q[4]_reg/CLK``. The abstract now covers the outline
+(0, 0, 100.656, 198.72 um) with each obstruction. ``signoff run
+signoff/sce_engine.toml -j 3 --record`` on that build ran 63 minutes
+(the DRC deck ended 55 minutes in) and reads as the fourth sign-off: SIGNOFF OPEN,
+24 passed; open routing (the 2 M4 markers), clocks (64.1 ps) and
+electrical (the clock-gate test enables), each under its pending row;
+setup +25.6 ps, hold +4.0 ps, power 38.58 mW (estimate), gate simulation
+18 of 18.
+
+Fixes judged at global route (``84e98c4``)
+------------------------------------------
+
+A trial from the fourth engine's placement, on 3 threads in a build folder
+of its own:
+
+- The tree stage moves a register that hangs on a net which also drives
+  clock buffers to the leaf of that net's nearest child buffer. It moved
+  ``fill_tag_q[4]_reg`` from ``clknet_3_0_0_clk_regs`` to
+  ``clknet_leaf_0_clk_regs`` (3.7 um away); the stage otherwise read as the
+  fourth run (-2.3 ps at 943 ps).
+- The global-route stage releases ``test_mode`` and ``scan_en`` while
+  ``repair_design`` runs, as placement does. It split the test-enable net
+  behind ``load_slew8123`` (48 pins over 88 um, 404 to 410 ps at sign-off)
+  to 28 pins over 78 um; the other four such nets (38 to 49 pins over 60 to
+  69 um) stayed whole, since the global-route estimate puts them under the
+  limit. Whether 78 um routes under 320 ps is not known until the engine is
+  routed again.
+- Global route then read -8.7 ps (TNS -54.1 ps) at 943 ps and FF hold
+  +8.4 ps with 37,490 cells, against -4.0 ps, -7.7 ps and +10.0 ps with
+  37,972 cells in the fourth run. A second slew repair after setup repair
+  (as the top now has) found 43 more slew misses and cost 5.5 ps more
+  (-14.2 ps), and was dropped.
+
+The engine has not been routed with these; its detailed route takes over
+3 hours on 8 threads.

@@ -306,3 +306,60 @@ stand-ins through the partitions); ``make fourstate`` passes;
 ``scripts/check_floorplan.tcl`` passes at both levels (widest channel
 6.0 um, notch 219.3 x 208.7 um empty, 9 top chains of at most 799 flops);
 ``scripts/check_slvt.tcl`` reads 7.5% (engine) and 6.8% (top).
+
+``signoff run signoff/sce_top.toml -j 12`` then ran on this build, both
+modes, 14:23 to 15:40 UTC (1 h 17 min; the DRC deck ended 77 minutes in):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup +15.8 ps at 980.4 ps (SS, ``u_unload.read_bank[1]_reg`` to
+       ``unload_tdata[22]_reg``); hold -8.5 ps at SS on 12 of 14,923
+       endpoints (``g_engine[1].u_engine/res_tile[4]`` to
+       ``g_engine[1].u_route.res_tile[4]_reg``, partition outputs) and
+       -4.0 ps at FF (``g_bank[0].u_port.map_addr[4]_reg`` to
+       ``g_bank[7].u_port.u_sram.u_ram/addr_in[4]``), in both modes: fail
+   * - ``electrical``
+     - 3 pins over 320 ps at SS, worst ``_39966_/A`` at 374.8 ps behind
+       ``hold20273``, a delay cell of the global-route hold repair: open
+   * - ``gatesim``
+     - the final netlist builds; its 9 items fail, each on its seed 2 and 3
+       runs, which stop at 2,000 ps on the engine RTL's assertion 'result
+       credits exceed 8' in ``g_engine[0]``; the ones and seed 1 runs pass,
+       and the 9 items on the synthesized netlist pass: open
+   * - ``ir``
+     - 4.21% (29.5 mV) VDD and 4.65% (32.5 mV) VSS, both at
+       ``g_engine[3].u_engine`` (381.1, 134.4 um), the node at which the
+       analysis injects the partition's 38.58 mW: open under a ``tool:``
+       row; ``make ir-estimate`` on this database, with each partition's
+       current spread over its 740 VDD and 738 VSS pins, reads 8.9 mV
+       (1.27%) and 9.6 mV (1.37%) against 11.2 mV (estimates)
+   * - ``clocks``
+     - clock slew 47.1 ps at TT, port skew 26.9 ps, latency 538.4 ps and
+       skew 139.8 ps at SS: every item passes; failed on its stale pending
+       row
+   * - ``parasitics``, ``power`` (220.9 mW at TT on the workload, 213.2 mW
+       of it in the macros and partitions: estimate), ``equiv``, ``rtl``,
+       ``structure``, ``crossings``, ``macros``
+     - every item of the check passes; each check failed on its stale
+       pending row (below)
+   * - ``drc`` (0 violations on the 396 windows the deck drew; 208,456
+       markers in the 17 rules that stock blocks also break, not judged),
+       ``lvs``, ``routing``, ``grid``, ``placement``, ``corners``,
+       ``exceptions``, ``constrained``, ``sdc``, ``bench``, ``coverage``,
+       ``mutants``, ``design``, ``size``, ``lock``, ``goals``
+     - pass
+   * - ``levels``
+     - the engine's own run says OPEN: open
+   * - ``record``
+     - no row for the top in ``runs/signoff.csv``: open
+
+Verdict: SIGNOFF FAIL, 16 passed; failed: equiv, rtl, structure,
+crossings, macros, power, parasitics, slack, clocks; open: gatesim, ir,
+electrical, levels, record. Of the failed checks, all but ``slack`` failed
+only on their pending rows, which the fourth pass had left and which
+nothing fails under any more; those rows are removed, so the next run
+should list them as passing. The top is not signed off.
