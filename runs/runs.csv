@@ -66,3 +66,6 @@ top-r4-signoff-held-tree,060e84e,sce_top,signoff,980.4,-1.7,-1.7,-23.8,,0,43197,
 top-r5-cts,2c2b547,sce_top,5_cts,943,-51.5,-8622.6,1.7,,,39939,5937.3,50.2,runs/sce_top_signoff.rst
 top-r5-groute,2c2b547,sce_top,6_1_groute,943,-17.9,-127.2,15.1,,,43249,6286.4,50.4,runs/sce_top_signoff.rst
 top-r5-final,2c2b547,sce_top,7_final,943,-21.6,-42.2,-4.0,,0,43249,6286.4,50.4,runs/sce_top_signoff.rst
+engine-r4-signoff-views-2c2b547,2c2b547,sce_engine,signoff,980.4,25.6,0.0,4.0,,2,37972,5668.8,55.6,runs/sce_engine_signoff.rst
+engine-r5-groute-trial,84e98c4,sce_engine,6_1_groute,943,-8.7,-54.1,8.4,,,37490,5623.4,55.4,runs/sce_engine_signoff.rst
+top-r5-signoff,2c2b547,sce_top,signoff,980.4,15.8,0.0,-8.5,,0,43249,6286.4,50.4,runs/sce_top_signoff.rst
