@@ -45,11 +45,12 @@ and `signoff run` on each level in both modes.
   last two are committed (`84e98c4`) and judged at global route only.
 - Top (`runs/sce_top_signoff.rst`, fifth pass), built on the engine's final
   views: detailed route 0 markers in 52 min on 12 threads, final stage
-  -21.6 ps at 943 ps. Sign-off: setup passes at 980.4 ps; hold -8.5 ps on
+  -21.6 ps at 943 ps. Sign-off: setup +15.8 ps at 980.4 ps; hold -8.5 ps on
   12 partition-output endpoints (SS) and -4.0 ps on one SRAM address (FF);
   3 slew pins at 374.8 ps behind a hold delay cell; IR 4.21% (VDD) and
   4.65% (VSS) at a partition's pins, where the analysis injects each
-  partition's current at one node; the final netlist's gate simulation
+  partition's current at one node (a `tool:` row; the own estimate with
+  the current spread over the pins, 1.27% and 1.37%, stands in); the final netlist's gate simulation
   stops on an engine assertion in its seed 2 and 3 runs. Clock slew, port
   skew, parasitics, power, LVS, equivalence, RTL, structure and crossings
   now pass. Verdict: SIGNOFF FAIL with 16 checks passed; of the 9 failed
