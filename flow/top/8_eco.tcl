@@ -45,8 +45,16 @@ repair_shift_hold $eco_hold_margin $route_hold_setup_margin
 hold_clock_tree 0
 
 # Legalize and route what the repair changed
-eco_legalize_and_rip $before $eco_max_cell_pct
-eco_route 8_eco
+# A repair that changes no cell leaves the wires of the final stage as they
+# are: the detailed router would otherwise run its first pass over the whole
+# top (35 minutes and 1,009 violations on the fifth top) for nothing.
+if {[eco_snapshot] eq $before} {
+    global_route -end_incremental
+    puts "eco: no cell added, resized or moved; the final stage's wires stand"
+} else {
+    eco_legalize_and_rip $before $eco_max_cell_pct
+    eco_route 8_eco
+}
 fill_rows $final_fill_cells
 check_slvt_share $place_slvt_budget
 
