@@ -519,3 +519,53 @@ to the top's sign-off before this landing, so the fix is not yet routed or
 signed off. The router's behaviour on an ECO (a full first pass over
 every net, at both levels) is the next thing to read: the top's ECO took
 1 h 46 min where it had 336 nets to route.
+
+Fifth run with the slew ECO (flow at ``9fe75f1``)
+-------------------------------------------------
+
+``make engine NUM_THREADS=8`` on the fifth run's build folder reran only
+the ECO stage (its stamp had changed with ``6149fdc``) and the three views.
+The stage swapped the same 10 clock drivers to SLVT, found 10 slew misses
+at TT with the 20% margin, inserted 8 BUFx3 in 10 tile write-data nets
+(``wire14111`` to ``wire14118``; 0.02% of 37,490 cells), ripped up 16 nets
+and routed them. The detailed router swept the whole block in every pass:
+892 violations after the first (18 min 29 s), 293, 301, 93, 23, then 19
+for two single-threaded passes of 17 minutes each on one cluster at about
+(38 to 41, 102 to 111) um among the window's clock-gate nets, then 1 and
+0. The stage took 8,639 s (2 h 24 min), nearly all of it in the router.
+
+The new views differ from the pre-ECO ones by at most 0.61 ps (SS) and
+0.49 ps (FF) in any arc value and 0.005 fF in any pin capacitance; the
+LEF is the same byte for byte (a comparison of the two sets' numbers).
+
+``signoff run signoff/sce_engine.toml -j 6 --record`` on this build, both
+modes, 00:31 to 01:12 UTC (41 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup +30.5 ps at 980.4 ps (SS), hold +3.3 ps (FF), +9.9 ps (SS): pass
+   * - ``clocks``
+     - clock slew 51.2 ps at TT, skew 54.5 ps, latency 295.3 ps (SS),
+       port skew 16.0 ps: pass
+   * - ``electrical``
+     - 4 pins over 320 ps at SS, from 12: ``place5755/A`` 356.3 ps,
+       ``u_fill.word[118]_reg/D`` and ``_38152_/Y`` 339.2 ps,
+       ``_43555_/B`` 336.9 ps (484.3 ps before): open. The repair ran at
+       TT, 20% under the limit (256 ps), and these pins stayed under that
+       at TT while their SS slew is over 320 ps, so the SS to TT ratio on
+       these long wires is above the 1.25 that the margin assumed.
+   * - ``routing`` (0 markers), ``drc`` (0 on the 44 windows drawn),
+       ``lvs``, ``ir`` (0.34%), ``power`` (38.6 mW at TT on the workload,
+       28.6 mW in the SRAMs: estimate), ``gatesim`` (18 of 18),
+       ``bench``, ``coverage``, ``mutants``, ``equiv``, ``rtl`` and the
+       rest
+     - pass
+
+Verdict: ``SIGNOFF OPEN sce_engine (not signed off): 26 passed; open:
+electrical``. The next round repairs slew at SS rather than TT; it costs
+another detailed route of about two hours, so it was not started in this
+landing.
