@@ -44,6 +44,56 @@ set_dont_use [get_lib_cells $cts_hold_cells]
 repair_shift_hold $eco_hold_margin $route_hold_setup_margin
 hold_clock_tree 0
 
+# Route the ripped nets, ripping up untouched nets whose pins lose access
+# The seventh top's ECO stopped in the detailed router's third pass with
+# DRT-1231 (u_scatter.buffer[867]_reg/SI has no access point), on a net
+# that the stage had not ripped up, after 55 minutes of routing. The
+# router then writes nothing to the database, which still holds the
+# wires from before it ran. Each such net loses its wires too, gets a
+# guide from the incremental global route, and the detailed route runs
+# again, up to the given number of times.
+proc route_eco_with_access_retries {stage retries} {
+    global level_dir
+    set block [ord::get_db_block]
+    global_route -end_incremental -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
+    set seen 0
+    for {set round 0} {1} {incr round} {
+        if {![catch {route_in_detail $stage} message]} {
+            return
+        }
+        # The pin is read from the error or, failing that, from a new
+        # DRT-1231 line in the stage's log
+        if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+            set log [open $level_dir/logs/$stage.log]
+            set errors [regexp -all -inline {\[ERROR DRT-1231\] Pin \S+ does not have access point} [read $log]]
+            close $log
+            if {[llength $errors] <= $seen || ![regexp {Pin (\S+) does not} [lindex $errors end] -> pin]} {
+                error $message
+            }
+            set seen [llength $errors]
+        }
+        if {$round >= $retries} {
+            error "eco: $pin still has no access point after $retries reroutes"
+        }
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        if {$iterm eq "NULL" || $net eq "NULL"} {
+            error "eco: no net on $pin"
+        }
+        puts "eco: $pin has no access point; [$net getName] is ripped up and the route runs again"
+        global_route -start_incremental
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
+    }
+}
+
 # Legalize and route what the repair changed
 # A repair that changes no cell leaves the wires of the final stage as they
 # are: the detailed router would otherwise run its first pass over the whole
@@ -53,7 +103,7 @@ if {[eco_snapshot] eq $before} {
     puts "eco: no cell added, resized or moved; the final stage's wires stand"
 } else {
     eco_legalize_and_rip $before $eco_max_cell_pct
-    eco_route 8_eco
+    route_eco_with_access_retries 8_eco 4
 }
 fill_rows $final_fill_cells
 check_slvt_share $place_slvt_budget
