@@ -207,3 +207,59 @@ of them against 2 markers. From clean, the serial order is now about
 3 h for the engine, the top's 3 h on 12 threads, the top's ECO stage (its
 router reroutes the whole top, 1 h 46 min on 6 threads) and over an hour
 for the top's sign-off: still longer than a session.
+
+
+Seventh pass (flow at ``9fe75f1`` and ``76ebc33``)
+--------------------------------------------------
+
+Not run in one piece. The engine's build folder of the session before
+(fifth run) and the top's synthesis were reused; the top started on the
+engine's views from before its slew ECO, beside that ECO. Times of this
+session's steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+   * - Engine ECO stage with slew repair (nearly all in the detailed
+       router: 9 passes, 0 markers)
+     - 8
+     - 2 h 24 min
+   * - Engine three views
+     - 8
+     - about 5 min
+   * - Engine ``signoff run``
+     - 6
+     - 41 min (beside the top's detailed route)
+   * - Top floorplan to placement
+     - 7
+     - 25 min (beside the engine's ECO)
+   * - Top clock tree with repair
+     - 7
+     - 34 min
+   * - Top global route with repair
+     - 7
+     - 63 min
+   * - Top detailed route (0 markers)
+     - 12
+     - 1 h 22 min (beside the engine's sign-off)
+   * - Top final stage (fill, extraction)
+     - 12
+     - 12 min
+   * - Top ECO stage
+     - 12
+     - stopped by the router (DRT-1231) after 55 min of routing
+   * - ``make ci`` on a clean clone
+     - 2 to 8 by step
+     - 22 min 19 s (beside the top's ECO)
+
+With both ECO stages, a run from clean is, in series: the engine to its
+final stage (about 3 h), its ECO stage (2 h 24 min here), the top from
+floorplan (about 3 h 15 min), the top's ECO stage (1 h 46 min in the
+sixth pass, its router sweeping the whole top) and the top's sign-off
+(over 1 h, 2 h 8 min on 6 threads in the sixth pass). Starting the top on
+the engine's final-stage views, as here, takes the engine's ECO off the
+critical path, which is then about 9 to 10 hours on 15 cores: still
+longer than a session.

@@ -75,3 +75,4 @@ top-r6-eco,f5cf7e6,sce_top,8_eco,943,-22.1,-35.6,4.3,,0,43416,6303.3,50.4,runs/s
 top-r6-signoff,f5cf7e6,sce_top,signoff,980.4,15.3,0.0,3.8,,0,43416,6303.3,50.4,runs/sce_top_signoff.rst
 engine-r5-eco,9fe75f1,sce_engine,8_eco,943,,,,,0,37498,5624.1,55.4,runs/sce_engine_signoff.rst
 engine-r5-eco-signoff,9fe75f1,sce_engine,signoff,980.4,30.5,0.0,3.3,,0,37498,5624.1,55.4,runs/sce_engine_signoff.rst
+top-r7-final,76ebc33,sce_top,7_final,943,-26.2,-246.1,-10.7,,0,43112,6277.2,50.4,runs/sce_top_signoff.rst

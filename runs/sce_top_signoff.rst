@@ -483,3 +483,74 @@ After this run, the top's route, final and ECO stages were moved onto the
 shared procedures of ``flow/common/eco.tcl`` (the same commands); the
 database above came from ``flow/top/8_eco.tcl`` of ``f5cf7e6``, and the
 refactored scripts have not yet run.
+
+Seventh pass: the top on the fifth engine (flow at ``76ebc33``)
+----------------------------------------------------------------
+
+Built by make in a build folder of its own, from floorplan to the final
+stage::
+
+    make top-eco BUILD=<folder> ENGINE_IMPL_VIEWS=<copy of the fifth engine's views>
+
+on the fifth engine's routed views from before its slew ECO (the same
+views as its sign-off of ``f5cf7e6``), so that the top could start while
+the engine's ECO ran. The engine's views after the ECO differ from these
+by at most 0.61 ps (SS) and 0.49 ps (FF) in any arc value; the LEF is the
+same byte for byte. Synthesis was reused (its stamp matched). The stages
+to global route ran on 7 threads, the rest on 12. This is the first top
+whose every stage times the partitions' bus pins (``f5cf7e6``). Figures
+from the stages' own reports, at the flow's 943 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (SS)
+     - Hold (SS / FF)
+     - Note
+   * - Placement
+     - -8.2 ps, TNS -15.8 ps
+     - -8.1 ps
+     - 33,981 cells, 49.8%; 25 min from floorplan
+   * - Clock tree with repair
+     - -39.7 ps, TNS -84.1 ps (fifth top -51.5 ps)
+     - +11.7 / +3.0 ps
+     - 39,904 cells, 7.2% SLVT; 34 min
+   * - Global route with repair
+     - -29.6 ps, TNS -521.0 ps (fifth top -17.9 ps); -158.4 ps before
+       its repair
+     - +24.3 / +14.7 ps
+     - 43,112 cells, 50.4%; 63 min
+   * - Detailed route
+     -
+     -
+     - 0 markers, 82 min (beside the engine's sign-off run)
+   * - Final stage (fill, extraction)
+     - -26.2 ps, TNS -246.1 ps
+     - -3.4 / -10.7 ps
+     - 12 min
+   * - ECO stage
+     -
+     -
+     - stopped by the router, see below
+
+The final stage's worst setup path is ``u_unload.read_bank[1]_reg`` to
+``unload_tdata[186]_reg`` (the same path as in the sixth pass), its worst
+hold ``g_engine[1].u_route.fill_valid_reg`` to ``fill_data[172]_reg``
+(-10.7 ps at FF), with ``u_scatter.write_pointer[4]_reg`` to
+``g_engine[1].u_route.res_row[0]_reg`` at -8.7 ps.
+
+The ECO stage repaired 13 slew misses (10 buffers in 11 nets, 3 resized)
+and 158 hold endpoints (156 delay cells): 166 cells added and 3 resized,
+0.39% of 43,112, none moved by legalization, 338 nets ripped up. The
+detailed router swept the whole top: 706 violations after its first pass
+and 240 after its second, 22 minutes each, then stopped 17 seconds into
+its third with::
+
+    [ERROR DRT-1231] Pin u_scatter.buffer\[867\]_reg/SI does not have access point
+
+on a net that the stage had not ripped up, 55 minutes into the route. The
+stage wrote nothing. Since ``f577538`` the stage rips up such a net and
+routes again (up to four times); that has not yet run. The seventh top
+therefore has no final ECO database, GDS or sign-off run, and its flat
+timing was not run. The top's sign-off on record stays the sixth pass's.

@@ -29,46 +29,43 @@ simulation, whose runs on the synthesized netlist now pass; the engine's
 synthesized netlist has no such register). Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
-The sixth pass ran this session (flow at `f5cf7e6` and `6149fdc`).
+This session (flow at `9fe75f1` and `76ebc33`) took the fifth engine
+through its slew ECO and sign-off, and built the top again on that
+engine's views (the seventh pass).
 
-- Engine, fifth run (`runs/sce_engine_signoff.rst`): routed by make with
-  the tree and global-route fixes of `84e98c4` in its own build folder.
-  The detailed route ended with 0 markers in 2 h 18 min on 8 threads.
-  Sign-off: setup +29.9 ps at 980.4 ps, hold +3.1 ps at FF, clock slew
-  51.2 ps, DRC, LVS, IR (0.34%) and gate simulation pass; the one miss is
-  signal slew on 12 pins (484.3 ps worst), tile write-data nets of up to
-  98 um. Verdict SIGNOFF FAIL (24 passed), since
-  the fourth run's pending rows no longer fail. The engine's ECO stage now
-  repairs that slew on the routed wires (`6149fdc`); its first run inserted
-  8 buffers and was stopped in its router before this landing, so the
-  engine is not signed off.
-- Top (`runs/sce_top_signoff.rst`, sixth pass): every top stage had read
-  the partition views after the database, so the partitions' bus pins had
-  no arcs and no stage saw the partition-output paths. The views are now
-  read first, and a new ECO stage (`flow/top/8_eco.tcl`) on the routed
-  fifth top added 153 hold cells and 14 buffers (0.39% of the cells) and
-  routed them with 0 markers. Sign-off on that build: setup +15.3 ps at
-  980.4 ps, hold +6.9 ps (SS) and +3.8 ps (FF), no slew miss, DRC (0 on
-  396 windows), LVS, routing, clocks, power and gate simulation (18 of 18)
-  pass. Verdict SIGNOFF FAIL with 24 passed, where the four failed checks
-  failed only on stale pending rows (now removed); open: IR (a `tool:`
-  row, as before) and levels (the fourth engine's own run is OPEN). The
-  top is not signed off.
-- Flat timing over both levels (`runs/flat_timing.rst`) passes for the
-  first time: setup +15.3 ps, hold +1.3 ps (SS) and +1.4 ps (FF).
-- The final netlist's gate simulation passes every run: the bench now holds
-  the design's assertions off during its first reset (`511d05a`), since
-  Verilator's random start had armed an engine's checks on a reset that
-  never happened.
-- The top on record is still built on the fourth engine's views and GDS.
-  It must be built again on the fifth engine's views, with the partitions'
-  bus timing seen from placement on.
+- Engine, fifth run with its slew ECO (`runs/sce_engine_signoff.rst`):
+  the ECO stage inserted 8 buffers in 10 tile write-data nets and routed
+  them with 0 markers (2 h 24 min on 8 threads, nearly all in the
+  detailed router, which sweeps the whole block in every pass). Sign-off
+  (`-j 6`, `--record`): setup +30.5 ps at 980.4 ps, hold +3.3 ps (FF),
+  clock slew 51.2 ps, routing, DRC, LVS, IR (0.34%), power and gate
+  simulation (18 of 18) pass. Signal slew is down from 12 pins (484.3 ps)
+  to 4 (356.3 ps), since the repair ran at TT with a 20% margin and these
+  pins' SS slew is 19 to 55% above their TT slew. Verdict
+  `SIGNOFF OPEN sce_engine` with 26 passed; open: electrical.
+- Top, seventh pass (`runs/sce_top_signoff.rst`): built by make from
+  floorplan to its ECO stage on the fifth engine's routed views from
+  before the slew ECO (`ENGINE_IMPL_VIEWS`, the Makefile's early-start
+  switch), with the partitions' bus timing seen from placement on. Those
+  views differ from the final ones by at most 0.61 ps in any arc, and the
+  LEF not at all. Routed with 0 markers; the final stage reads -26.2 ps
+  of setup at the flow's 943 ps and -3.4 ps (SS) and -10.7 ps (FF) of
+  hold. Its ECO stage (166 cells added, 3 resized, 0.39%) stopped in the
+  detailed router's third pass with DRT-1231 on a pin of a net it had not
+  touched, after 55 minutes of routing, and wrote nothing. The stage now
+  rips up such a net and routes again (`f577538`, not yet run). The
+  seventh top has no final database, GDS or sign-off run yet.
+- The top's sign-off on record is still the sixth pass's (`runs/sce_top_signoff.rst`):
+  setup +15.3 ps, hold +6.9 ps (SS) and +3.8 ps (FF), DRC, LVS,
+  routing, clocks, power and gate simulation pass; open IR (a `tool:`
+  row, tried again with signoff 1.6d: the same 4.21% and 4.65%) and
+  levels. That top is built on the fourth engine. Flat timing over the
+  fourth engine and the sixth top passes (`runs/flat_timing.rst`): setup
+  +15.3 ps, hold +1.3 ps (SS) and +1.4 ps (FF).
 
-`make ci` (15 steps) passed on a clean clone of `6149fdc` with an empty
-HOME in 27 min 34 s (beside the top's sign-off run). Commit `1f24aaf`
-then moved the top's route, final and ECO stages onto shared procedures
-(not yet run by make); `make ci` passed again, 15 of 15, on a clean clone
-of `d2a61c4` with an empty HOME in 22 min 15 s; later commits change only this file.
+`make ci` (15 steps) passed on a clean clone of `be062af` with an empty
+HOME in 22 min 19 s; later commits change records, the README and
+nothing that CI runs.
 
 Timing figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
 uncertainty. Every path through an SRAM rests on the kit's typical-only
@@ -77,26 +74,26 @@ figures are estimates.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | +29.9 ps (SS): met | fifth engine sign-off (flow at `f5cf7e6`), `runs/sce_engine_signoff.rst` |
+| Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | +30.5 ps (SS): met | fifth engine's sign-off after its slew ECO (flow at `9fe75f1`), `runs/sce_engine_signoff.rst` |
 | Main clock, base, top | 1.02 GHz (980.4 ps), routed and extracted | +15.3 ps (SS, `u_unload.read_bank[1]_reg` to `unload_tdata[22]_reg`): met (on the fourth engine's Liberty view: estimate) | sixth top sign-off, `runs/sce_top_signoff.rst` |
 | Main clock, base, flat over both levels | 1.02 GHz (980.4 ps) | setup +15.3 ps, hold +1.3 ps (SS) and +1.4 ps (FF): met | `make flat-timing` on the fourth engine and the sixth top, `runs/flat_timing.rst` |
 | Main clock after ECO | 1.06 GHz (943 ps) | not started; engine -7.5 ps at 943 ps at its final stage (fifth run), top -22.1 ps after its ECO stage (sixth pass), the stages' own reports | `runs/runs.csv` |
-| Hold | no negative slack at any corner | engine +3.1 ps (FF), top +3.8 ps (FF) and +6.9 ps (SS): met | sign-off of each level, sixth pass |
-| Clock slew | 60 ps at TT | engine 51.2 ps, top 46.3 ps: met | sign-off of each level, sixth pass |
-| Signal slew | 320 ps at SS | engine 484.3 ps on 12 pins of tile write-data nets: fails (ECO stage written, not yet routed); top: met | sign-off of each level, sixth pass |
+| Hold | no negative slack at any corner | engine +3.3 ps (FF), top +3.8 ps (FF) and +6.9 ps (SS): met | engine sign-off after its slew ECO; top sign-off, sixth pass |
+| Clock slew | 60 ps at TT | engine 51.2 ps, top 46.3 ps: met | engine sign-off after its slew ECO; top sign-off, sixth pass |
+| Signal slew | 320 ps at SS | engine 356.3 ps on 4 pins of tile write-data nets (12 pins and 484.3 ps before its slew ECO): fails; top: met | engine sign-off after its slew ECO; top sign-off, sixth pass |
 | Shift clock | 100 MHz | engine met in shift mode | same run |
-| Clock tree | partitions started early by their own delay | engine 295.1 ps latency, 53.9 ps skew, 16.1 ps port skew (fifth run's sign-off); top: partitions' pins at 246.4 to 283.5 ps and their registers 12.5 ps before to 24.6 ps after the top registers' mean of 592.9 ps (SS, tree stage, estimated wires, final views); port skew 27.0 ps at sign-off | fifth engine sign-off, fifth top build and sixth top sign-off (`runs/sce_top_signoff.rst`) |
+| Clock tree | partitions started early by their own delay | engine 295.3 ps latency, 54.5 ps skew, 16.0 ps port skew (fifth run's sign-off after its slew ECO); top: partitions' pins at 246.4 to 283.5 ps and their registers 12.5 ps before to 24.6 ps after the top registers' mean of 592.9 ps (SS, tree stage, estimated wires, final views); port skew 27.0 ps at sign-off | fifth engine sign-off, fifth top build and sixth top sign-off (`runs/sce_top_signoff.rst`) |
 | SLVT share | at most 32% of cells (25% kept at the base) | engine 7.5% (fourth run's final database, and the fifth run's own stage report), top 6.7% (ECO database, sixth pass) | `scripts/check_slvt.tcl` |
 | Partition utilization and aspect | 54%, near 1:2 | 55.6% (fourth run; 55.4% in the fifth run's stage report), 100.66 x 198.72 um (0.507) | `scripts/check_floorplan.tcl` on the fourth engine |
 | Channels between partitions | at most 12 um | 6.0 um | `scripts/check_floorplan.tcl` on the sixth top's ECO database |
 | Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty in the sixth top's ECO database (219.3 x 208.7 um); the hand-off LEF has only its OVERLAP outline there | `scripts/check_floorplan.tcl`, `flow/top/outline.py` |
-| Static IR drop | 1.6% top, 0.4% partition | engine 0.34%: met (estimate); top: sign-off reads 4.21% (VDD) and 4.65% (VSS) at a partition's pins, with each partition's current injected at one node (a `tool:` row); the own estimate with the partitions' current spread over their 740 supply pins reads 1.27% (VDD) and 1.37% (VSS): met (estimate) | sign-off of each level, `make ir-estimate` on the fifth top |
-| DRC, LVS, antennas | clean | engine DRC and LVS pass, 0 router markers; top DRC passes on the 396 windows the deck drew (207,814 markers in the 17 rules that stock blocks also break, not judged), LVS passes, 0 router markers; no antenna rules in the kit | sign-off of each level, sixth pass |
-| Power (TT, workload) | | engine 38.6 mW, 28.6 mW of it in the SRAMs; top 220.9 mW with its four partitions at their own 38.6 mW (estimates) | sign-off of each level, sixth pass |
-| Placed cells, all levels | about 130,000 | 193,376 (4 x 37,490 fifth engines + 43,416 top); the top's sign-off counts 131,463 in all levels with the fourth engine's 26,365 logic cells each | `runs/runs.csv`, sixth top sign-off |
+| Static IR drop | 1.6% top, 0.4% partition | engine 0.34%: met (estimate); top: sign-off (sixth pass, and again with signoff 1.6d) reads 4.21% (VDD) and 4.65% (VSS) at a partition's pins, with each partition's current injected at one node (a `tool:` row); the own estimate with the partitions' current spread over their 740 supply pins reads 1.27% (VDD) and 1.37% (VSS): met (estimate) | sign-off of each level, `make ir-estimate` on the fifth top |
+| DRC, LVS, antennas | clean | engine DRC (0 on the 44 windows drawn) and LVS pass, 0 router markers (after its slew ECO); top DRC passes on the 396 windows the deck drew (207,814 markers in the 17 rules that stock blocks also break, not judged), LVS passes, 0 router markers; no antenna rules in the kit | sign-off of each level, sixth pass |
+| Power (TT, workload) | | engine 38.6 mW, 28.6 mW of it in the SRAMs (after its slew ECO); top 220.9 mW with its four partitions at their own 38.6 mW (estimates) | sign-off of each level, sixth pass |
+| Placed cells, all levels | about 130,000 | 193,408 (4 x 37,498 fifth engines after their slew ECO + 43,416 sixth top); the top's sign-off counts 131,463 in all levels with the fourth engine's 26,365 logic cells each | `runs/runs.csv`, sixth top sign-off |
 | MAC lanes | 16 to 32 | 16, chosen from the first synthesis | `runs/sizing.rst` |
 | Tile step, dense layer | at most 1.10 x 36,864 / lanes | 2,356 cycles at 16 lanes (ratio 1.022) | `signoff run`, FIGURE step_cycles |
-| Bench, gate simulation | every run passes | engine 18 of 18, top 18 of 18 (its synthesized and final netlists) | sign-off of each level, sixth pass |
+| Bench, gate simulation | every run passes | engine 18 of 18, top 18 of 18 (its synthesized and final netlists) | engine sign-off after its slew ECO; top sign-off, sixth pass |
 | Coverage | 90% lines and branches | 100% lines, 99.75% branches | `signoff run --only coverage,mutants`, RTL of `cc71a77` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | same run as coverage |
 | Control outputs after reset | never unknown | none unknown (Icarus, from an all-X start) | `make fourstate` |
@@ -111,16 +108,17 @@ figures are estimates.
   (`92f5ef6`, `2519984`, `cc71a77`).
 - Constraints for both modes at both levels.
 - Both levels from RTL to GDS and views by make, and whole sign-off runs
-  of each level in both modes (engine: fifth run at `f5cf7e6`; top: sixth
-  pass, its ECO stage at `f5cf7e6` on the fifth top), every miss in
-  `signoff/pending`. The engine's setup, hold, clock slew, routing, DRC,
-  LVS, IR drop and gate simulation pass; the top's setup, hold, slew,
+  of each level in both modes (engine: fifth run with its slew ECO at
+  `9fe75f1`; top: sixth pass, its ECO stage at `f5cf7e6` on the fifth
+  top), every miss in `signoff/pending`. The engine's every check but
+  signal slew passes (`SIGNOFF OPEN`); the top's setup, hold, slew,
   clocks, routing, DRC, LVS, power and gate simulation pass.
 - The top's stages read the partition views ahead of the database, so the
   partitions' bus pins are timed, and a stage stops if they are not.
 - The top's ECO stage on the routed database (hold and slew), and the
-  engine's ECO stage (clock-driver swaps, and now slew repair with
-  rerouting).
+  engine's ECO stage (clock-driver swaps and slew repair with
+  rerouting, run: 0 markers). A top ECO round whose repair changes no
+  cell keeps the final stage's wires (`76ebc33`).
 - Flat timing over both levels passes (sixth pass).
 - Own checks, each seen to fail on a damaged input: floorplan and scan
   targets, SLVT share, the four-state reset run, the scan shift through
@@ -132,22 +130,26 @@ figures are estimates.
 
 ### Open
 
-- The engine's signal slew: 12 pins up to 484.3 ps on tile write-data
-  nets. The ECO stage that repairs them is committed (`6149fdc`) but its
-  first run was stopped in the detailed router (`signoff/pending`).
-- The detailed router reroutes the whole block in an ECO stage (the top's
-  took 1 h 46 min for 336 nets), which makes every ECO round as long as a
-  detailed route.
-- The top is built on the fourth engine. It must be built again on the
-  fifth engine's views (after the engine's slew ECO), so that its
-  `levels` check can pass and its partition-output hold is repaired from
-  placement on (flat hold margin +1.3 ps).
+- The engine's signal slew: 4 pins up to 356.3 ps on tile write-data
+  nets after the slew ECO. The next round repairs at SS, not TT
+  (`signoff/pending`); each round costs a detailed route of about two
+  hours.
+- The detailed router sweeps the whole block in every pass of an ECO
+  stage, however few nets are ripped (engine: 2 h 24 min for 16 nets;
+  top: 1 h 46 min for 336 nets in the sixth pass), so every ECO round
+  costs about a detailed route. That is the router's behaviour on a
+  routed database, as far as this project has read.
+- The seventh top is built to its final stage (0 markers) but its ECO
+  stage stopped with DRT-1231: rerunning that stage (`f577538`), then its
+  GDS, `signoff run`, flat timing over both levels and the hand-off views
+  are the next steps. Its `levels` check stays open while the engine's own run is
+  OPEN.
 - The top's IR check: sign-off injects each partition's current at one
   node and reads 4.2% and 4.6%; the own estimate with the current spread
   stands in (1.27%, 1.37%) (`signoff/pending`, a `tool:` row).
 - A whole `make signoff` from a clean checkout has not been run in one
-  piece: it runs about 8 hours, longer than a session
-  (`runs/make_signoff.rst`).
+  piece: with both ECO stages its critical path is about 10 hours on 15
+  cores, longer than a session (`runs/make_signoff.rst`).
 - The 1.06 GHz ECO rounds.
 
 ## Building and testing
