@@ -554,3 +554,25 @@ stage wrote nothing. Since ``f577538`` the stage rips up such a net and
 routes again (up to four times); that has not yet run. The seventh top
 therefore has no final ECO database, GDS or sign-off run, and its flat
 timing was not run. The top's sign-off on record stays the sixth pass's.
+
+Own checks run in this pass, each on the database named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - Scan shift (``scripts/scan_shift.sh``, ``SCAN_STAGE=8_eco``)
+     - engine after its slew ECO
+     - 8 chains (6,515 flops) flushed and shifted: pass
+   * - Scan shift (``SCAN_STAGE=7_final``)
+     - seventh top's final stage
+     - 9 chains (6,707 flops) and 32 through the partitions: pass
+   * - ``scripts/check_floorplan.tcl``
+     - engine after its slew ECO; seventh top's final stage
+     - engine 55.4%, aspect 0.507, pins on the south edge; top 4
+       partitions, widest channel 6.0 um: pass
+   * - ``scripts/check_slvt.tcl``
+     - the same two
+     - engine 7.6% of 37,306 cells, top 7.3% of 43,085: pass

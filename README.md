@@ -83,8 +83,8 @@ figures are estimates.
 | Signal slew | 320 ps at SS | engine 356.3 ps on 4 pins of tile write-data nets (12 pins and 484.3 ps before its slew ECO): fails; top: met | engine sign-off after its slew ECO; top sign-off, sixth pass |
 | Shift clock | 100 MHz | engine met in shift mode | same run |
 | Clock tree | partitions started early by their own delay | engine 295.3 ps latency, 54.5 ps skew, 16.0 ps port skew (fifth run's sign-off after its slew ECO); top: partitions' pins at 246.4 to 283.5 ps and their registers 12.5 ps before to 24.6 ps after the top registers' mean of 592.9 ps (SS, tree stage, estimated wires, final views); port skew 27.0 ps at sign-off | fifth engine sign-off, fifth top build and sixth top sign-off (`runs/sce_top_signoff.rst`) |
-| SLVT share | at most 32% of cells (25% kept at the base) | engine 7.5% (fourth run's final database, and the fifth run's own stage report), top 6.7% (ECO database, sixth pass) | `scripts/check_slvt.tcl` |
-| Partition utilization and aspect | 54%, near 1:2 | 55.6% (fourth run; 55.4% in the fifth run's stage report), 100.66 x 198.72 um (0.507) | `scripts/check_floorplan.tcl` on the fourth engine |
+| SLVT share | at most 32% of cells (25% kept at the base) | engine 7.6% (after its slew ECO), top 6.7% (ECO database, sixth pass) and 7.3% (seventh pass, final stage) | `scripts/check_slvt.tcl` |
+| Partition utilization and aspect | 54%, near 1:2 | 55.4%, 100.66 x 198.72 um (0.507) | `scripts/check_floorplan.tcl` on the engine after its slew ECO |
 | Channels between partitions | at most 12 um | 6.0 um | `scripts/check_floorplan.tcl` on the sixth top's ECO database |
 | Notch | no cell, wire, strap or pin | blocked on M1 to M9, empty in the sixth top's ECO database (219.3 x 208.7 um); the hand-off LEF has only its OVERLAP outline there | `scripts/check_floorplan.tcl`, `flow/top/outline.py` |
 | Static IR drop | 1.6% top, 0.4% partition | engine 0.34%: met (estimate); top: sign-off (sixth pass, and again with signoff 1.6d) reads 4.21% (VDD) and 4.65% (VSS) at a partition's pins, with each partition's current injected at one node (a `tool:` row); the own estimate with the partitions' current spread over their 740 supply pins reads 1.27% (VDD) and 1.37% (VSS): met (estimate) | sign-off of each level, `make ir-estimate` on the fifth top |
@@ -97,7 +97,7 @@ figures are estimates.
 | Coverage | 90% lines and branches | 100% lines, 99.75% branches | `signoff run --only coverage,mutants`, RTL of `cc71a77` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | same run as coverage |
 | Control outputs after reset | never unknown | none unknown (Icarus, from an all-X start) | `make fourstate` |
-| Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); every chain flushes on the fourth engine's final netlist and on the sixth top's ECO netlist (the top's 9 and the 32 stand-ins through the partitions); the fifth engine's netlist was not run | `make scan-shift-final`, fifth and sixth passes |
+| Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); every chain flushes on the engine's netlist after its slew ECO, on the sixth top's ECO netlist and on the seventh top's final-stage netlist (the top's 9 and the 32 stand-ins through the partitions) | `scripts/scan_shift.sh`, sixth and seventh passes |
 
 ### Closed
 
