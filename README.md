@@ -64,8 +64,8 @@ engine's views (the seventh pass).
   +15.3 ps, hold +1.3 ps (SS) and +1.4 ps (FF).
 
 `make ci` (15 steps) passed on a clean clone of `be062af` with an empty
-HOME in 22 min 19 s; later commits change records, the README and
-nothing that CI runs.
+HOME in 22 min 19 s, and again on a clean clone of `95cfc25` in 22 min
+26 s; later commits change only records and this file.
 
 Timing figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
 uncertainty. Every path through an SRAM rests on the kit's typical-only
