@@ -12,15 +12,34 @@
 # database is written dropped the router's patches from it, and they went
 # missing from the GDS (7 wires and vias on M2), so this stage extracts only
 # after writing.
+# The session holds TT for the clock drivers and SS for the data slew
+# repair (see below); the clock part reads its slews at TT alone.
 source flow/common/open.tcl
 source flow/common/markers.tcl
 source flow/common/extract.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
-set flow_corners {TT}
+set flow_corners {TT SS}
 open_checkpoint $level_dir/7_final.odb
 set_propagated_clock [all_clocks]
-read_spef $level_dir/7_final.spef
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $level_dir/7_final.spef
+}
+
+# Worst slew of a pin in one corner, in ps
+# get_property reads the worst over every corner, so the corner's own
+# figure is read from report_slews, whose line is
+# "PIN ^ RISE_MIN:RISE_MAX v FALL_MIN:FALL_MAX"; any other line stops.
+proc corner_slew_max {pin corner} {
+    sta::redirect_string_begin
+    report_slews -corner $corner $pin
+    set text [sta::redirect_string_end]
+    set number {(-?[0-9]+(?:\.[0-9]+)?)}
+    if {![regexp "\\^ $number:$number v $number:$number" $text -> rise_min rise_max fall_min fall_max]} {
+        error "eco: no slew for [get_full_name $pin] at $corner in: $text"
+    }
+    return [expr {max($rise_max, $fall_max)}]
+}
 
 set eco_slew_limit 60.0
 set eco_slew_margin 3.0
@@ -34,7 +53,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set worst [expr {max($worst, [corner_slew_max $pin TT])}]
     }
     if {$worst <= $eco_slew_limit - $eco_slew_margin} continue
     set inst [$driver getInst]
@@ -60,8 +79,9 @@ foreach net [$block getNets] {
         if {![$iterm isInputSignal]} continue
         if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {[get_property $pin slew_max] > $worst} {
-            set worst [get_property $pin slew_max]
+        set slew [corner_slew_max $pin TT]
+        if {$slew > $worst} {
+            set worst $slew
             set worst_pin [get_full_name $pin]
         }
     }
@@ -71,12 +91,14 @@ puts [format "eco: slowest clock pin %s at %.1f ps at TT" $worst_pin $worst]
 # Repair data slew on the routed wires
 # The fifth run's sign-off read 12 pins over 320 ps at SS (worst 484 ps),
 # all on tile write-data nets of 55 to 98 um behind small drivers, which
-# the global-route stage leaves (a second repair there cost setup). This
-# session is at TT, where those nets read about 14% less slew than at SS,
-# so the repair aims 20% under the limit. Fillers come out first, the test
-# controls are released as at global route, and only the nets of added or
-# resized cells are routed again.
-set eco_slew_margin 20
+# the global-route stage leaves (a second repair there cost setup). The
+# first round repaired at TT, 20% under the limit, and left 4 of them at
+# 337 to 356 ps at SS, where these pins read 19 to 55% more slew than at
+# TT (runs/sce_engine_signoff.rst, fifth run). The repair now reads the
+# worst of TT and SS, which is SS, and aims 10% under the limit. Fillers
+# come out first, the test controls are released as at global route, and
+# only the nets of added or resized cells are routed again.
+set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_max_cell_pct 3.0
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
