@@ -44,54 +44,82 @@ set_dont_use [get_lib_cells $cts_hold_cells]
 repair_shift_hold $eco_hold_margin $route_hold_setup_margin
 hold_clock_tree 0
 
-# Route the ripped nets, ripping up untouched nets whose pins lose access
-# The seventh top's ECO stopped in the detailed router's third pass with
-# DRT-1231 (u_scatter.buffer[867]_reg/SI has no access point), on a net
-# that the stage had not ripped up, after 55 minutes of routing. The
-# router then writes nothing to the database, which still holds the
-# wires from before it ran. Each such net loses its wires too, gets a
-# guide from the incremental global route, and the detailed route runs
-# again, up to the given number of times.
-proc route_eco_with_access_retries {stage retries} {
-    global level_dir
+# Rip up the neighbours of the changed cells
+# The seventh top's ECO stopped twice, at 12 and at 8 threads, in the
+# detailed router's third pass with DRT-1231 (u_scatter.buffer[867]_reg/SI
+# has no access point) on a net that the stage had not ripped up, although
+# the router's pin access found a point for every pin. The error ends the
+# process: catch does not see it, so the stage cannot retry in its own
+# session. The router chooses access points for each run of abutting cells
+# in a row together, so a cell placed or resized beside a routed cell can
+# move that cell's points away from its old wires (the cause as far as the
+# router's documentation and this stage's logs go; not proven). The signal
+# nets of every cell that abuts a changed cell therefore lose their wires
+# as well and are routed again from their new access points, and so does
+# the net of each pin that the router has already named in a DRT-1231.
+# Clock nets keep their wires, so that the tree stays as built: a clock
+# pin beside a changed cell could still meet the error.
+# Pins as the database and DRT-1231 spell them, brackets escaped
+set eco_access_pins [list {u_scatter.buffer\[867\]_reg/SI}]
+proc rip_eco_neighbours {before pins} {
     set block [ord::get_db_block]
-    global_route -end_incremental -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
-    set seen 0
-    for {set round 0} {1} {incr round} {
-        if {![catch {route_in_detail $stage} message]} {
-            return
+    set left_edge [dict create]
+    set right_edge [dict create]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set box [$inst getBBox]
+        set y [$box yMin]
+        dict set left_edge "$y [$box xMin]" $inst
+        dict set right_edge "$y [$box xMax]" $inst
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$master getName]} {
+            lappend changed $inst
         }
-        # The pin is read from the error or, failing that, from a new
-        # DRT-1231 line in the stage's log
-        if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-            set log [open $level_dir/logs/$stage.log]
-            set errors [regexp -all -inline {\[ERROR DRT-1231\] Pin \S+ does not have access point} [read $log]]
-            close $log
-            if {[llength $errors] <= $seen || ![regexp {Pin (\S+) does not} [lindex $errors end] -> pin]} {
-                error $message
+    }
+    set neighbours {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set y [$box yMin]
+        foreach {edges x} [list $right_edge [$box xMin] $left_edge [$box xMax]] {
+            if {[dict exists $edges "$y $x"]} {
+                set other [dict get $edges "$y $x"]
+                if {$other ni $changed && $other ni $neighbours} {
+                    lappend neighbours $other
+                }
             }
-            set seen [llength $errors]
         }
-        if {$round >= $retries} {
-            error "eco: $pin still has no access point after $retries reroutes"
+    }
+    set ripped 0
+    set nets {}
+    foreach inst $neighbours {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+                lappend nets $net
+            }
         }
+    }
+    foreach pin $pins {
         set split [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
         if {$inst eq "NULL"} {
             error "eco: no instance for $pin"
         }
         set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        set net [$iterm getNet]
-        if {$iterm eq "NULL" || $net eq "NULL"} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "eco: no net on $pin"
         }
-        puts "eco: $pin has no access point; [$net getName] is ripped up and the route runs again"
-        global_route -start_incremental
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        global_route -end_incremental -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
+        lappend nets [$iterm getNet]
     }
+    foreach net $nets {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+    }
+    puts "eco: [llength $neighbours] cells abut the [llength $changed] changed cells;\
+          $ripped more nets ripped up, with those of [llength $pins] named pins"
 }
 
 # Legalize and route what the repair changed
@@ -103,7 +131,8 @@ if {[eco_snapshot] eq $before} {
     puts "eco: no cell added, resized or moved; the final stage's wires stand"
 } else {
     eco_legalize_and_rip $before $eco_max_cell_pct
-    route_eco_with_access_retries 8_eco 4
+    rip_eco_neighbours $before $eco_access_pins
+    eco_route 8_eco
 }
 fill_rows $final_fill_cells
 check_slvt_share $place_slvt_budget
