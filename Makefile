@@ -46,7 +46,7 @@ ENGINE := $(BUILD)/sce_engine
 ENGINE_RTL_LIST ?= flow/engine/rtl.f
 ENGINE_SETTINGS := flow/engine/settings.tcl
 ENGINE_SDC := constraints/sce_engine.sdc
-ENGINE_VIEW_SOURCE ?= 8_eco.odb
+ENGINE_VIEW_SOURCE ?= 9_swap.odb
 
 # The views' SDC leaves out the port drivers, since write_timing_model would
 # count the clock driver into every arc.
@@ -61,7 +61,7 @@ engine-place: $(ENGINE)/4_place.odb
 engine-cts: $(ENGINE)/5_cts.odb
 engine-groute: $(ENGINE)/6_1_groute.odb
 engine-route: $(ENGINE)/6_route.odb
-engine-final: $(ENGINE)/8_eco.gds
+engine-final: $(ENGINE)/9_swap.gds
 engine-views: $(ENGINE)/views/sce_engine.lef
 ci-engine: engine-gplace
 
@@ -125,6 +125,15 @@ $(ENGINE)/8_eco.stamp: $(ENGINE)/7_final.odb FORCE
 $(ENGINE)/8_eco.odb: $(ENGINE)/8_eco.stamp
 	$(call run_stage,sce_engine,flow/engine/8_eco.tcl,$(ENGINE_SETTINGS),8_eco)
 
+# Threshold swap on the ECO database: drivers of data nets still slow at SS
+# on extracted wires; no cell moves, so nothing is routed again. Its
+# database is the engine's final one.
+$(ENGINE)/9_swap.stamp: $(ENGINE)/8_eco.odb FORCE
+	@$(STAMP) $@ $< $(ENGINE)/8_eco.spef flow/engine/9_swap.tcl flow/common/extract.tcl $(COMMON) \
+		$(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+$(ENGINE)/9_swap.odb: $(ENGINE)/9_swap.stamp
+	$(call run_stage,sce_engine,flow/engine/9_swap.tcl,$(ENGINE_SETTINGS),9_swap)
+
 # Stream a final DEF with the kit's layer map and cell layouts, read in place
 # The fakeram macros have no layout in the kit and stay empty black boxes.
 KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -161,7 +170,7 @@ $(ENGINE_EARLY_VIEWS)/sce_engine.lef: $(ENGINE)/views_early.stamp
 engine-early-views: $(ENGINE_EARLY_VIEWS)/sce_engine.lef
 
 # Sign-off of the final engine
-engine-signoff: $(ENGINE)/8_eco.gds $(ENGINE)/views/sce_engine.lef
+engine-signoff: $(ENGINE)/9_swap.gds $(ENGINE)/views/sce_engine.lef
 	$(SIGNOFF) run signoff/sce_engine.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_engine
 
 # Timing of the placed engine in both modes at the sign-off period
@@ -189,7 +198,7 @@ runs/sce_engine_placed.png: $(ENGINE)/4_place.odb
 	$(PYTHON_EXE) flow/common/picture.py $(ENGINE)/4_place.def $@ 600 1200 $(ENGINE_LEFS)
 
 # Pictures of the routed engine and of its global route's congestion
-runs/sce_engine_routed.png: $(ENGINE)/8_eco.gds
+runs/sce_engine_routed.png: $(ENGINE)/9_swap.gds
 	$(PYTHON_EXE) flow/common/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 600 1200 \
 		20/0 30/0 40/0 50/0
 runs/sce_engine_congestion.png: $(ENGINE)/5_cts.odb

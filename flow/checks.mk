@@ -15,7 +15,7 @@ scan-shift:
 # The same run on the final databases of engine-final and top-final
 # Both levels' final databases are their ECO stages'.
 scan-shift-final:
-	CHECKS_BUILD=$(CHECKS)/final_engine SCAN_STAGE=8_eco scripts/scan_shift.sh sce_engine
+	CHECKS_BUILD=$(CHECKS)/final_engine SCAN_STAGE=9_swap scripts/scan_shift.sh sce_engine
 	CHECKS_BUILD=$(CHECKS)/final_top SCAN_STAGE=8_eco scripts/scan_shift.sh sce_top
 
 # Show that each check fails on a broken input

@@ -34,9 +34,9 @@ $(TOP_VIEWS)/sce_top.lef: private NUM_THREADS = $(HANDOFF_THREADS)
 
 # Everything that chip integration receives
 # The sign-off feed points must still sit on the final database's straps.
-handoff: top-views engine-views $(TOP)/8_eco.gds $(ENGINE)/8_eco.gds
+handoff: top-views engine-views $(TOP)/8_eco.gds $(ENGINE)/9_swap.gds
 	$(BUMP_CHECK) $(TOP)/8_eco.odb
-	@ls -l $(TOP_VIEWS) $(ENGINE_VIEWS) $(TOP)/8_eco.gds $(ENGINE)/8_eco.gds
+	@ls -l $(TOP_VIEWS) $(ENGINE_VIEWS) $(TOP)/8_eco.gds $(ENGINE)/9_swap.gds
 
 # Rewrite the feed points of signoff/sce_top.toml from the floorplan settings
 bump-sources:

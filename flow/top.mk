@@ -78,7 +78,7 @@ $(eval $(call top_stage,8_eco,7_final,$(TOP)/7_final.spef flow/top/hold.tcl flow
 
 # Stream the top with the partition's own layout
 # The top's final database is its ECO stage's (flow/top/8_eco.tcl).
-ENGINE_GDS ?= $(ENGINE)/8_eco.gds
+ENGINE_GDS ?= $(ENGINE)/9_swap.gds
 TOP_LEFS := $(ENGINE_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef $(ENGINE_VIEWS)/sce_engine.lef
 $(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(ENGINE_GDS) $(ENGINE_VIEWS)/sce_engine.lef flow/common/gds.py
 	@echo "gds: sce_top"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Scan shift run on the placed or final netlists
-# Usage: scripts/scan_shift.sh [LEVEL ...]; SCAN_STAGE=8_eco takes the final databases (default 4_place)
+# Usage: scripts/scan_shift.sh [LEVEL ...]; SCAN_STAGE names the stage whose netlist is shifted: 9_swap for the final engine, 8_eco for the final top (default 4_place)
 # SCAN_BREAK="CHAIN POSITION" joins that flop's SI to its predecessor's, to show a broken chain.
 set -euo pipefail
 

@@ -50,9 +50,10 @@ step top_signoff signoff run signoff/sce_top.toml -j "$threads" --out "$build/si
 step flat_timing make flat-timing
 step fourstate make fourstate
 step scan_shift make scan-shift-final
-# Both levels' final databases are their ECO stages'
+# The engine's final database is its threshold swap's, the top's its ECO stage's
 for level in sce_engine sce_top; do
   final=8_eco.odb
+  [ "$level" = sce_engine ] && final=9_swap.odb
   step ${level}_floorplan env LEVEL=$level CHECK_DB="$build/$level/$final" \
     CHECK_CHAINS="$build/$level/scan_chains.txt" \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

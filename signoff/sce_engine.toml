@@ -3,8 +3,8 @@ design = "designs/sce_engine.json"
 
 [files]
 synth = "build/sce_engine/1_synth.v"
-odb = "build/sce_engine/8_eco.odb"
-gds = "build/sce_engine/8_eco.gds"
+odb = "build/sce_engine/9_swap.odb"
+gds = "build/sce_engine/9_swap.gds"
 
 [[mode]]
 name = "func"
