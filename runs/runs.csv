@@ -76,3 +76,8 @@ top-r6-signoff,f5cf7e6,sce_top,signoff,980.4,15.3,0.0,3.8,,0,43416,6303.3,50.4,r
 engine-r5-eco,9fe75f1,sce_engine,8_eco,943,,,,,0,37498,5624.1,55.4,runs/sce_engine_signoff.rst
 engine-r5-eco-signoff,9fe75f1,sce_engine,signoff,980.4,30.5,0.0,3.3,,0,37498,5624.1,55.4,runs/sce_engine_signoff.rst
 top-r7-final,76ebc33,sce_top,7_final,943,-26.2,-246.1,-10.7,,0,43112,6277.2,50.4,runs/sce_top_signoff.rst
+engine-r5-eco2,0a6bb02,sce_engine,8_eco,943,-6.8,-19.9,,,0,37502,5624.5,55.4,runs/sce_engine_signoff.rst
+engine-r5-eco2-signoff,0a6bb02,sce_engine,signoff,980.4,30.6,0.0,3.3,,0,37502,5624.5,55.4,runs/sce_engine_signoff.rst
+engine-r5-swap,6f51e6c,sce_engine,9_swap,943,-6.8,-19.9,3.3,,0,37502,5624.5,55.4,runs/sce_engine_signoff.rst
+engine-r5-swap-signoff,0d8c9ad,sce_engine,signoff,980.4,30.6,0.0,3.3,,0,37502,5624.5,55.4,runs/sce_engine_signoff.rst
+top-r7-eco,d97541b,sce_top,8_eco,943,-25.7,-252.6,10.6,,0,43278,6294.0,50.4,runs/sce_top_signoff.rst

@@ -569,3 +569,88 @@ Verdict: ``SIGNOFF OPEN sce_engine (not signed off): 26 passed; open:
 electrical``. The next round repairs slew at SS rather than TT; it costs
 another detailed route of about two hours, so it was not started in this
 landing.
+
+Second slew round at SS (flow at ``0a6bb02``)
+---------------------------------------------
+
+The ECO stage now loads TT and SS: the clock-driver swap reads each pin's
+TT slew from ``report_slews`` (it swapped the same 10 drivers), and the
+slew repair works on the worst corner, SS, 10% under the limit. ``make
+engine-final engine-views NUM_THREADS=6`` on the fifth run's build folder
+reran only the ECO stage, its GDS and the views. The repair found 16 slew
+violations and inserted 12 buffers in 16 nets (0.03% of 37,490 cells);
+24 nets were ripped up. The detailed router swept the whole block again:
+986 violations after the first pass (22 minutes), then 328, 279, 72, 60,
+40, 20, 19, 19 (the same single-threaded cluster near the window's
+clock-gate nets, about 10 minutes a pass), 3, 3, then 2 for ten passes
+on two M4 shorts beside ``g_slot[0].u_tile.u_ram`` and one on M2, and 0
+after the 23rd pass: 2 h 36 min in the router, 10,030 s for the stage,
+03:47 to 06:38 UTC.
+
+The stage's own report at the end listed 3 pins still over 320 ps at SS,
+all on ``g_slot[0].u_tile.wdata[118]``: ``place5755/A`` 352.6 ps,
+``u_fill.word[118]_reg/D`` and ``_38152_/Y`` 335.9 ps. A look at that net
+on the ECO database: it runs 55 um from an OAI21x1 (``_38152_``) at
+(38, 22) um to a buffer at (37, 77) um and carries 19.3 fF of extracted
+wire. The repair judges nets by the resizer's own wire estimate, on which
+this net passed; the extracted wire is what the sign-off reads.
+
+``signoff run signoff/sce_engine.toml -j 6 --record`` on this build
+(06:38 to 07:09 UTC): setup +30.6 ps (SS), hold +3.3 ps (FF), clock slew
+51.2 ps, skew 54.1 ps, port skew 16.0 ps, routing (0 markers), DRC, LVS,
+IR 0.34%, power 38.58 mW and the rest pass; ``electrical`` open on the
+3 pins above. Verdict ``SIGNOFF OPEN``.
+
+Threshold swap (flow at ``6f51e6c``, sign-off at ``0d8c9ad``)
+--------------------------------------------------------------
+
+One trial on the ECO database: giving ``_38152_`` its SLVT flavour
+(same footprint and pins) took ``place5755/A`` from 352.6 to 262.9 ps at
+SS with setup and hold unchanged. The new stage ``9_swap``
+(``flow/engine/9_swap.tcl``) does this for every data net whose slowest
+pin at SS is over 288 ps (320 ps less 10%), moves no cell and touches no
+wire, and its database is the engine's final one (GDS, views, sign-off
+configuration, hand-off and scan shift follow it). ``make engine-final
+engine-views NUM_THREADS=4`` in a copy of the build folder ran it in 183
+seconds: 2 drivers swapped, ``_38152_`` (OAI21x1, 352.6 ps) and
+``_43554_`` (AND2x2, ``_43555_/B`` at 309.0 ps), both from R to SL. The
+stage reads -6.8 ps setup at the flow's 943 ps, hold +9.9 ps (SS) and
++3.3 ps (FF), SLVT 7.6%, and no slew or capacitance violator.
+
+``signoff run signoff/sce_engine.toml -j 6 --record`` on the swapped
+engine (``build/sce_engine/9_swap.odb`` and ``9_swap.gds``, both modes,
+07:06 to 07:33 UTC, 27 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup +30.6 ps at 980.4 ps (SS), hold +3.3 ps (FF) and +9.9 ps
+       (SS): pass
+   * - ``electrical``
+     - worst data slew 278.8 ps at SS (``u_mac.sum[108]_reg/D``), 0 pins
+       over 320 ps in any corner or mode; worst capacitance 10.8 fF of
+       23.0: pass
+   * - ``clocks``
+     - clock slew 51.2 ps at TT, skew 54.1 ps, latency 295.3 ps (SS),
+       port skew 16.0 ps over 245 port registers: pass
+   * - ``routing`` (0 markers), ``drc`` (0 on the 44 windows drawn;
+       15,906 markers in the 12 rules that stock blocks also break, not
+       judged), ``lvs``, ``ir`` (0.34%, estimate), ``power`` (38.58 mW at
+       TT on the workload, 28.58 mW in the SRAMs: estimate),
+       ``gatesim`` (18 of 18), ``bench``, ``coverage``, ``mutants``,
+       ``equiv``, ``rtl`` and the rest
+     - pass
+
+Verdict: ``SIGNOFF PASS sce_engine: 27 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults, record``. 37,502 placed cells,
+55.4% of the core. Timing through the SRAMs and the power rest on the
+kit's typical-only SRAM views, so those figures are estimates.
+
+Own checks on the swapped engine (``build/sce_engine/9_swap.odb`` and its
+netlist): the scan shift flushes and shifts all 8 chains (6,515 flops),
+``scripts/check_floorplan.tcl`` passes (55.4%, aspect 0.507, pins on the
+south edge, chains at most 815 flops), and ``scripts/check_slvt.tcl``
+reads 7.6% SLVT of 37,310 cells: pass.
