@@ -14,8 +14,11 @@ open_checkpoint $level_dir/$source
 # placed one
 # The global-route source gives the top its early views: the guides are not
 # kept in the checkpoint, so this scratch session routes it again as the
-# stage did, and nothing is written back.
-if {[regexp {^[78]_} $source]} {
+# stage did, and nothing is written back. The routed sources are the final
+# stage, the ECO stage and the threshold swap (7_, 8_, 9_); the swap's
+# first views fell to the placement estimate here, which put 35 to 38 ps
+# on the input hold arcs at every corner.
+if {[regexp {^[789]_} $source]} {
     extract_routed $level_dir/views_[string tolower $corner].spef
 } elseif {[regexp {^6_1_} $source]} {
     set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
