@@ -263,3 +263,55 @@ sixth pass, its router sweeping the whole top) and the top's sign-off
 the engine's final-stage views, as here, takes the engine's ECO off the
 critical path, which is then about 9 to 10 hours on 15 cores: still
 longer than a session.
+
+Seventh pass, finished (flow at ``0a6bb02`` to ``0d8c9ad``)
+-----------------------------------------------------------
+
+Not run in one piece. Each row is a make or ``signoff run`` call on the
+build folders of the session before, with the thread or job count named;
+runs beside each other shared the 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads or jobs
+     - Time
+   * - Engine ECO stage, second slew round at SS (23 router passes,
+       0 markers)
+     - 6
+     - 2 h 47 min (beside the top's ECO stage)
+   * - Engine GDS and three views
+     - 6
+     - about 5 min
+   * - Engine ``signoff run`` on the second round (OPEN, 3 slew pins)
+     - 6
+     - 31 min
+   * - Engine threshold-swap stage ``9_swap``, GDS and views
+     - 4
+     - 3 min for the stage, about 8 min in all
+   * - Engine views remade from ``9_swap`` with extraction (``e9837cd``)
+     - 2
+     - 7 min (beside the top's sign-off)
+   * - Engine ``signoff run`` on ``9_swap`` (PASS)
+     - 6
+     - 27 min (beside a top sign-off run that was stopped)
+   * - Top ECO stage, first try (DRT-1231 ended it)
+     - 8
+     - 56 min
+   * - Top ECO stage with the neighbours ripped (0 markers)
+     - 8
+     - 1 h 18 min
+   * - Top GDS with the engine's GDS
+     - 1
+     - 39 s
+   * - Top hand-off views
+     - 1
+     - 12 min (beside the stopped top sign-off run)
+   * - ``make ci`` on a clean clone of ``d97541b``
+     - 2 to 8 by step
+     - 20 min 31 s
+
+The engine's threshold swap adds a few minutes after its ECO stage and
+needs no routing. With both ECO stages the critical path from clean stays
+about 9 to 10 hours on 15 cores.

@@ -654,3 +654,14 @@ netlist): the scan shift flushes and shifts all 8 chains (6,515 flops),
 ``scripts/check_floorplan.tcl`` passes (55.4%, aspect 0.507, pins on the
 south edge, chains at most 815 flops), and ``scripts/check_slvt.tcl``
 reads 7.6% SLVT of 37,310 cells: pass.
+
+The swap's first views were wrong: ``flow/engine/views.tcl`` extracted
+only sources named ``7_`` or ``8_``, so the views of ``9_swap.odb`` were
+timed on the placement estimate (input hold arcs 35 to 38 ps higher and
+input pin capacitances 0.12 fF higher than the ECO stage's views at every
+corner). The top's sign-off on them read hold misses at FF on partition
+inputs (``runs/sce_top_signoff.rst``). Since ``e9837cd`` the views extract
+a ``9_`` source too; remade by make (three sessions, 2 threads, 08:15 to
+08:22 UTC), they equal the second-round ECO stage's views number for
+number, and the LEF is the same byte for byte. The engine's own sign-off
+above does not read its views, so its verdict stands.

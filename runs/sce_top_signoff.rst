@@ -576,3 +576,61 @@ Own checks run in this pass, each on the database named:
    * - ``scripts/check_slvt.tcl``
      - the same two
      - engine 7.6% of 37,306 cells, top 7.3% of 43,085: pass
+
+Seventh pass: ECO stage, GDS and sign-off (flow at ``d97541b``)
+----------------------------------------------------------------
+
+The ECO stage's retry of ``f577538`` never ran: rerun by make at 8
+threads, the stage met the same DRT-1231 on
+``u_scatter.buffer[867]_reg/SI`` at the same point (third pass, after 706
+and 240 violations), and the error ended the process instead of reaching
+the script's ``catch``. Since ``d97541b`` the stage rips up, beside the
+nets of the changed cells, the signal nets of every cell that abuts a
+changed cell (the router picks access points for runs of abutting cells
+together, so a new neighbour can move them away from the old wires; this
+is the reason as far as the router's documentation and the stage's logs
+go, not a proven cause), and the net of each pin in a committed list of
+pins that the router has named. Clock nets keep their wires. Tried on the
+seventh top's final database first (21 neighbours of 20 cells, 27 nets;
+an unknown pin stops the proc).
+
+``make top-eco`` (8 threads, 05:07 to 06:26 UTC, 4,669 s): the repair
+was the same as before (13 slew misses: 10 buffers in 11 nets and 3
+resized; 158 hold endpoints: 156 delay cells; 166 added and 3 resized,
+0.39% of 43,112 cells), 338 nets ripped for the changed cells and 301
+more for their 144 abutting cells and the named pin. The detailed router
+swept the whole top four times: 1,350 violations, then 273, 249 and 0,
+60 minutes in all, with no DRT-1231. The stage reads -25.7 ps setup at
+the flow's 943 ps (``u_unload.read_bank[1]_reg`` to
+``unload_tdata[186]_reg``), hold +14.0 ps (SS) and +10.6 ps (FF,
+``u_unload.skid[438]_reg/SI``), 43,278 cells, SLVT 7.2%, 0 markers.
+
+The GDS was streamed by make with the engine's second-round ECO GDS at
+06:39 and again, after the engine's threshold swap, with its ``9_swap``
+GDS and views at 07:37 (``ENGINE_GDS``, ``ENGINE_VIEWS``; 39 seconds,
+no stage reran). The hand-off views (``make top-views``, one thread)
+were written from the ECO database by 07:22.
+
+A first sign-off run on the second-round engine (07:10 UTC, from a
+checkout at ``d97541b``) was stopped after 26 minutes, when 14 checks
+(``lock`` to ``grid``, among them ``gatesim``, ``lvs`` and ``mutants``)
+had passed and none had failed, once the engine's threshold swap had passed its
+own sign-off, so that the top's run would read the engine's final GDS
+and views.
+
+``signoff run signoff/sce_top.toml -j 14 --record`` on the top streamed
+with the swapped engine (07:38 to 08:27 UTC, 49 minutes): ``SIGNOFF FAIL
+sce_top: 27 passed; failed: slack; open: ir``. Hold failed at FF in both
+modes, -27.9 ps from ``engine_fill_tag[30]_reg/QN`` to
+``g_engine[3].u_engine/fill_tag[0]``, 119 of 14,923 endpoints, all at
+partition inputs; setup was +11.4 ps. The cause was the engine's views,
+not the top: the swap's first views were timed on the placement estimate
+(``runs/sce_engine_signoff.rst``), with input hold arcs 35 to 38 ps above
+the ones the top was built and repaired on. Everything else in that run
+passed on the same top GDS, among it ``levels`` (the engine's own run
+says PASS on the same GDS), ``drc`` (396 of 1,980 windows drawn; 207,905
+markers in the 17 rules that stock blocks also break, not judged),
+``lvs``, ``routing``, ``gatesim`` (18 of 18), ``clocks``, ``electrical``
+and ``power`` (220.85 mW, estimate); ``ir`` stayed open on its ``tool:``
+row (4.21% and 4.65%, the same as before). The views were remade with
+extraction (``e9837cd``) and the whole run started again.

@@ -15,17 +15,17 @@ sce_engine,timed_endpoints,27648
 sce_engine,wire_length_um,239433
 sce_top,bench_mac_lanes,16
 sce_top,bench_step_cycles,2356
-sce_top,cell_area_um2,6303.3
+sce_top,cell_area_um2,6294.04
 sce_top,core_area_um2,194621
 sce_top,die_area_um2,196532
 sce_top,excepted_endpoints,1100
 sce_top,exceptions,10
-sce_top,hold_slack_ns,0.00378
+sce_top,hold_slack_ns,-0.027903
 sce_top,max_delays_ns,0.9804
 sce_top,period_ns,0.9804
-sce_top,power_mw,220.875
-sce_top,setup_slack_ns,0.015315
+sce_top,power_mw,220.854
+sce_top,setup_slack_ns,0.011359
 sce_top,step_ratio,1.02257
 sce_top,synth_cells,29063
 sce_top,timed_endpoints,31068
-sce_top,wire_length_um,632384
+sce_top,wire_length_um,633856
