@@ -81,3 +81,4 @@ engine-r5-eco2-signoff,0a6bb02,sce_engine,signoff,980.4,30.6,0.0,3.3,,0,37502,56
 engine-r5-swap,6f51e6c,sce_engine,9_swap,943,-6.8,-19.9,3.3,,0,37502,5624.5,55.4,runs/sce_engine_signoff.rst
 engine-r5-swap-signoff,0d8c9ad,sce_engine,signoff,980.4,30.6,0.0,3.3,,0,37502,5624.5,55.4,runs/sce_engine_signoff.rst
 top-r7-eco,d97541b,sce_top,8_eco,943,-25.7,-252.6,10.6,,0,43278,6294.0,50.4,runs/sce_top_signoff.rst
+top-r7-signoff,e9837cd,sce_top,signoff,980.4,11.4,0.0,11.2,,0,43278,6294.0,50.4,runs/sce_top_signoff.rst

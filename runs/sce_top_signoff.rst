@@ -634,3 +634,38 @@ markers in the 17 rules that stock blocks also break, not judged),
 and ``power`` (220.85 mW, estimate); ``ir`` stayed open on its ``tool:``
 row (4.21% and 4.65%, the same as before). The views were remade with
 extraction (``e9837cd``) and the whole run started again.
+
+The same run again on the remade views (flow at ``e9837cd``, ``-j 14``,
+``--record``, 08:28 to 09:32 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup +11.4 ps at 980.4 ps (SS, ``load_tvalid`` to
+       ``load_tready_reg/D``), hold +14.6 ps (SS,
+       ``g_engine[1].u_engine/res_data[61]`` to
+       ``g_engine[1].u_route.res_data[61]_reg/D``) and +11.2 ps (FF,
+       ``scan_in[34]`` to ``u_unload.skid[438]_reg/SI``), both modes: pass
+   * - ``electrical``
+     - worst data slew 288.5 ps at SS (``_32625_/A``), worst
+       capacitance 20.0 fF of 23.0: pass
+   * - ``clocks``
+     - clock slew 44.7 ps at TT, skew 121.0 ps, port skew 41.4 ps: pass
+   * - ``levels``
+     - the engine's own run (``9_swap``) says PASS on the same GDS: pass
+   * - ``drc`` (396 of 1,980 windows drawn), ``lvs``, ``routing``
+       (0 markers), ``gatesim`` (18 of 18), ``power`` (220.84 mW,
+       estimate), ``macros``, ``mutants``, ``equiv`` and the rest
+     - pass
+   * - ``ir``
+     - 4.21% (VDD) and 4.65% (VSS) at the node where
+       ``g_engine[3].u_engine``'s power is injected: open on its
+       ``tool:`` row; the own estimate stands in
+
+Verdict: ``SIGNOFF OPEN sce_top (not signed off): 28 passed; open: ir``.
+43,278 placed cells at the top, 131,463 in all levels by the run's count.
+Paths through the SRAMs and the partitions' Liberty views, and the power,
+are estimates.

@@ -20,10 +20,10 @@ sce_top,core_area_um2,194621
 sce_top,die_area_um2,196532
 sce_top,excepted_endpoints,1100
 sce_top,exceptions,10
-sce_top,hold_slack_ns,-0.027903
+sce_top,hold_slack_ns,0.011163
 sce_top,max_delays_ns,0.9804
 sce_top,period_ns,0.9804
-sce_top,power_mw,220.854
+sce_top,power_mw,220.845
 sce_top,setup_slack_ns,0.011359
 sce_top,step_ratio,1.02257
 sce_top,synth_cells,29063
