@@ -355,3 +355,31 @@ difference between flat and view was not compared this time. Paths from the top 
 305.8 ps (out of the partitions) at SS. The margin is thin: the top's next
 build should repair the partition outputs from placement on, which its
 stages can now see.
+
+Seventh top on the swapped engine
+---------------------------------
+
+``make flat-timing`` on the engine's sign-off run of ``9_swap`` and the
+seventh top's sign-off run (flow at ``e9837cd``), four sessions in
+13 min 41 s: ``flat: FAIL (hold slack -1.5 ps at 1 endpoints (func FF,
+shift FF))``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Result
+   * - func SS
+     - setup +1.0 ps, hold +2.2 ps (``g_engine[1].u_engine/res_data[61]_reg``
+       to ``g_engine[1].u_route.res_data[61]_reg/D``)
+   * - func FF, shift FF
+     - hold -1.5 ps at 1 endpoint, ``engine_fill_tag[30]_reg/QN`` to
+       ``g_engine[3].u_engine/fill_tag_q[0]_reg/D``; +16.3 ps engine to top
+   * - shift SS
+     - setup +631.7 ps, hold +2.2 ps
+
+2,141 nets were unannotated in each session, all without loads. The same
+boundary path reads +11.2 ps of hold at the top's sign-off on the
+partition's Liberty view, so the view overstates the hold margin into the
+partition by about 13 ps here; the next top ECO round needs that margin at
+the partitions' inputs. Figures through an SRAM are estimates.

@@ -65,7 +65,7 @@ figures are estimates.
 | --- | --- | --- | --- |
 | Main clock, base, engine | 1.02 GHz (980.4 ps), routed and extracted | +30.6 ps (SS): met, `SIGNOFF PASS` | engine sign-off on `9_swap` (`0d8c9ad`), `runs/sce_engine_signoff.rst` |
 | Main clock, base, top | 1.02 GHz (980.4 ps), routed and extracted | +11.4 ps (SS, `load_tvalid` to `load_tready_reg/D`): met (on the engine's Liberty view: estimate) | seventh top's sign-off (`e9837cd`), `runs/sce_top_signoff.rst` |
-| Main clock, base, flat over both levels | 1.02 GHz (980.4 ps) | setup +15.3 ps, hold +1.3 ps (SS) and +1.4 ps (FF): met | `make flat-timing` on the fourth engine and the sixth top, `runs/flat_timing.rst` |
+| Main clock, base, flat over both levels | 1.02 GHz (980.4 ps) | setup +1.0 ps (SS); hold +2.2 ps (SS) and -1.5 ps (FF) at one endpoint, `engine_fill_tag[30]_reg` to `g_engine[3].u_engine/fill_tag_q[0]_reg/D`: fails | `make flat-timing` on the seventh top's and the swapped engine's sign-off runs, `runs/flat_timing.rst` |
 | Main clock after ECO | 1.06 GHz (943 ps) | not started; engine -6.8 ps at 943 ps (`9_swap` stage), top -25.7 ps after its ECO stage (seventh pass), the stages' own reports | `runs/runs.csv` |
 | Hold | no negative slack at any corner | engine +3.3 ps (FF), top +11.2 ps (FF) and +14.6 ps (SS): met | engine sign-off on `9_swap`; seventh top's sign-off |
 | Clock slew | 60 ps at TT | engine 51.2 ps, top 44.7 ps: met | engine sign-off on `9_swap`; seventh top's sign-off |
@@ -111,11 +111,17 @@ figures are estimates.
   targets, SLVT share, the four-state reset run, the scan shift through
   every chain, flat timing, the hand-off LEF's outline, the bump feed points,
   the static IR estimate (`scripts/ir_estimate.tcl`) and the router marker
-  report's reader (`tests/cases/markers.tcl`). On the seventh pass the scan shift of the top's ECO netlist (41 chains), the floorplan and SLVT checks pass; flat timing: see `runs/flat_timing.rst`.
+  report's reader (`tests/cases/markers.tcl`). On the seventh pass the scan shift of the top's ECO netlist (41 chains), the floorplan and SLVT checks pass.
 
 ### Open
 
 - The top is `SIGNOFF OPEN`: only its IR check, below, is open.
+- Flat timing over both levels fails hold at FF by 1.5 ps at one
+  endpoint, from the top's `engine_fill_tag[30]_reg` into
+  `g_engine[3].u_engine/fill_tag_q[0]_reg/D`, where the top's sign-off on
+  the partition's Liberty view reads +11.2 ps; setup passes flat by only
+  +1.0 ps at SS. The top's next ECO round needs a hold margin at the
+  partitions' inputs that covers this.
 - The top's IR check: sign-off injects each partition's current at one
   node and reads 4.2% and 4.6%; the own estimate with the current spread
   stands in (1.27%, 1.37%) (`signoff/pending`, a `tool:` row).
