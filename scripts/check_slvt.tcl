@@ -9,20 +9,10 @@ set base_pct 25.0
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-# Count cells by flavour
-set counts [dict create R 0 L 0 SL 0]
-set other 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    set name [$master getName]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
-        dict incr counts $flavour
-    } else {
-        incr other
-    }
-}
+# Count cells by flavour, as the stages' guard does
+source [file join [file dirname [info script]] .. flow common slvt.tcl]
+set counts [slvt_counts $block]
+set other [dict get $counts other]
 set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL] + $other}]
 if {$total == 0} {
     puts "FAIL slvt: no standard cell found in $::env(CHECK_DB)"

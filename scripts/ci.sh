@@ -90,6 +90,18 @@ if [ -f "$build/sce_engine/4_place.odb" ]; then
   else
     record engine_slvt_heavy 1
   fi
+  # The stages' guard must stop on the same copy with its rows filled
+  mkdir -p "$logs/slvt_guard"
+  GOOD_DB="$logs/engine_slvt_heavy.odb" LEVEL=sce_engine LEVEL_DIR="$logs/slvt_guard" \
+    SETTINGS=flow/engine/settings.tcl NUM_THREADS=1 \
+    openroad -no_init -no_splash -exit tests/cases/slvt_guard.tcl > "$logs/slvt_guard.log" 2>&1
+  guard=$?
+  if [ $guard -ne 0 ] && grep -q "slvt: share over its budget" "$logs/slvt_guard.log" \
+      && ! grep -q "the guard passed" "$logs/slvt_guard.log"; then
+    record slvt_guard_bad 0
+  else
+    record slvt_guard_bad 1
+  fi
 else
   echo "ci: no placed engine database" >> "$logs/engine_flow.log"
   record engine_early 1
@@ -97,6 +109,7 @@ else
   record engine_damaged 1
   record engine_slvt 1
   record engine_slvt_heavy 1
+  record slvt_guard_bad 1
 fi
 
 # Read the router's marker reports, and see the reader stop on broken ones

@@ -169,19 +169,19 @@ proc check_macros {} {
 }
 
 # Stop when SLVT cells exceed their share of the level's cells
+# Counted as scripts/check_slvt.tcl counts (flow/common/slvt.tcl): until
+# the eighth build this guard counted fillers too and read 2.2 to 3.2% where
+# the script read 7.2 to 7.6%.
+source [file join [file dirname [info script]] slvt.tcl]
 proc check_slvt_share {budget} {
-    set cells 0
-    set slvt 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {![$master isCore] || [string match TAPCELL* [$master getName]]} continue
-        incr cells
-        if {[string match *_ASAP7_75t_SL [$master getName]]} {
-            incr slvt
-        }
-    }
+    set counts [slvt_counts [ord::get_db_block]]
+    set cells [tcl::mathop::+ {*}[dict values $counts]]
+    set slvt [dict get $counts SL]
     set share [expr {100.0 * $slvt / max($cells, 1)}]
     puts [format "slvt: %d of %d cells, %.1f%% against %.0f%%" $slvt $cells $share $budget]
+    if {$cells == 0} {
+        error "slvt: no standard cell counted"
+    }
     if {$share > $budget} {
         error "slvt: share over its budget"
     }
