@@ -17,7 +17,7 @@ SIGNOFF := env -u CLK_PERIOD signoff
 export TMPDIR := /tmp
 
 STAMP := flow/common/stamp
-COMMON := flow/common/kit.tcl flow/common/open.tcl
+COMMON := flow/common/kit.tcl flow/common/open.tcl flow/common/slvt.tcl
 rtl_files = $(wildcard $(shell grep -v '^\s*\#' $(1)))
 
 # Synthesis of one level: $(call synthesize,LEVEL,RTL_LIST,SETTINGS)
@@ -144,28 +144,37 @@ $(ENGINE)/%.gds: $(ENGINE)/%.odb flow/common/gds.py
 		--empty fakeram7_64x256 fakeram7_128x64 > $(ENGINE)/logs/$*_gds.log || { tail -20 $(ENGINE)/logs/$*_gds.log; exit 1; }
 	mv $@.part $@
 
+# The three corners of a view set, side by side, each in a session of its own
+# $(call view_corners,LOG,VARIABLES)
+define view_corners
+@mkdir -p $(ENGINE)/logs
+@echo "views: sce_engine $(1) at FF, TT and SS"
+for corner in ff tt ss; do \
+	$(2) VIEW_CORNER=$${corner^^} LEVEL=sce_engine LEVEL_DIR=$(ENGINE) SETTINGS=$(ENGINE_SETTINGS) \
+	openroad -no_init -no_splash -exit -threads 2 -log $(ENGINE)/logs/$(1)_$$corner.log flow/engine/views.tcl \
+	> /dev/null & \
+done; \
+failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+if [ $$failed -ne 0 ]; then tail -n 20 $(ENGINE)/logs/$(1)_*.log; exit 1; fi
+endef
+
 $(ENGINE)/views.stamp: $(ENGINE)/$(ENGINE_VIEW_SOURCE) FORCE
-	@$(STAMP) $@ $< flow/engine/views.tcl flow/common/extract.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC)
+	@$(STAMP) $@ $< $(ENGINE)/$(basename $(ENGINE_VIEW_SOURCE)).spef flow/engine/views.tcl $(COMMON) \
+		$(ENGINE_SETTINGS) $(ENGINE_SDC)
 $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
-	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_ff,$(VIEW_VARIABLES) VIEW_CORNER=FF)
-	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_tt,$(VIEW_VARIABLES) VIEW_CORNER=TT)
-	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_ss,$(VIEW_VARIABLES) VIEW_CORNER=SS)
+	$(call view_corners,views,$(VIEW_VARIABLES))
 
 # Early views from the globally routed engine
-# make top ENGINE_IMPL_VIEWS=$(ENGINE)/views_early starts the top before the
-# engine's detailed route ends. The abstract is the final one, since each
-# obstruction covers the outline (flow/engine/views.tcl); the timing views
-# carry global-route parasitics, and their clock-to-output arcs come 18 to
-# 42 ps later at FF than the final views' (flow/top.mk), so a top built on
-# them is repaired against the wrong outputs.
+# The top is placed, clocked and routed on them while the engine is routed
+# in detail, and its ECO stage repairs it on the final views. The abstract
+# is the final one, since each obstruction covers the outline; the timing
+# views rest on placement parasitics (flow/engine/views.tcl).
 ENGINE_EARLY_VIEWS := $(ENGINE)/views_early
 EARLY_VIEW_VARIABLES = SKIP_PORT_DRIVERS=1 VIEW_SOURCE=6_1_groute.odb VIEWS_DIR=$(ENGINE_EARLY_VIEWS)
 $(ENGINE)/views_early.stamp: $(ENGINE)/6_1_groute.odb FORCE
 	@$(STAMP) $@ $< flow/engine/views.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC)
 $(ENGINE_EARLY_VIEWS)/sce_engine.lef: $(ENGINE)/views_early.stamp
-	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_early_ff,$(EARLY_VIEW_VARIABLES) VIEW_CORNER=FF)
-	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_early_tt,$(EARLY_VIEW_VARIABLES) VIEW_CORNER=TT)
-	$(call run_stage,sce_engine,flow/engine/views.tcl,$(ENGINE_SETTINGS),views_early_ss,$(EARLY_VIEW_VARIABLES) VIEW_CORNER=SS)
+	$(call view_corners,views_early,$(EARLY_VIEW_VARIABLES))
 .PHONY: engine-early-views
 engine-early-views: $(ENGINE_EARLY_VIEWS)/sce_engine.lef
 
