@@ -434,7 +434,7 @@ set tree [tap_nets $clock_port]
 set engine_earliest 0.0
 foreach iterm $engine_clock_pins {
     lassign [pin_centre $iterm] x y
-    set earliest [lindex [best_tap $tree $x $y 0.0] 4]
+    set earliest [expr {[lindex [best_tap $tree $x $y 0.0] 4] + $cts_branch_delay}]
     set engine_earliest [expr {max($engine_earliest, $earliest)}]
 }
 set engine_target [expr {$engine_earliest + $insertion}]
@@ -610,15 +610,24 @@ set mean [mean_arrival $register_sinks]
 # Drive each partition by a chain from the tap that comes closest, early
 # The chain's pin is then padded to the registers' mean less the partition's
 # own insertion delay.
+# A chain's last buffer stands a stage short of its end, so a partition
+# that needed no padding took its clock over a wire of up to 60 um: in the
+# seventh top g_engine[1] and g_engine[3] were driven from 58 um away, with
+# 28 ps on the wire and 85.6 ps of slew at the pin at FF, while the
+# partition's views are written with a sharp clock at the pin, and flat
+# timing read the partition's first clock buffer 7 ps slower than the view
+# implied. Every partition pin therefore gets one more buffer of the chain
+# beside it, which the tap's choice counts.
 set tree [tap_nets $clock_port]
 set engine_groups {}
 foreach iterm $engine_clock_pins {
     set name [[$iterm getInst] getName]
     lassign [pin_centre $iterm] x y
     set y [expr {$y - round($cts_branch_offset * $dbu)}]
-    lassign [best_tap $tree $x $y [expr {$mean - $insertion}]] tap tap_x tap_y stages arrival
+    lassign [best_tap $tree $x $y [expr {$mean - $insertion - $cts_branch_delay}]] tap tap_x tap_y stages arrival
     dict incr ::tap_count $tap
     $iterm connect [lay_chain $tap $tap_x $tap_y $x $y $stages $branch_master $name]
+    pad_pin $iterm 1 $branch_master ${name}_end
     puts [format "cts: %s/%s from %s through %d buffers, estimated at %.1f ps against %.1f ps" $name \
               $cts_sram_clock_pin [$tap getName] $stages $arrival [expr {$mean - $insertion}]]
     lappend engine_groups $iterm [list $iterm]
