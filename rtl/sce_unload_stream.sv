@@ -29,6 +29,7 @@ module sce_unload_stream
   logic read_valid;
   logic read_last;
   logic [1:0] read_bank;
+  logic [1:0] read_bank_high;
   logic [BEAT_BITS-1:0] read_beat;
   logic [SKID-1:0][BEAT_BITS:0] skid;
   logic [1:0] skid_fill;
@@ -64,6 +65,7 @@ module sce_unload_stream
       read_valid <= 1'b0;
       read_last <= 1'b0;
       read_bank <= '0;
+      read_bank_high <= 2'd1;
     end else begin
       if (start) begin
         reading <= 1'b1;
@@ -77,10 +79,15 @@ module sce_unload_stream
       read_valid <= issue;
       read_last <= beat == 9'(MAP_BEATS - 1);
       read_bank <= bank_low;
+      read_bank_high <= bank_high;
     end
   end
 
-  assign read_beat = {bank_rdata[2'(read_bank + 2'd1)], bank_rdata[read_bank]};
+  // Select the upper word by a register of its own
+  // Selected by read_bank + 1, the upper word's 128 multiplexers sat behind
+  // an adder on the register's fanout, on 20 of the 24 paths that missed
+  // 943 ps in the seventh top.
+  assign read_beat = {bank_rdata[read_bank_high], bank_rdata[read_bank]};
 
   // Keep the output stable while the sink stalls
   assign output_load = !unload_tvalid || unload_tready;
