@@ -246,8 +246,8 @@ Not yet run
 -----------
 
 The flat run has not timed a top built on the engine's current views, since
-the top rebuilt on them had not been routed at that landing (see the
-fourth pass below).
+the top rebuilt on them had not been routed by ``59aefcf`` (2026-12-23, see
+the fourth pass below).
 
 Fourth pass
 -----------

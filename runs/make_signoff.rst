@@ -1,12 +1,13 @@
-make signoff: stage times of this landing
-=========================================
+make signoff: stage times
+=========================
 
 ``make signoff`` (``scripts/signoff.sh``) builds both levels to GDS and
 views, runs ``signoff run`` on each, and then the own checks on the final
-databases. It has not yet run in one piece from a clean checkout. In this
-landing its steps ran one at a time from the same committed scripts, on a
-build folder that still held the synthesized netlists, with the top's
-stages running beside the engine's. The times below are those runs' own.
+databases. It has not yet run in one piece from a clean checkout. Up to
+``c798675`` (2026-12-23) its steps ran one at a time from the same committed
+scripts, on a build folder that still held the synthesized netlists, with
+the top's stages running beside the engine's. The times below are those
+runs' own.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +47,7 @@ stages running beside the engine's. The times below are those runs' own.
      - about 9 min
    * - Top ``signoff run``
      - 10
-     - over 68 min; the DRC deck had not finished at this landing
+     - over 68 min; the DRC deck had not finished at ``c798675``
    * - Scan shift on the final netlists, engine and top
      - 2
      - 37 s and 35 s of simulation
@@ -70,17 +71,18 @@ From the stage times above, the critical path becomes the engine to global
 route (about 35 minutes), then the longer of the engine's detailed route
 with its finishing and sign-off (about 4 hours) and the top to its final
 database (about 3 hours), then the top's GDS, views and sign-off (over an
-hour). This schedule has not yet run in one piece; in the latest session
-the engine's fourth detailed route ended with 2 markers after 3 h 12 min,
-and the top's tree was reworked at the tree stage instead.
+hour). This schedule has not yet run in one piece. In the runs recorded at
+``2031fff`` (2026-12-24) the engine's fourth detailed route ended with 2
+markers after 3 h 12 min, and the top's tree was reworked at the tree stage
+instead.
 
 
 Fourth pass (flow at ``060e84e``)
 ---------------------------------
 
 Not run in one piece either: the steps ran by make on the build folder of the
-session before, which held both levels to global route, with the engine's
-and the top's stages side by side. The stages' own times:
+runs recorded at ``2031fff``, which held both levels to global route, with
+the engine's and the top's stages side by side. The stages' own times:
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +101,9 @@ and the top's stages side by side. The stages' own times:
      - 11 min, 1 min
    * - Engine detailed route
      - 8
-     - 3 h 12 min in the session before; run again here beside the top's,
-       it matched that run's marker count pass for pass for 28 passes and
-       was stopped at 3 h 28 min, about a quarter slower
+     - 3 h 12 min in the run recorded at ``2031fff``; run again here beside
+       the top's, it matched that run's marker count pass for pass for 28
+       passes and was stopped at 3 h 28 min, about a quarter slower
    * - Engine route, final, ECO stages, GDS and three views
      - 8
      - 9 min
@@ -120,9 +122,9 @@ Since ``2c2b547`` the top is built on the engine's final views, so
 ``scripts/signoff.sh`` runs the engine to its GDS and views first, then the
 top beside the engine's sign-off run, then the top's sign-off and the own
 checks. Not run in one piece: the engine on record is the fourth one (its
-detailed route 3 h 12 min on 8 threads in an earlier session; its ECO
-stage, GDS and views re-made here by ``make engine`` in 4 minutes). Times
-of this session's steps:
+detailed route 3 h 12 min on 8 threads in the run recorded at ``2031fff``;
+its ECO stage, GDS and views re-made here by ``make engine`` in 4 minutes).
+Times of the steps run at ``2c2b547`` (2026-12-24):
 
 .. list-table::
    :header-rows: 1
@@ -161,17 +163,17 @@ of this session's steps:
 
 From clean, the serial order costs about 3 h 45 min for the engine (synthesis
 to views, most of it the detailed route), 3 h 6 min for the top on 12
-threads and over an hour for the top's sign-off: about 8 hours, more than a
-session. The engine's detailed route is the step to shorten.
+threads and over an hour for the top's sign-off: about 8 hours. The
+engine's detailed route is the step to shorten.
 
 
 Sixth pass (flow at ``f5cf7e6`` and ``6149fdc``)
 ------------------------------------------------
 
 Not run in one piece either. The fifth engine was routed in a build folder
-of its own from its global-route database of the session before, beside the
-top's new ECO stage on the fifth top in the main build folder. Times of this
-session's steps:
+of its own from its global-route database of ``84e98c4``, beside the top's
+new ECO stage on the fifth top in the main build folder. Times of the steps
+run at ``f5cf7e6`` and ``6149fdc`` (2026-12-24):
 
 .. list-table::
    :header-rows: 1
@@ -206,16 +208,16 @@ fourth run, because it ended clean after 8 passes instead of running all
 of them against 2 markers. From clean, the serial order is now about
 3 h for the engine, the top's 3 h on 12 threads, the top's ECO stage (its
 router reroutes the whole top, 1 h 46 min on 6 threads) and over an hour
-for the top's sign-off: still longer than a session.
+for the top's sign-off, about 9 hours in all.
 
 
 Seventh pass (flow at ``9fe75f1`` and ``76ebc33``)
 --------------------------------------------------
 
-Not run in one piece. The engine's build folder of the session before
-(fifth run) and the top's synthesis were reused; the top started on the
-engine's views from before its slew ECO, beside that ECO. Times of this
-session's steps:
+Not run in one piece. The engine's build folder of the sixth pass (fifth
+run) and the top's synthesis were reused; the top started on the engine's
+views from before its slew ECO, beside that ECO. Times of the steps run at
+``9fe75f1`` and ``76ebc33``:
 
 .. list-table::
    :header-rows: 1
@@ -261,15 +263,15 @@ floorplan (about 3 h 15 min), the top's ECO stage (1 h 46 min in the
 sixth pass, its router sweeping the whole top) and the top's sign-off
 (over 1 h, 2 h 8 min on 6 threads in the sixth pass). Starting the top on
 the engine's final-stage views, as here, takes the engine's ECO off the
-critical path, which is then about 9 to 10 hours on 15 cores: still
-longer than a session.
+critical path, which is then about 9 to 10 hours on 15 cores.
 
 Seventh pass, finished (flow at ``0a6bb02`` to ``0d8c9ad``)
 -----------------------------------------------------------
 
 Not run in one piece. Each row is a make or ``signoff run`` call on the
-build folders of the session before, with the thread or job count named;
-runs beside each other shared the 15 cores.
+build folders of the seventh pass (flow at ``9fe75f1`` and ``76ebc33``),
+with the thread or job count named; runs beside each other shared the 15
+cores.
 
 .. list-table::
    :header-rows: 1

@@ -515,9 +515,9 @@ the 20% margin and inserted 8 buffers in 10 nets (0.02% of the cells), but
 the detailed router again worked over the whole block rather than the 16
 ripped nets: 892 violations after its first pass (18 minutes), 301 after
 its third. The run was stopped there, 55 minutes in, to leave the machine
-to the top's sign-off before this landing, so the fix is not yet routed or
-signed off. The router's behaviour on an ECO (a full first pass over
-every net, at both levels) is the next thing to read: the top's ECO took
+to the top's sign-off, so at ``3a87b0c`` (2026-12-24) the fix was not yet
+routed or signed off. The router's behaviour on an ECO (a full first pass
+over every net, at both levels) is the next thing to read: the top's ECO took
 1 h 46 min where it had 336 nets to route.
 
 Fifth run with the slew ECO (flow at ``9fe75f1``)
@@ -567,8 +567,8 @@ modes, 00:31 to 01:12 UTC (41 minutes):
 
 Verdict: ``SIGNOFF OPEN sce_engine (not signed off): 26 passed; open:
 electrical``. The next round repairs slew at SS rather than TT; it costs
-another detailed route of about two hours, so it was not started in this
-landing.
+another detailed route of about two hours, so it had not been started by
+``be062af`` (2026-12-25).
 
 Second slew round at SS (flow at ``0a6bb02``)
 ---------------------------------------------

@@ -19,11 +19,11 @@ and ``--only structure`` pass with them on the same database
 Results
 -------
 
-At this landing (09:32 UTC, 68 minutes in) every check had reported except
-``drc`` and the checks that follow it (``levels`` and ``record``), so the
-run has no verdict line yet. The items that had failed by then make it a
-SIGNOFF FAIL whatever the deck finds. The router's own check passed
-(``routing``, 6 of 6 items) with no marker.
+At ``c798675`` (2026-12-23, 09:32 UTC, 68 minutes in) every check had
+reported except ``drc`` and the checks that follow it (``levels`` and
+``record``), so the run has no verdict line yet. The items that had failed
+by then make it a SIGNOFF FAIL whatever the deck finds. The router's own
+check passed (``routing``, 6 of 6 items) with no marker.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,8 @@ partition rests on typical-only SRAM views and the partition's Liberty view,
 so it is an estimate. The own checks on the final database pass: the
 floorplan check (notch empty and blocked on M1 to M9, channels 6.0 um), the
 SLVT share (3.7%) and the scan shift through all nine top chains and, in
-the engine's run, its eight chains. Flat timing over both levels was not
-run in this landing.
+the engine's run, its eight chains. Flat timing over both levels had not
+been run by ``c798675``.
 
 Second run, to its verdict
 --------------------------

@@ -141,9 +141,9 @@ copy of the engine's second views), 943 ps:
        shift mode times as a plain input), RSZ-0064
 
 At the sign-off period of 980.4 ps the setup figure above leaves about
-17 ps. This top was not routed in detail in this session: the engine's
-views changed under it (its third routed run and its ECO), and the top is
-being built again on those views.
+17 ps. By ``7b9b241`` (2026-12-23) this top had not been routed in detail:
+the engine's views changed under it (its third routed run and its ECO), and
+the top was being built again on those views.
 
 Not judged here: the clock-pin slew, port skew and hold at sign-off, which
 need the routed top; the effect of the pads' own spread across corners

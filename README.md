@@ -29,8 +29,8 @@ simulation, whose runs on the synthesized netlist now pass; the engine's
 synthesized netlist has no such register). Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
-This session (flow at `0a6bb02` to `e9837cd`) closed the engine and took
-the seventh top through its ECO stage, GDS and sign-off.
+The runs of 2026-12-25 (flow at `0a6bb02` to `e9837cd`) closed the engine
+and took the seventh top through its ECO stage, GDS and sign-off.
 
 - Engine (`runs/sce_engine_signoff.rst`): the ECO stage's second slew
   round, at SS with a 10% margin, left 3 pins on one tile write-data net
@@ -133,7 +133,7 @@ figures are estimates.
   the final views, so its top would not be this database bit for bit.
 - A whole `make signoff` from a clean checkout has not been run in one
   piece: with both ECO stages its critical path is about 10 hours on 15
-  cores, longer than a session (`runs/make_signoff.rst`).
+  cores (`runs/make_signoff.rst`).
 - The detailed router sweeps the whole block in every pass of an ECO
   stage, however few nets are ripped (engine: 2 h 36 min for 24 nets;
   top: 60 minutes for 639 nets), so every ECO round costs about a
