@@ -102,19 +102,14 @@ $(ENGINE)/6_1_groute.stamp: $(ENGINE)/5_cts.odb FORCE
 $(ENGINE)/6_1_groute.odb: $(ENGINE)/6_1_groute.stamp
 	$(call run_stage,sce_engine,flow/engine/6_1_groute.tcl,$(ENGINE_SETTINGS),6_1_groute)
 
-$(ENGINE)/6_2_droute.stamp: $(ENGINE)/6_1_groute.odb FORCE
-	@$(STAMP) $@ $< flow/engine/6_2_droute.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
-$(ENGINE)/6_2_droute.odb: $(ENGINE)/6_2_droute.stamp
-	$(call run_stage,sce_engine,flow/engine/6_2_droute.tcl,$(ENGINE_SETTINGS),6_2_droute)
-
-$(ENGINE)/6_route.stamp: $(ENGINE)/6_2_droute.odb FORCE
-	@$(STAMP) $@ $< $(ENGINE)/reports/6_2_droute_drc.rpt flow/engine/6_route.tcl flow/common/markers.tcl $(COMMON) \
+$(ENGINE)/6_route.stamp: $(ENGINE)/6_1_groute.odb FORCE
+	@$(STAMP) $@ $< flow/engine/6_route.tcl flow/common/markers.tcl flow/common/eco.tcl $(COMMON) \
 		$(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
 $(ENGINE)/6_route.odb: $(ENGINE)/6_route.stamp
 	$(call run_stage,sce_engine,flow/engine/6_route.tcl,$(ENGINE_SETTINGS),6_route)
 
 $(ENGINE)/7_final.stamp: $(ENGINE)/6_route.odb FORCE
-	@$(STAMP) $@ $< flow/engine/7_final.tcl flow/common/extract.tcl flow/common/ports.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
+	@$(STAMP) $@ $< flow/engine/7_final.tcl flow/common/extract.tcl flow/common/ports.tcl flow/common/eco.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
 $(ENGINE)/7_final.odb: $(ENGINE)/7_final.stamp
 	$(call run_stage,sce_engine,flow/engine/7_final.tcl,$(ENGINE_SETTINGS),7_final)
 
@@ -164,11 +159,13 @@ $(ENGINE)/views.stamp: $(ENGINE)/$(ENGINE_VIEW_SOURCE) FORCE
 $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
 	$(call view_corners,views,$(VIEW_VARIABLES))
 
-# Early views from the globally routed engine
+# Early views from the engine's global-route stage
 # The top is placed, clocked and routed on them while the engine is routed
 # in detail, and its ECO stage repairs it on the final views. The abstract
 # is the final one, since each obstruction covers the outline; the timing
-# views rest on placement parasitics (flow/engine/views.tcl).
+# views rest on placement parasitics (flow/engine/views.tcl). Views from the
+# tree stage, before that stage's repairs, had input hold arcs 38 to 43 ps
+# above the final ones at FF and 77 to 95 ps at SS.
 ENGINE_EARLY_VIEWS := $(ENGINE)/views_early
 EARLY_VIEW_VARIABLES = SKIP_PORT_DRIVERS=1 VIEW_SOURCE=6_1_groute.odb VIEWS_DIR=$(ENGINE_EARLY_VIEWS)
 $(ENGINE)/views_early.stamp: $(ENGINE)/6_1_groute.odb FORCE

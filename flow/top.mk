@@ -8,15 +8,11 @@ TOP_THREADS ?= 4
 ENGINE_VIEWS ?= $(ENGINE)/views
 export ENGINE_VIEWS
 
-# The top is placed, clocked and routed on the engine's final views, the
-# ones its sign-off reads. A top built on the early views (from the engine's
-# global route) missed hold by 23.8 ps on 164 partition outputs at sign-off:
-# the early views' clock-to-output arcs are 17.6 to 41.5 ps later at FF
-# (mean 37.5 ps) and 41 to 84 ps later at SS than the final ones, since the
-# global-route parasitics overstate the engine's own clock tree, so the top
-# was repaired against outputs that come later than they do.
-# ENGINE_IMPL_VIEWS=$(ENGINE_EARLY_VIEWS) still starts the top early.
-ENGINE_IMPL_VIEWS ?= $(ENGINE)/views
+# The top is placed, clocked and routed on the engine's early views, while
+# the engine is routed in detail, and its ECO stage repairs it on the final
+# views, the ones its sign-off reads. The early views rest on placement
+# parasitics (flow/engine/views.tcl).
+ENGINE_IMPL_VIEWS ?= $(ENGINE_EARLY_VIEWS)
 TOP_ENGINE_LEF := $(ENGINE_IMPL_VIEWS)/sce_engine.lef
 
 .PHONY: top top-synth top-floorplan top-pdn top-gplace top-place top-cts top-groute top-route top-final top-eco
@@ -74,7 +70,15 @@ $(eval $(call top_stage,5_cts,4_place,flow/top/hold.tcl))
 $(eval $(call top_stage,6_1_groute,5_cts,flow/top/hold.tcl))
 $(eval $(call top_stage,6_route,6_1_groute,flow/common/markers.tcl flow/common/eco.tcl))
 $(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl flow/common/ports.tcl flow/common/eco.tcl))
-$(eval $(call top_stage,8_eco,7_final,$(TOP)/7_final.spef flow/top/hold.tcl flow/common/markers.tcl flow/common/extract.tcl flow/common/eco.tcl))
+
+# The ECO stage reads the engine's final views
+TOP_FINAL_ENGINE_LIBS = $(foreach corner,ss ff,$(ENGINE_VIEWS)/sce_engine_$(corner).lib)
+$(TOP)/8_eco.stamp: $(TOP)/7_final.odb $(ENGINE_VIEWS)/sce_engine.lef FORCE
+	@$(STAMP) $@ $< $(TOP)/7_final.spef flow/top/8_eco.tcl flow/top/engine_ports.tcl flow/top/hold.tcl \
+		flow/common/markers.tcl flow/common/extract.tcl flow/common/eco.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) \
+		$(TOP_FINAL_ENGINE_LIBS) -- CLK_PERIOD=$(CLK_PERIOD)
+$(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
+	$(call run_stage,sce_top,flow/top/8_eco.tcl,$(TOP_SETTINGS),8_eco)
 
 # Stream the top with the partition's own layout
 # The top's final database is its ECO stage's (flow/top/8_eco.tcl).
@@ -108,8 +112,9 @@ runs/sce_top_congestion.png: $(TOP)/5_cts.odb
 runs/sce_top_placed.png: $(TOP)/4_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/top/picture.tcl
 
-# The top runs beside the engine, so its stages take their own thread count.
+# The top runs beside the engine, so its stages take their own thread count,
+# and every stage before the ECO stage reads the early views.
 $(foreach stage,2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_groute 6_route 7_final 8_eco,$(TOP)/$(stage).odb) top-report: \
 	NUM_THREADS = $(TOP_THREADS)
-$(foreach stage,2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_groute 6_route 7_final 8_eco,$(TOP)/$(stage).odb) top-report: \
+$(foreach stage,2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_groute 6_route 7_final,$(TOP)/$(stage).odb) top-report: \
 	ENGINE_VIEWS = $(ENGINE_IMPL_VIEWS)

@@ -383,3 +383,46 @@ boundary path reads +11.2 ps of hold at the top's sign-off on the
 partition's Liberty view, so the view overstates the hold margin into the
 partition by about 13 ps here; the next top ECO round needs that margin at
 the partitions' inputs. Figures through an SRAM are estimates.
+
+Why the views read partition inputs 17.6 ps better
+--------------------------------------------------
+
+The failing endpoint was timed on 2026-12-25 in three ways: flat (the run
+above), on the top's sign-off netlist with the partition's FF view (the top's
+sign-off run of ``e9837cd``, the same SPEF and SDC), and in the engine alone
+with its own SDC. The top's sign-off table gives that pin +16.1 ps (the
++11.2 ps above is the worst pin of the run). Seen from the partition's clock
+pin, flat timing needs the data 130.6 ps after the clock; the view's hold
+arc asks 113.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flat
+     - View
+   * - Clock at the partition's pin (after the top's last chain buffer)
+     - 28.1 ps of wire, 85.6 ps of slew at FF
+     - the same wire, no slew in the arc
+   * - Hold arc at ``fill_tag[0]`` (data falling)
+     - 130.6 ps implied
+     - 113.0 ps
+   * - The same arc timed in the engine alone, with the SDC's derates
+     - 125.3 ps
+     -
+
+Two causes account for it. ``write_timing_model`` leaves the SDC's OCV
+derates out of the check arcs: the engine's internal clock path (187.0 ps,
+derated late) and data path (65.4 ps, derated early) give exactly 113.0 ps
+without their derates and 125.3 ps with them, and the top cannot derate a
+check arc. The other 5.3 ps is the partition's clock slew: the top's chain
+buffer stood 58 um from ``g_engine[3]``'s pin (and ``g_engine[1]``'s), so the
+partition's first clock buffer saw 85.6 ps of slew, where the view assumes a
+sharp clock.
+
+Since ``4e74e9e`` ``flow/engine/views.tcl`` times every input check again
+with the derates and no uncertainty and raises the arc to that figure (632
+of 632 values at FF, by 11.1 to 14.8 ps; at SS by up to 26.9 ps). Read with
+the raised FF view, the same pin gives +3.7 ps on the seventh top. Since
+``e0bc776`` the top's tree puts one more chain buffer beside each partition's
+clock pin. Neither has yet run in a full build with flat timing.

@@ -35,20 +35,36 @@ step() {
   printf '%-18s %s %6d s  %s\n' "$name" "$verdict" $(($(date +%s) - begin)) "$last" | tee -a "$summary"
 }
 
-# The engine to its GDS and final views; the top is built on those views
-# (flow/top.mk says why not on the early ones from the engine's global
-# route), beside the engine's sign-off run
-top_threads=${TOP_THREADS:-$threads}
-step engine make engine NUM_THREADS="$threads"
-( step engine_signoff signoff run signoff/sce_engine.toml -j 4 --out "$build/signoff/sce_engine" ) &
-engine_job=$!
-step top make top-final top-views NUM_THREADS="$threads" TOP_THREADS="$top_threads"
-wait $engine_job
-step top_signoff signoff run signoff/sce_top.toml -j "$threads" --out "$build/signoff/sce_top"
+# The engine to global route and its early views, beside the top's synthesis
+top_threads=${TOP_THREADS:-7}
+( step top_synth make top-synth NUM_THREADS=2 ) &
+synth_job=$!
+step engine_early make engine-early-views NUM_THREADS="$threads"
+wait $synth_job
 
-# Own checks on the final databases
-step flat_timing make flat-timing
-step fourstate make fourstate
+# The engine's routes, ECO stages and final views, beside the top on the
+# early views up to its final stage
+( step engine make engine NUM_THREADS="$threads" ) &
+engine_job=$!
+step top_routed make "$build/sce_top/7_final.odb" TOP_THREADS="$top_threads"
+wait $engine_job
+
+# The top's ECO stage on the final views, its GDS and views, beside the
+# engine's sign-off run
+( step engine_signoff signoff run signoff/sce_engine.toml -j 4 --out "$build/signoff/sce_engine" ) &
+engine_signoff_job=$!
+step top make top-final top-views NUM_THREADS=10 TOP_THREADS=10
+wait $engine_signoff_job
+step top_signoff signoff run signoff/sce_top.toml -j 14 --out "$build/signoff/sce_top"
+
+# Own checks on the final databases, side by side
+checks=()
+( step flat_timing make flat-timing ) &
+checks+=($!)
+( step ir_estimate make ir-estimate ) &
+checks+=($!)
+( step fourstate make fourstate ) &
+checks+=($!)
 step scan_shift make scan-shift-final
 # The engine's final database is its threshold swap's, the top's its ECO stage's
 for level in sce_engine sce_top; do
@@ -60,6 +76,7 @@ for level in sce_engine sce_top; do
   step ${level}_slvt env CHECK_DB="$build/$level/$final" \
     openroad -no_init -no_splash -exit scripts/check_slvt.tcl
 done
+wait "${checks[@]}"
 
 failed=$(grep -c '^[^ ]* *FAIL ' "$summary")
 echo "signoff: $failed steps failed, $(($(date +%s) - started)) s in all" | tee -a "$summary"

@@ -67,13 +67,5 @@ foreach {inst faster master net pin worst} $swaps {
 puts [format "swap: %d drivers swapped for data slew over %.1f ps" [expr {[llength $swaps] / 6}] $threshold]
 check_slvt_share $place_slvt_budget
 
-# Write the database, the DEF for streaming and the netlist
-write_checkpoint 9_swap.odb
-write_def $level_dir/9_swap.def
-write_verilog $level_dir/9_swap.v
-
-# Time the block on its wires, extracted after writing
-extract_routed $level_dir/9_swap.spef
-report_stage 9_swap
-report_corners 9_swap
-report_check_types -max_slew -max_capacitance -violators -digits 1
+# Write the database, the DEF and the netlist, extract and report
+close_routed_stage 9_swap
