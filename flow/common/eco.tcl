@@ -53,6 +53,7 @@ proc eco_legalize_and_rip {before max_pct} {
             incr moved
         }
     }
+    set ::eco_changed $changed
     set share [expr {100.0 * ($added + $resized) / max($base, 1)}]
     puts [format "eco: %d cells added, %d resized, %d moved by legalization, %.2f%% of %d cells" \
               $added $resized $moved $share $base]
@@ -75,21 +76,159 @@ proc eco_legalize_and_rip {before max_pct} {
     puts "eco: [llength $ripped] nets ripped up"
 }
 
-# Route the ripped nets and list what the router left
+# Route the ripped nets, with every other wire held if eco_route_held is 1
+# Read from a checkpoint, the detailed router reroutes the whole block from
+# the guides, however few nets changed: the engine's ECO stage spent 2 h 36
+# min on 24 nets, and the top's first pass alone took 35 minutes. Held, every
+# routed net is made special for the route: its wire is copied into special
+# shapes, which both routers take as fixed, and set aside, so that they
+# route only the nets without wires (the incremental global route that the
+# repair began is ended first). The held nets' cell pins come off their nets
+# as well: with special nets on cell pins the router crashed in writing its
+# access points back (dbITerm::setAccessPoint), and the block's own pins
+# stay on, since a pin without a net crashed its reader. Every wire on M1 to
+# M3 that passes within 1 um of a changed cell is ripped instead, so that
+# the router has room around the new pins. Held routing served 40 nets
+# spread over the engine (0 markers in 17 minutes) but not the ECO stages'
+# own changes, which it left with thousands of markers after the first pass
+# (runs/eco_route.rst), so the stages route in full by default.
 proc eco_route {stage} {
     global level_dir
-    global_route -end_incremental -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
+    if {!([info exists ::eco_route_held] && $::eco_route_held)} {
+        global_route -end_incremental -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
+        route_in_detail $stage
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {5 * $dbu}]
+    set margin [expr {round(1.0 * $dbu)}]
+    set bins [dict create]
+    foreach inst $::eco_changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend bins "$bx $by" [list $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    global_route -end_incremental
+    set held {}
+    set pins {}
+    set crossing 0
+    set start [clock seconds]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set wire [$net getWire]
+        set shapes [wire_shapes $wire]
+        if {[shapes_cross $shapes $bins $bin]} {
+            odb::dbWire_destroy $wire
+            incr crossing
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            odb::dbSBox_create $swire {*}$shape NONE
+        }
+        $wire detach
+        foreach iterm [$net getITerms] {
+            lappend pins $iterm $net
+            $iterm disconnect
+        }
+        $net setSpecial
+        lappend held $net [$wire getId]
+    }
+    puts "eco: [expr {[llength $held] / 2}] routed nets held, $crossing more ripped where they cross\
+          a changed cell, in [expr {[clock seconds] - $start}] s"
+    global_route -congestion_iterations 50 -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
+
+    # Drop the held nets' guides, which the detailed router would read as
+    # guides of nets it cannot connect (DRT-0218)
+    foreach {net id} $held {
+        $net clearGuides
+    }
     route_in_detail $stage
+    foreach {net id} $held {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        [odb::dbWire_getWire $block $id] attach $net
+    }
+    foreach {term net} $pins {
+        $term connect $net
+    }
+    puts "eco: [expr {[llength $held] / 2}] held wires restored"
+}
+
+# Shapes of a wire as arguments of dbSBox_create: a layer and a rectangle,
+# or a via and its origin
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set step [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list $via {*}[$shape getViaXY]]
+            } else {
+                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    odb::delete_dbWirePathShape $step
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathItr $paths
+    return $shapes
+}
+
+# Whether a shape on M1 to M3, or a via between them, meets a box in the
+# bins; a via counts as its origin
+proc shapes_cross {shapes bins bin} {
+    foreach shape $shapes {
+        if {[llength $shape] == 5} {
+            lassign $shape layer x0 y0 x1 y1
+            if {[$layer getRoutingLevel] > 3} continue
+        } else {
+            lassign $shape via x0 y0
+            if {[[$via getBottomLayer] getRoutingLevel] > 2} continue
+            set x1 $x0
+            set y1 $y0
+        }
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $bins "$bx $by"]} continue
+                foreach box [dict get $bins "$bx $by"] {
+                    lassign $box a0 b0 a1 b1
+                    if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # Route in detail and list the markers
 # The router writes no report when it ends clean, so an empty one stands
 # for that, and a missing one after markers stops the stage.
-proc route_in_detail {stage} {
+proc route_in_detail {stage {options {}}} {
     global level_dir
     set report $level_dir/reports/${stage}_drc.rpt
     file delete -force $report
-    detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
+    detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1 {*}$options
     set violations [detailed_route_num_drvs]
     puts "route: $violations violations after detailed routing"
     if {![file exists $report]} {

@@ -115,12 +115,5 @@ eco_route 8_eco
 fill_rows $final_fill_cells
 check_slvt_share $place_slvt_budget
 
-# Write the database, the DEF for streaming and the netlist
-write_checkpoint 8_eco.odb
-write_def $level_dir/8_eco.def
-write_verilog $level_dir/8_eco.v
-
-# Time the block on its new wires
-extract_routed $level_dir/8_eco.spef
-report_stage 8_eco
-report_check_types -max_slew -max_capacitance -violators -digits 1
+# Write the database, the DEF and the netlist, extract and report
+close_routed_stage 8_eco

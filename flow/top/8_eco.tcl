@@ -137,21 +137,5 @@ if {[eco_snapshot] eq $before} {
 fill_rows $final_fill_cells
 check_slvt_share $place_slvt_budget
 
-# Write the database, the DEF for streaming and the netlist
-write_checkpoint 8_eco.odb
-write_def $level_dir/8_eco.def
-write_verilog $level_dir/8_eco.v
-
-# Time the routed block on extracted wires
-extract_routed $level_dir/8_eco.spef
-report_stage 8_eco
-report_corners 8_eco
-report_clock_tree 8_eco
-set paths $level_dir/reports/8_eco_paths.txt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $paths
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $paths
-read_mode_constraints shift
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $paths
-read_mode_constraints func
-report_check_types -max_slew -max_capacitance -violators -digits 1 >> $paths
-puts "report: worst paths in $paths"
+# Write the database, the DEF and the netlist, extract and report
+close_routed_stage 8_eco

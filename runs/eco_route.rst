@@ -1,0 +1,86 @@
+ECO routing with the other wires held
+=====================================
+
+Every ECO stage so far has rerouted its whole block. Read from a checkpoint,
+the detailed router starts from the guides of every net and runs its first
+pass over the whole die, however few nets the ECO changed: the engine's ECO
+stage took 2 h 36 min for 24 nets, and the top's first pass alone took
+35 minutes. The runs below, of 2026-12-25 (flow at ``30f4924`` and the
+working tree after it), tried to route only the changed nets, with every
+other wire held where it is. They ran on copies of the engine's fifth run
+(``build_e6``) and the seventh top (``build_t7``) in scratch folders.
+
+Method
+------
+
+``eco_route`` in ``flow/common/eco.tcl`` (with ``eco_route_held`` set to 1)
+copies each routed net's wire into special shapes, sets the wire aside
+(``dbWire::detach``) and marks the net special, so that global and detailed
+routing see the held wires as fixed and route only the nets without wires.
+The held nets' guides are dropped before the detailed route (the router
+otherwise stops on them with DRT-0218), and afterwards the special shapes go
+and the wires are attached again. Each step met a tool trap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Result
+   * - Held nets special, their cell pins on
+     - 40 nets ripped at random in the engine: 26, 2, 1, 0 markers, 10 min on
+       4 threads; then a crash writing the access points back
+       (``dbITerm::setAccessPoint`` in ``updateDbAccessPoints``)
+   * - The same with ``-no_pin_access``
+     - the same 40 nets: 0 markers, 10.7 min, no crash; with the ECO
+       stage's 12 new buffers, a crash in the guide processor
+       (``frPinAccess`` index out of range: new cells have no access points)
+   * - ``pin_access`` first, then held, ``-no_pin_access``
+     - the router kept the design that ``pin_access`` had read and rerouted
+       every net (238,468 um of wire, 4,395 markers after the first pass)
+   * - Held nets' cell pins and block pins off their nets
+     - a crash in reading the design
+       (``TopLayerBTermHandler::processBTermsAboveTopLayer``)
+   * - Held nets' cell pins off, block pins on
+     - the same 40 nets: 32, 5, 1, 0 markers in 17 min on 2 threads, wires
+       restored, no crash
+
+On the ECO stages' own changes the last variant did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Nets routed
+     - Markers after each pass
+   * - Engine, 12 slew buffers on tile write-data nets, wires on M1 and M2
+       within 0.5 um of a new cell ripped too
+     - 279
+     - 3,243, 2,486, 2,246, 2,029, 1,914 (stopped)
+   * - The same, wires on every layer within 2 um
+     - 873
+     - 7,075, 5,068, 4,528 (stopped)
+   * - Seventh top, 166 hold and slew cells added and 3 resized, the
+       abutting cells' nets and wires on M1 to M3 within 1 um ripped too
+     - 4,509
+     - 7,693 after the first pass (17 min 31 s on 6 threads; stopped)
+
+Every engine marker lay at x = 30 to 40 um, the tile buffers' pin edge,
+where the new buffers stand among 512 macro pins on M4 at a 72 nm pitch.
+The full reroute of the same two ECOs had 986 (engine) and 1,009 (top)
+markers after its first pass and ended clean. Held routing serves changes
+spread thinly over a block; where the changes sit in the densest places, the
+fixed wires around them leave the router too little room, and the global
+router, which counts the held wires as blocked capacity, gives guides
+through crowded gcells. The ECO stages therefore still route in full
+(``eco_route_held`` is not set), and an ECO stage still costs about a
+detailed route of its block.
+
+Not run or not checked
+----------------------
+
+- No held-route result was streamed or given to sign-off: the restored
+  databases of the random tests were not checked for DRC beyond the
+  router's own count.
+- The cause of the top's first-pass markers (crowding against the held
+  wires, or guides from the global router's reduced capacity) was not
+  separated.
