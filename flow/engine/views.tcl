@@ -13,11 +13,14 @@ open_checkpoint $level_dir/$source
 # A routed stage (7_, 8_, 9_) writes its SPEF after its database, and the
 # views read that file. The swap's first views fell to the placement
 # estimate here, which put 35 to 38 ps on the input hold arcs at every
-# corner. An earlier source gives the top its early views on placement
+# corner. The global-route stage gives the top its early views on placement
 # parasitics with the tree's wires on its own layers, as the tree stage
 # estimates them: the global route's parasitics put the engine's clock tree
 # about 40 ps later than the routed block has it, and the top balanced its
-# tree to that insertion delay.
+# tree to that insertion delay. On the placement estimate the fifth engine's
+# early insertion delay came within 3 ps of the final views' at FF and SS,
+# its input hold arcs 11 to 26 ps above them at FF and its clock-to-output
+# arcs 7 to 25 ps later.
 if {[regexp {^[789]_} $source]} {
     set spef $level_dir/[file rootname $source].spef
     foreach scene [sta::scenes] {
