@@ -11,7 +11,7 @@ if {$level eq "sce_top"} {
 }
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
-set_global_routing_layer_adjustment $flow_signal_layers $route_layer_adjustment
+adjust_routing_layers
 global_route -congestion_iterations 50
 
 # Show the routing congestion over the macros and cells

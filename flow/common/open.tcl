@@ -54,6 +54,19 @@ proc open_checkpoint {checkpoint} {
     set_dont_use $::kit_dont_use
 }
 
+# Derate the signal layers for global routing
+# route_layer_adjustment is one value for every signal layer, or pairs of a
+# layer and its value.
+proc adjust_routing_layers {} {
+    if {[llength $::route_layer_adjustment] == 1} {
+        set_global_routing_layer_adjustment $::flow_signal_layers $::route_layer_adjustment
+    } else {
+        foreach {layer value} $::route_layer_adjustment {
+            set_global_routing_layer_adjustment $layer $value
+        }
+    }
+}
+
 # Read the SDC and stop on a name that matches nothing
 proc read_constraints {} {
     global level

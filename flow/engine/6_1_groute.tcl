@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 open_checkpoint $level_dir/5_cts.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
-set_global_routing_layer_adjustment $flow_signal_layers $route_layer_adjustment
+adjust_routing_layers
 
 # Route globally
 global_route -congestion_iterations 50 \

@@ -102,7 +102,7 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_max_cell_pct 3.0
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
-set_global_routing_layer_adjustment $flow_signal_layers $route_layer_adjustment
+adjust_routing_layers
 remove_fillers
 global_route -start_incremental
 set before [eco_snapshot]

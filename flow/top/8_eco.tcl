@@ -24,7 +24,7 @@ foreach corner [sta::scenes] {
     read_spef -corner $corner $level_dir/7_final.spef
 }
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
-set_global_routing_layer_adjustment $flow_signal_layers $route_layer_adjustment
+adjust_routing_layers
 report_stage 8_eco_before
 report_corners 8_eco_before
 
