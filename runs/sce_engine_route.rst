@@ -223,3 +223,70 @@ last buffer's output), and the capturing register is clocked 42.7 ps before
 the launching one (264.5 ps against 307.2 ps). At the sign-off period of
 980.4 ps the same path misses by about 12 ps. The SLVT share is 6.8% and the
 utilization 55.0%.
+
+Where the detailed route spends its time (runs of 2026-12-25)
+-------------------------------------------------------------
+
+The fifth engine's detailed route (``build_e6``, 8 threads, 2 h 18 min,
+11 h 46 min of CPU) spent its time in two places. Its first three passes
+took 67 minutes (20, 25 and 22 min, 2.5 to 3.2 hours of CPU each) on 12,284,
+2,692 and 2,000 markers spread over the whole block, most of them M2
+end-of-line keep-outs, M2 and M3 shorts and rechecks. Its 7th and 8th
+passes took 28 minutes on 43 and 5 markers with a single thread busy. The
+report of the 5th pass puts the 106 markers left at x = 30 to 50 um and
+y = 100 to 120 um: the tile buffers' pin edge, at the junction of the two
+stacked buffers, where 512 pins of each buffer stand on M4 at a 72 nm pitch.
+
+Four placements were taken from the same synthesized netlist and floorplan
+(``build_s11``, flow at ``ae92cce``) to global route with repair, each on 4
+threads beside the others, and three of them into the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - Global route after repair, WNS at 943 ps
+     - Cells
+     - First pass, markers
+     - Second pass
+   * - fifth engine
+     - density 0.62
+     - -8.7 ps
+     - 37,490
+     - 12,284 (20 min, 8 threads)
+     - 2,692
+   * - a
+     - density 0.50
+     - -26.0 ps
+     - 37,846
+     - 11,448 (34 min, 4 threads)
+     - 1,890
+   * - b
+     - density 0.42
+     - -16.6 ps
+     - 38,509
+     - not run
+     -
+   * - c
+     - density 0.50, soft blockages 3 um wide along the three large
+       memories' pin edges
+     - -21.7 ps
+     - 38,022
+     - 12,819
+     - 1,966
+   * - d
+     - density 0.50, placement padding of 2 sites (global) and 1 site
+       (legalization)
+     - global route overflowed at the partial-sum memory's pin edge
+       (17 gcells, GRT-0116)
+     -
+     -
+     -
+
+Spreading the cells cost 8 to 17 ps at global route and took 7% off the
+first pass, and the blockages along the pin edges took nothing off it: the
+first passes' markers come from pin access on M2 all over the block, not
+from the crowded channel. Padding, meant to give M2 room at every pin,
+overflowed global route at the partial-sum memory's pin edge
+(``psum_rdata`` nets in gcells of no capacity there); why was not read.

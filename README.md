@@ -19,15 +19,38 @@ in `flow/` and the run records in `runs/`.
 
 ## Status
 
-RTL is frozen at commit `bd181b5`. Three changes have come since, each for a
-failing item: commit `92f5ef6` holds the engines' `scan_out` ports at 0
-while `scan_en` is 0 (the top's output setup in function mode), commit
-`2519984` holds the engines' `scan_in` bits at 0 while `scan_en` is 0 (flat
-timing from `scan_in` in function mode), and commit `cc71a77` arms the
+RTL is frozen at commit `bd181b5`. Four changes have come since, each for a
+failing item or a report: commit `92f5ef6` holds the engines' `scan_out`
+ports at 0 while `scan_en` is 0 (the top's output setup in function mode),
+commit `2519984` holds the engines' `scan_in` bits at 0 while `scan_en` is 0
+(flat timing from `scan_in` in function mode), commit `cc71a77` arms the
 engine's own checks only once a reset has been seen (the top's gate
-simulation, whose runs on the synthesized netlist now pass; the engine's
-synthesized netlist has no such register). Later RTL changes need a reason
-from a report, a review finding or a failing test.
+simulation), and commit `e95dcf9` selects the unload stream's upper word by
+a register of its own instead of `read_bank + 1` (20 of the 24 paths that
+missed 943 ps in the seventh top's ECO database started at `read_bank[1]`
+and passed that adder; bench 13 of 13). Later RTL changes need a reason from
+a report, a review finding or a failing test.
+
+The flow changes of 2026-12-25 after `d370f98` (commits `ae92cce` to the
+head) have not yet run in a whole build; the figures below still come from
+the seventh pass.
+
+- Flat timing's hold miss at a partition input has two causes
+  (`runs/flat_timing.rst`): `write_timing_model` leaves the SDC's OCV
+  derates out of the views' setup and hold arcs (113.0 ps where the engine
+  times 125.3 ps), and the top drove two partitions' clock pins over 58 um
+  of wire (85.6 ps of slew at FF). The views now carry the derates in every
+  input check (`4e74e9e`), and the top's tree puts a buffer beside each
+  partition's clock pin (`e0bc776`).
+- `make signoff` now builds the top on the engine's early views (from its
+  global-route stage, on placement parasitics) beside the engine's routes,
+  and the top's ECO stage repairs it on the final views (`30f4924`). Stage
+  tails share one procedure, the engine routes in one stage, and the own
+  checks run side by side with the IR estimate among them.
+- The stages' SLVT guard counts as `scripts/check_slvt.tcl` does, and CI
+  sees it stop on a database over its budget (`85fb5e8`).
+- The engine's detailed route and the ECO stages' routing were studied
+  (`runs/sce_engine_route.rst`, `runs/eco_route.rst`); neither is faster yet.
 
 The runs of 2026-12-25 (flow at `0a6bb02` to `e9837cd`) closed the engine
 and took the seventh top through its ECO stage, GDS and sign-off.
@@ -93,8 +116,8 @@ figures are estimates.
 - Specification, design review table and integration notes in `doc/`.
 - Reference model, generated vectors and the self-checking bench, with
   coverage and mutants over their bars. Coverage runs in CI.
-- RTL of both levels, frozen at `bd181b5`, with three later changes
-  (`92f5ef6`, `2519984`, `cc71a77`).
+- RTL of both levels, frozen at `bd181b5`, with four later changes
+  (`92f5ef6`, `2519984`, `cc71a77`, `e95dcf9`).
 - Constraints for both modes at both levels.
 - Both levels from RTL to GDS and views by make, and whole sign-off runs
   of each level in both modes, every miss in `signoff/pending`.
@@ -118,26 +141,29 @@ figures are estimates.
 - The top is `SIGNOFF OPEN`: only its IR check, below, is open.
 - Flat timing over both levels fails hold at FF by 1.5 ps at one
   endpoint, from the top's `engine_fill_tag[30]_reg` into
-  `g_engine[3].u_engine/fill_tag_q[0]_reg/D`, where the top's sign-off on
-  the partition's Liberty view reads +11.2 ps; setup passes flat by only
-  +1.0 ps at SS. The top's next ECO round needs a hold margin at the
-  partitions' inputs that covers this.
+  `g_engine[3].u_engine/fill_tag_q[0]_reg/D`; setup passes flat by only
+  +1.0 ps at SS. Both causes are fixed in the flow (above), which has not
+  yet built a top.
 - The top's IR check: sign-off injects each partition's current at one
   node and reads 4.2% and 4.6%; the own estimate with the current spread
-  stands in (1.27%, 1.37%) (`signoff/pending`, a `tool:` row).
+  stands in (1.27%, 1.37%) (`signoff/pending`, a `tool:` row). It was not
+  tried again on 2026-12-25: no new top was built, and `signoff` is still
+  version 1.6d.
 - The signed-off top was placed, routed and repaired on the fifth
   engine's views from before its slew ECO (`ENGINE_IMPL_VIEWS`, a copy of
   the views that make wrote from that engine's ECO database at
-  `f5cf7e6`); the final views differ from them by at most 1.05 in any
-  number (ps or fF). `make signoff` from a clean checkout builds the top on
-  the final views, so its top would not be this database bit for bit.
+  `f5cf7e6`); `make signoff` from a clean checkout builds another top.
 - A whole `make signoff` from a clean checkout has not been run in one
-  piece: with both ECO stages its critical path is about 10 hours on 15
-  cores (`runs/make_signoff.rst`).
-- The detailed router sweeps the whole block in every pass of an ECO
-  stage, however few nets are ripped (engine: 2 h 36 min for 24 nets;
-  top: 60 minutes for 639 nets), so every ECO round costs about a
-  detailed route.
+  piece. Its critical path was about 10 hours on 15 cores with the old
+  schedule (`runs/make_signoff.rst`); the new schedule has not run.
+- The engine's detailed route takes over two hours on 8 threads. Lower
+  density and keep-outs along the memories' pin edges took at most 7% off
+  its first pass, and placement padding overflowed global route
+  (`runs/sce_engine_route.rst`).
+- An ECO stage reroutes its whole block (engine 2 h 36 min for 24 nets, top
+  1 h 18 min). Routing only the changed nets with every other wire held
+  served nets spread over the block but left thousands of markers on the
+  stages' own changes, so it is off (`runs/eco_route.rst`).
 - The 1.06 GHz ECO rounds: not started.
 
 ## Building and testing
@@ -155,8 +181,8 @@ command, which is the project's sign-off tool.
 | `make top-final` | takes `sce_top` from RTL through routing, fill and its ECO stage (`8_eco.odb`) to its GDS with the engine's views and GDS |
 | `make top-views`, `make handoff` | writes the top's hand-off views (LEF with the L outline, Liberty per corner, netlist, SPEF, SDC, scan order), and with `handoff` the engine's too |
 | `make top-signoff` | runs `signoff run` on the final top |
-| `make signoff` | the engine to its GDS and final views, then the top built on those views beside the engine's sign-off run, the top's GDS, views and sign-off, then the own checks on the final databases (`scripts/signoff.sh`) |
-| `make engine-early-views` | the engine's views from its global route, in `build/sce_engine/views_early`; `make top ENGINE_IMPL_VIEWS=build/sce_engine/views_early` starts the top on them before the engine is routed, at the cost of repair against late partition outputs (`flow/top.mk`) |
+| `make signoff` | the engine to global route and its early views, then the engine's routes, ECO stages and final views beside the top on the early views up to its final stage, then the top's ECO stage on the final views, its GDS, views and sign-off beside the engine's sign-off, then the own checks on the final databases (`scripts/signoff.sh`) |
+| `make engine-early-views` | the engine's views from its global-route stage on placement parasitics, in `build/sce_engine/views_early`, which the top's stages up to `7_final` read (`flow/top.mk`) |
 | `make flat-timing` | times both levels flat in OpenSTA from their sign-off runs |
 | `make ir-estimate` | estimates the top's static IR drop at the plan's bump feed points, with each partition's current at one node or spread along its pins (`IR_ENGINE_MODEL`), on `IR_DATABASE` |
 | `make fourstate`, `make scan-shift-final` | the four-state reset run, and the scan shift through every chain of the final netlists |
