@@ -223,7 +223,7 @@ The registers are in the ``apb_pclk`` domain. Accesses are 32 bits wide.
    * - 0x008
      - ``STATUS``
      - read only
-     - 0
+     - none
      - 0 ``BUSY``, 1 ``LOAD_ERR``
    * - 0x00C
      - ``IRQ_ENABLE``
@@ -252,15 +252,25 @@ The registers are in the ``apb_pclk`` domain. Accesses are 32 bits wide.
      - 0 ``RELU``
 
 Unused register bits read as 0 and ignore writes. ``apb_pslverr`` is set, and
-the access has no effect, for an address outside the table, a write to
-``CAPABILITY`` or ``STATUS``, and a write to ``CTRL``, ``LAYER_COUNT``,
-``LAYER_MASK`` or ``LAYER_FLAGS`` while ``BUSY`` reads 1. Reads never fail.
+the access has no effect, for a read or write of an address outside the table,
+a write to ``CAPABILITY`` or ``STATUS``, and a write to ``CTRL``,
+``LAYER_COUNT``, ``LAYER_MASK`` or ``LAYER_FLAGS`` while ``BUSY`` reads 1. A
+read outside the table returns 0. A read of an address in the table never
+fails.
+
+``STATUS`` has no reset value of its own, because its fields show the state of
+the job in the ``clk`` domain.
 
 The interface answers an access with no wait state: ``apb_pready`` rises in
 the access phase's first cycle. While the APB domain is in reset, and for at
 most 4 ``apb_pclk`` cycles after ``apb_presetn`` rises, ``apb_pready`` is low,
 so an access that starts then is held in wait states and completes normally
 once the domain is out of reset.
+
+``apb_prdata`` and ``apb_pslverr`` change only at the ``apb_pclk`` edge at
+which ``apb_pready`` rises, and hold that response until the next one. An APB
+reset sets both to 0 by the first ``apb_pclk`` edge after ``apb_presetn``
+rises.
 
 ``BUSY`` is 1 from the access after a successful ``START`` write until the last
 unload beat has been taken and the ``clk`` domain's idle state has reached the
@@ -337,27 +347,33 @@ Resets
 A reset of the ``clk`` domain alone abandons the job in flight. The load and
 unload ports close (``load_tready`` and ``unload_tvalid`` low) at a ``clk``
 edge at most 3 cycles after ``rst_n`` falls, and any beat transferred before
-then belongs to the abandoned job. No done event is raised for it. The
-register file keeps its contents, and ``BUSY`` reads 0 once the reset has
-been seen in the APB domain, at most 4 ``apb_pclk`` cycles after ``rst_n``
-falls. The ports stay closed until at most 24 ``clk`` cycles after ``rst_n``
-rises, after which a new ``START`` runs a normal job. Map bank contents are
-not cleared by a reset, but every layer clears its output bank set before it
-writes, so no old data reaches a result.
+then still belongs to the job. A job whose last unload beat has not been taken
+when the ports close is abandoned, and no done event is raised for it. A job
+whose last unload beat has been taken is complete. Its done event sets
+``IRQ_STATUS.DONE`` if that beat was taken at least one ``apb_pclk`` cycle
+before ``rst_n`` falls. For a beat taken later, ``DONE`` may or may not be
+set, because the reset can clear the completion before the APB domain has
+seen it. The register file keeps its contents, and ``BUSY`` reads 0 once the
+reset has been seen in the APB domain, at most 4 ``apb_pclk`` cycles after
+``rst_n`` falls. The ports stay closed until at most 24 ``clk`` cycles after
+``rst_n`` rises, after which a new ``START`` runs a normal job. Map bank
+contents are not cleared by a reset, but every layer clears its output bank
+set before it writes, so no old data reaches a result.
 
 A ``START`` written while the ``clk`` domain is in reset, or before the APB
 domain has seen that reset end, is dropped without ``apb_pslverr``, and
 ``BUSY`` reads 0 afterwards. Write ``START`` again once the reset is over.
 
-A reset of the APB domain alone returns every register to its reset value,
-clears ``irq`` and holds ``apb_pready`` low. A job already running in the
-``clk`` domain goes on to completion. Its done event sets
-``IRQ_STATUS.DONE`` if it arrives after the APB domain has left reset. A
-``START`` write that the ``clk`` domain has not yet taken when the APB reset
-begins is either carried out with the descriptors as written or dropped.
+A reset of the APB domain alone returns every register except ``STATUS`` to
+its reset value, clears ``irq`` and holds ``apb_pready`` low. A job already
+running in the ``clk`` domain goes on to completion. ``BUSY`` reads 1 until it
+ends, and ``LOAD_ERR`` still shows whether it had a load error. The job's done
+event sets ``IRQ_STATUS.DONE`` if it arrives after the APB domain has left
+reset. A ``START`` write that the ``clk`` domain has not yet taken when the APB
+reset begins is either carried out with the descriptors as written or dropped.
 
-With both resets asserted together, the block returns to its idle state with
-every register at its reset value.
+With both resets asserted together, the block returns to its idle state, with
+``STATUS`` at 0 and every other register at its reset value.
 
 Engine partition ``sce_engine``
 -------------------------------

@@ -339,11 +339,13 @@ A reset of one domain alone does the following.
 
 * ``rst_n`` abandons the job in flight. The stream ports close within 3
   ``clk`` cycles, ``BUSY`` clears once the APB domain has seen the reset, and
-  the registers keep their contents. No done event is raised for the
-  abandoned job. The map banks are not cleared, but the per-layer clear keeps
-  old data out of later results.
-* ``apb_presetn`` returns the registers to their reset values, clears ``irq``
-  and holds ``apb_pready`` low. A job already running in the ``clk`` domain
+  the registers keep their contents. A job whose last unload beat was not
+  taken is abandoned and raises no done event (``doc/interface.rst`` gives
+  the rule for a last beat taken just before the reset). The map banks are
+  not cleared, but the per-layer clear keeps old data out of later results.
+* ``apb_presetn`` returns every register except ``STATUS`` to its reset
+  value, clears ``irq`` and holds ``apb_pready`` low. ``STATUS`` keeps
+  showing the job in the ``clk`` domain. A job already running there
   completes, and its done event sets ``IRQ_STATUS.DONE`` if it arrives after
   the APB domain has left reset.
 

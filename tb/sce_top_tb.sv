@@ -203,6 +203,7 @@ module sce_top_tb;
   bit unload_seen_valid;
   longint last_unload_cycle;
   realtime last_unload_time;
+  bit unload_finished;
 
   // reset observers
   int clk_reset_edges;
@@ -219,6 +220,9 @@ module sce_top_tb;
   logic prev_unload_last;
   logic [255:0] prev_unload_data;
   logic prev_rst_n;
+  logic prev_pslverr;
+  logic [31:0] prev_prdata;
+  longint response_held_edges;
 
   // describe a result beat
   function automatic string beat_place(int beat);
@@ -335,6 +339,7 @@ module sce_top_tb;
         unload_count++;
         if (unload_count == MAP_BEATS) begin
           unload_armed = 0;
+          unload_finished = 1;
           last_unload_cycle = cycle;
           last_unload_time = $realtime;
         end
@@ -417,6 +422,20 @@ module sce_top_tb;
       if (apb_pready && $isunknown(apb_prdata))
         fail("apb_prdata unknown while apb_pready");
     end
+
+    // check that the response changes only with apb_pready and clears in reset
+    if (checks_on && apb_presetn) begin
+      if (apb_high_edges == 1 && (apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+        fail($sformatf("apb_pslverr %b apb_prdata 0x%08h at the first edge after apb_presetn, expected 0",
+                       apb_pslverr, apb_prdata));
+      if (apb_high_edges > 1 && apb_pready !== 1'b1 && (apb_pslverr !== prev_pslverr || apb_prdata !== prev_prdata))
+        fail($sformatf("response changed without apb_pready: apb_pslverr %b to %b, apb_prdata 0x%08h to 0x%08h",
+                       prev_pslverr, apb_pslverr, prev_prdata, apb_prdata));
+      if (apb_pready !== 1'b1)
+        response_held_edges++;
+    end
+    prev_pslverr = apb_pslverr;
+    prev_prdata = apb_prdata;
   end
 
   // APB master, one process serving every access so that callers stay small. It drives
@@ -575,6 +594,7 @@ module sce_top_tb;
     unload_armed = 1;
     unload_seen_valid = 0;
     unload_mismatches = 0;
+    unload_finished = 0;
     abandoned = 0;
   endfunction
 
@@ -679,9 +699,11 @@ module sce_top_tb;
     return kind == 0 ? "rst_n" : kind == 1 ? "apb_presetn" : "both resets";
   endfunction
 
-  // after a clk reset: BUSY falls, no done event, registers kept
+  // after a clk reset: BUSY falls, DONE only for a finished job, registers kept
   task automatic check_after_clk_reset_body(input int id, input string what, input bit kept = 1, input bit done_free = 0);
     logic [31:0] status;
+    logic [31:0] done;
+    realtime lead;
     while ($realtime < clk_reset_fall + 4.0 * APB_PERIOD_NS)
       @(posedge apb_pclk);
     apb_read(STATUS, status);
@@ -695,10 +717,23 @@ module sce_top_tb;
       fail($sformatf("%s: BUSY reads 1 more than 4 apb_pclk cycles after rst_n fell (0 after %0.1f ns)",
                      what, $realtime - clk_reset_fall));
     end
-    if (done_free)
+    // a finished job sets DONE if its last beat came an apb_pclk cycle before rst_n
+    if (kept && unload_finished) begin
+      lead = clk_reset_fall - last_unload_time;
+      apb_read(IRQ_STATUS, done);
+      if (lead >= APB_PERIOD_NS) begin
+        $display("%s: last unload beat %0.1f ns before rst_n, DONE %0d", what, lead, done[0]);
+        if (done[0] !== 1'b1)
+          fail($sformatf("%s: no done event for a job finished %0.1f ns before rst_n", what, lead));
+      end else begin
+        $display("%s: last unload beat %0.1f ns before rst_n, DONE %0d, either allowed", what, lead, done[0]);
+      end
       apb_write(IRQ_STATUS, 32'h1);
-    else
+    end else if (done_free) begin
+      apb_write(IRQ_STATUS, 32'h1);
+    end else begin
       apb_expect(IRQ_STATUS, 32'h0, {what, ": no done event for an abandoned job"});
+    end
     if (kept) begin
       check_configuration(id, {what, ": descriptors kept through rst_n"});
     end else begin
@@ -864,15 +899,18 @@ module sce_top_tb;
       fail("write to CAPABILITY had an effect");
     apb_write(STATUS, 32'h3, 1);
     apb_expect(STATUS, 32'h0, "write to STATUS");
+    $display("accesses outside the table");
     for (int k = 0; k < 5 + loop_guard; k++) begin
       logic [11:0] address;
       address = k == 0 ? 12'h018 : k == 1 ? 12'h0FC : k == 2 ? 12'h140 : k == 3 ? 12'h800 : 12'hFFC;
       apb_write(address, 32'hFFFF_FFFF, 1);
+      apb_access(1'b0, address, 32'h0, data, error);
+      if (error !== 1'b1 || data !== 32'h0)
+        fail($sformatf("read of 0x%03h outside the table: apb_pslverr %b, data 0x%08h, expected 1 and 0",
+                       address, error, data));
     end
     apb_expect(LAYER_COUNT, 32'h2, "after writes outside the table");
     apb_expect(IRQ_ENABLE, 32'h0, "after writes outside the table");
-    apb_access(1'b0, 12'h018, 32'h0, data, error);
-    $display("read outside the table: apb_pslverr %b, data 0x%08h", error, data);
 
     // a clean job, IRQ off, then writes while it runs
     $display("writes while BUSY");
@@ -1094,10 +1132,13 @@ module sce_top_tb;
       $display("%s", what);
       apb_write(IRQ_ENABLE, 32'h1);
       configure(CORNERS);
-      arm_load(CORNERS);
+      arm_load(CORNERS, phase == 1 ? MAP_DEST : CLEAN);
       if (phase == 2)
         ready_policy = READY_BURSTS;
       start_job(CORNERS);
+
+      // leave an error response standing for the reset to clear
+      apb_write(CTRL, 32'h1, 1);
       case (phase)
         0: wait (load_next >= 200);
         1: begin
@@ -1131,9 +1172,17 @@ module sce_top_tb;
       end
       check_configuration_reset(what);
 
+      // STATUS keeps showing the job, with a load error in the compute phase
+      apb_read(STATUS, data);
+      $display("%s: STATUS reads BUSY %0d LOAD_ERR %0d", what, data[0], data[1]);
+      if (!unload_armed)
+        fail({what, ": the job ended before STATUS was read"});
+      else if (data[1:0] !== {phase == 1, 1'b1})
+        fail($sformatf("%s: STATUS 0x%08h while the job runs, expected BUSY 1 LOAD_ERR %0d", what, data, phase == 1));
+
       // the running job completes and raises DONE
       wait_unload(100000);
-      finish_job(0, phase != 3);
+      finish_job(phase == 1, phase != 3);
       ready_policy = READY_ALWAYS;
     end
     apb_write(IRQ_ENABLE, 32'h1);
@@ -1600,6 +1649,10 @@ module sce_top_tb;
     apb_high_edges = 0;
     prev_rst_n = 1'b0;
     prev_unload_valid = 1'b0;
+    prev_pslverr = 1'b0;
+    prev_prdata = '0;
+    response_held_edges = 0;
+    unload_finished = 0;
 
     // both resets, long enough for either clock
     // Hold off the design's own assertions until the reset has reached every
@@ -1633,6 +1686,7 @@ module sce_top_tb;
     endcase
 
     clk_idle(20);
+    $display("response held at %0d apb_pclk edges outside apb_pready", response_held_edges);
     $display("test %s done at %0.1f ns, %0d clk cycles", test_name, $realtime, cycle);
     if (errors == 0)
       $display("BENCH PASS");
