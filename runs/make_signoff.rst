@@ -317,3 +317,32 @@ cores.
 The engine's threshold swap adds a few minutes after its ECO stage and
 needs no routing. With both ECO stages the critical path from clean stays
 about 9 to 10 hours on 15 cores.
+
+Schedule since ``30f4924``
+--------------------------
+
+``scripts/signoff.sh`` now runs:
+
+1. the engine to its global-route stage and its early views (from that
+   stage, on placement parasitics), beside the top's synthesis;
+2. the engine's detailed route, final stage, ECO stage, threshold swap and
+   final views (8 threads), beside the top on the early views from its
+   floorplan to its final stage (7 threads);
+3. the top's ECO stage on the engine's final views, its GDS and hand-off
+   views (10 threads), beside the engine's ``signoff run`` (4 jobs);
+4. the top's ``signoff run`` (14 jobs);
+5. flat timing, the IR estimate and the four-state run side by side with
+   the scan shift, floorplan and SLVT checks.
+
+It has not yet run. With the stage times measured so far (each from a run
+named above), its critical path is the engine to global route (about
+55 minutes), the top from floorplan to its final stage (about 25, 34, 63,
+78 to 120 and 12 minutes on 7 threads beside the engine), the top's ECO
+stage (about 80 minutes while it reroutes the whole top), its GDS and views
+(15 minutes), its sign-off run (about 64 minutes) and the own checks (about
+15 minutes): about 7 to 8 hours. What holds it over six hours is routing:
+the engine's detailed route (2 h 18 min on 8 threads) keeps the top's ECO
+stage waiting only if it runs longer than the top, but the top's own
+detailed route and its ECO stage, which reroutes the whole top, come to
+about 2 h 40 min on the critical path, and the top's sign-off run adds an
+hour that no schedule overlaps.

@@ -82,3 +82,6 @@ engine-r5-swap,6f51e6c,sce_engine,9_swap,943,-6.8,-19.9,3.3,,0,37502,5624.5,55.4
 engine-r5-swap-signoff,0d8c9ad,sce_engine,signoff,980.4,30.6,0.0,3.3,,0,37502,5624.5,55.4,runs/sce_engine_signoff.rst
 top-r7-eco,d97541b,sce_top,8_eco,943,-25.7,-252.6,10.6,,0,43278,6294.0,50.4,runs/sce_top_signoff.rst
 top-r7-signoff,e9837cd,sce_top,signoff,980.4,11.4,0.0,11.2,,0,43278,6294.0,50.4,runs/sce_top_signoff.rst
+engine-route-a-density050,ae92cce,sce_engine,6_1_groute,943,-26.0,-99.7,10.0,0,,37846,5670.1,55.6,runs/sce_engine_route.rst
+engine-route-b-density042,ae92cce,sce_engine,6_1_groute,943,-16.6,-53.0,9.0,0,,38509,5750.7,56.0,runs/sce_engine_route.rst
+engine-route-c-keepouts,ae92cce,sce_engine,6_1_groute,943,-21.7,-49.4,10.0,0,,38022,5713.9,55.8,runs/sce_engine_route.rst
