@@ -78,7 +78,8 @@
       "+test=reset_apb",
       "+test=reset_random",
       "+test=sweep_start",
-      "+test=sweep_done"
+      "+test=sweep_done",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

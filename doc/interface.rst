@@ -132,16 +132,14 @@ Ports of ``sce_top``
      - in
      - 1
      -
-     - 0 in function mode, both 1 in shift mode
+     - both 0 in function mode, both 1 in shift mode, 1 and 0 in capture
    * - ``scan_in``, ``scan_out``
      - in, out
      - 41
      - see below
      - scan chains
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 (capture), the reset pins act on
-their domains directly, without the reset synchronizers, and the block
-otherwise behaves as in function mode. Scan chain ``8e + k`` (``k`` from 0 to 7) belongs to engine ``e``, chains 32
+Scan chain ``8e + k`` (``k`` from 0 to 7) belongs to engine ``e``, chains 32
 to 39 to the top's ``clk`` domain, and chain 40 to the ``apb_pclk`` domain.
 Every output is driven from a register, except ``scan_out``. Chains 0 to 31
 leave through a gate that holds them at 0 while ``scan_en`` is 0, and chains 32
@@ -149,6 +147,38 @@ to 40 come straight from their last scan register, which in function mode
 holds functional state.
 The same gate holds the engines' scan inputs (chains 0 to 31) at 0 while
 ``scan_en`` is 0.
+
+Capture mode
+~~~~~~~~~~~~
+
+Capture is ``test_mode`` at 1 with ``scan_en`` at 0. The only function of
+``test_mode`` is to bypass the two reset synchronizers, so in capture each
+reset pin drives its domain's reset tree and port registers directly. Every
+effect of a reset that is described under Resets, at assertion and at release,
+then comes two cycles of that reset's clock sooner than in function mode. For
+example, ``apb_pready`` is low for at most 2 ``apb_pclk`` cycles after
+``apb_presetn`` rises. The ports close at the first edge of their clock after
+the reset pin falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outputs low from the first edge after the pin falls
+   * - ``rst_n``
+     - ``load_tready``, ``unload_tvalid``
+   * - ``apb_presetn``
+     - ``apb_pready``, ``irq``
+
+Because the pin is no longer synchronized, it must meet the setup and hold
+time of its clock in capture. The minimum reset lengths are those of function
+mode. Change ``test_mode`` only while each reset pin has held its level for at
+least two cycles of its clock, because the switch between the synchronized
+and the direct reset can otherwise shorten a reset or add a pulse.
+
+Every clock gate takes its test enable from ``scan_en`` alone, so in capture
+the gates follow their functional enables as in function mode. Apart from the
+reset timing, a job runs in capture exactly as in function mode.
 
 Map and stream format
 ---------------------

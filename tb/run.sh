@@ -25,7 +25,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module sc
   tb/models/*.sv $rtl tb/sce_top_tb.sv > "$build/logs/build.log" 2>&1 || { tail -30 "$build/logs/build.log"; exit 1; }
 
 # run
-tests=${*:-workload masks stalls apb reset_clk reset_apb reset_random sweep_start sweep_done}
+tests=${*:-workload masks stalls apb reset_clk reset_apb reset_random sweep_start sweep_done capture}
 status=0
 for test in $tests; do
   start=$(date +%s.%N)

@@ -1370,6 +1370,141 @@ module sce_top_tb;
     run_job(CORNERS);
   endtask
 
+  // count clk edges after rst_n falls until both stream ports are closed
+  task automatic clk_edges_to_close(output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk);
+      #(clk_period * 0.2);
+      edges++;
+    end while ((load_tready !== 1'b0 || unload_tvalid !== 1'b0) && edges < 8);
+  endtask
+
+  // capture: the reset pins bypass their synchronizers
+  task automatic test_capture();
+    logic [31:0] data;
+    logic error;
+    int edges;
+    int waited;
+
+    // enter capture with both resets long released
+    apb_idle(2);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    $display("capture: test_mode 1, scan_en 0");
+    load_gap_percent = 0;
+    ready_policy = READY_ALWAYS;
+
+    // a job in capture, leaving DONE and irq set
+    apb_write(IRQ_ENABLE, 32'h1);
+    configure(CORNERS);
+    arm_load(CORNERS);
+    start_job(CORNERS);
+    wait_unload(200000);
+    waited = 0;
+    while (irq !== 1'b1 && waited < 20) begin
+      @(posedge apb_pclk);
+      waited++;
+    end
+    $display("capture: job %s done, irq %b", case_names[CORNERS], irq);
+    if (irq !== 1'b1)
+      fail("capture: irq not set after the job");
+
+    // apb_presetn closes apb_pready and clears irq at the first apb_pclk edge
+    @(posedge apb_pclk);
+    #2.0;
+    configured_case = -1;
+    apb_presetn = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge apb_pclk);
+      #0.5;
+      edges++;
+    end while ((irq !== 1'b0 || apb_pready !== 1'b0) && edges < 8);
+    $display("capture: irq and apb_pready low %0d apb_pclk edge(s) after apb_presetn fell, expected 1", edges);
+    if (edges != 1)
+      fail($sformatf("capture: irq or apb_pready still high %0d apb_pclk edges after apb_presetn fell", edges));
+
+    // an access waiting through the reset is answered 2 apb_pclk edges after apb_presetn rises
+    fork
+      apb_access(1'b0, CAPABILITY, 32'h0, data, error);
+      begin
+        #(APB_RESET_NS);
+        @(posedge apb_pclk);
+        #2.0;
+        apb_presetn = 1'b1;
+        edges = 0;
+        do begin
+          @(posedge apb_pclk);
+          #0.5;
+          edges++;
+        end while (apb_pready !== 1'b1 && edges < 8);
+        $display("capture: apb_pready %0d apb_pclk edge(s) after apb_presetn rose, at most 2 expected", edges);
+        if (edges > 2)
+          fail($sformatf("capture: apb_pready %0d apb_pclk edges after apb_presetn rose", edges));
+      end
+    join
+    if (error || !(data[7:0] == 8'd16 || data[7:0] == 8'd32))
+      fail($sformatf("capture: CAPABILITY read 0x%08h through apb_presetn, apb_pslverr %b", data, error));
+    apb_expect(IRQ_ENABLE, 32'h0, "capture: IRQ_ENABLE after apb_presetn");
+    apb_expect(IRQ_STATUS, 32'h0, "capture: IRQ_STATUS after apb_presetn");
+    check_configuration_reset("capture: descriptors after apb_presetn");
+
+    // rst_n closes the load port at the first clk edge
+    apb_write(IRQ_ENABLE, 32'h1);
+    configure(CORNERS);
+    arm_load(CORNERS);
+    start_job(CORNERS);
+    wait (load_next >= 200);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    $display("capture: rst_n during load, load_tready %b", load_tready);
+    if (load_tready !== 1'b1)
+      fail("capture: load port closed before rst_n fell");
+    fork
+      pulse_clk_reset(CLK_RESET_NS);
+      check_after_clk_reset(CORNERS, "capture: rst_n during load");
+      begin
+        clk_edges_to_close(edges);
+        $display("capture: load_tready and unload_tvalid low %0d clk edge(s) after rst_n fell, expected 1", edges);
+        if (edges != 1)
+          fail($sformatf("capture: load port still open %0d clk edges after rst_n fell", edges));
+      end
+    join
+    reopen_after_clk_reset(CORNERS);
+    if (load_next != 0)
+      fail("capture: load beat taken before START");
+
+    // rst_n closes the unload port at the first clk edge
+    ready_policy = READY_HELD;
+    start_job(CORNERS);
+    wait (unload_tvalid === 1'b1);
+    clk_idle(10);
+    #(clk_period * 0.3);
+    $display("capture: rst_n during a held unload, unload_tvalid %b", unload_tvalid);
+    if (unload_tvalid !== 1'b1)
+      fail("capture: unload port closed before rst_n fell");
+    fork
+      pulse_clk_reset(CLK_RESET_NS);
+      check_after_clk_reset(CORNERS, "capture: rst_n during unload");
+      begin
+        clk_edges_to_close(edges);
+        $display("capture: load_tready and unload_tvalid low %0d clk edge(s) after rst_n fell, expected 1", edges);
+        if (edges != 1)
+          fail($sformatf("capture: unload port still open %0d clk edges after rst_n fell", edges));
+      end
+    join
+    ready_policy = READY_ALWAYS;
+
+    // a normal job after the resets, still in capture
+    reopen_after_clk_reset(CORNERS);
+    if (load_next != 0)
+      fail("capture: load beat taken before START");
+    run_job(CORNERS);
+  endtask
+
   // heavy tasks run in one process each and are called through a request count, because
   // the simulator inlines every task at every call site
   int configure_requested;
@@ -1682,6 +1817,7 @@ module sce_top_tb;
       "reset_random": test_reset_random();
       "sweep_start": test_sweep(0);
       "sweep_done": test_sweep(1);
+      "capture": test_capture();
       default: fail({"unknown test ", test_name});
     endcase
 
