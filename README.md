@@ -49,6 +49,10 @@ the seventh pass.
   checks run side by side with the IR estimate among them.
 - The stages' SLVT guard counts as `scripts/check_slvt.tcl` does, and CI
   sees it stop on a database over its budget (`85fb5e8`).
+- Five bench items that stood open because the interface was silent or
+  contradicted itself are settled from the frozen RTL in
+  `doc/interface.rst` and checked by the bench, among them capture mode,
+  which gets a bench run of its own (`f0db5b0`, `0c7b793`).
 - The engine's detailed route and the ECO stages' routing were studied
   (`runs/sce_engine_route.rst`, `runs/eco_route.rst`); neither is faster yet.
 
@@ -105,9 +109,9 @@ figures are estimates.
 | Placed cells, all levels | about 130,000 | 193,286 (4 x 37,502 engines + 43,278 top); the top's sign-off counts 131,463 in all levels with the engine's 26,365 logic cells each | `runs/runs.csv`, seventh top's sign-off |
 | MAC lanes | 16 to 32 | 16, chosen from the first synthesis | `runs/sizing.rst` |
 | Tile step, dense layer | at most 1.10 x 36,864 / lanes | 2,356 cycles at 16 lanes (ratio 1.022) | `signoff run`, FIGURE step_cycles |
-| Bench, gate simulation | every run passes | engine 18 of 18, top 18 of 18 | sign-off of each level, seventh pass |
+| Bench, gate simulation | every run passes | RTL bench 14 of 14 with the capture run (`0c7b793`); gate simulation engine 18 of 18, top 18 of 18 (seventh pass, before the capture run existed) | `signoff run`; sign-off of each level, seventh pass |
 | Coverage | 90% lines and branches | 100% lines, 99.75% branches | `signoff run --only coverage,mutants`, RTL of `cc71a77` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | same run as coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | `signoff run --only lock,design,bench,mutants` with the capture run (`0c7b793`) |
 | Control outputs after reset | never unknown | none unknown (Icarus, from an all-X start) | `make fourstate` |
 | Scan chains | at most 1,500 flops, one clock each | engine 8 x 815, top 9 (at most 799); every chain flushes on the engine's `9_swap` netlist and on the seventh top's ECO netlist (the top's 9 and the 32 stand-ins through the partitions) | `scripts/scan_shift.sh` |
 
