@@ -290,3 +290,34 @@ first passes' markers come from pin access on M2 all over the block, not
 from the crowded channel. Padding, meant to give M2 room at every pin,
 overflowed global route at the partial-sum memory's pin edge
 (``psum_rdata`` nets in gcells of no capacity there); why was not read.
+
+Derating M2 for pin access
+--------------------------
+
+Most first-pass markers are M2 end-of-line keep-outs, rechecks and shorts
+around the cells' pins. Global route was therefore given a derating per
+layer (``adjust_routing_layers``): 0.4 on M2, 0.2 on M3 and 0.1 above, so
+that it puts less on M2 and leaves that layer's tracks to pin access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass of the detailed router
+     - Derating on every layer
+     - M2 0.4, M3 0.2, above 0.1
+   * - Engine (run f, density 0.62, from ``build_s11``'s power grid, 8
+       threads)
+     - 12,284 markers, 20 min, 2 h 33 min of CPU (fifth engine)
+     - 11,503 markers, 17 min 13 s, 2 h 11 min of CPU
+   * - Top (the seventh top's global-route database routed again without
+       repair, first pass only, 6 threads)
+     - 12,661 markers, 27 min on 12 threads, 4 h 5 min of CPU (0.2)
+     - 11,374 markers, 30 min 8 s, 2 h 50 min of CPU
+
+The engine's global route after repair read -14.2 ps at 943 ps (37,610
+cells), against -8.7 ps in the fifth engine, without overflow. The gain is
+6 to 10% of the markers and 14 to 31% of the first pass's CPU, which both
+levels now take (``flow/engine/settings.tcl``, ``flow/top/settings.tcl``).
+It does not bring the engine's detailed route under an hour on 8 threads:
+at the fifth engine's pace the first three passes alone would take about
+an hour.

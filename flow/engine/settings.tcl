@@ -104,8 +104,11 @@ set cts_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 # Routing
 # At a derating of 0.25 the global route overflowed by 325 at the pin edges
 # of the partial-sum memory and the tile buffers, while the block as a whole
-# used 24% of its tracks. A derating of 0.1 routes it without overflow.
-set route_layer_adjustment 0.1
+# used 24% of its tracks. A derating of 0.1 routes it without overflow. M2
+# takes 0.4, to leave room for pin access: the detailed router's first pass
+# then left 11,503 markers in 2 h 11 min of CPU, against 12,284 in 2 h 33
+# min at 0.1 (runs/sce_engine_route.rst).
+set route_layer_adjustment {M2 0.4 M3 0.2 M4 0.1 M5 0.1}
 
 # Repair on global-route parasitics. The hold margin covers the 6 ps that
 # the flat run reads worse than the block, and the spread between global

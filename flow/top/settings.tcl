@@ -97,7 +97,11 @@ set cts_hold_buffer_percent 40
 set cts_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
-set route_layer_adjustment 0.2
+# M2 is derated most, to leave room for pin access: on the seventh top's
+# global-route database the detailed router's first pass left 11,374
+# markers in 2 h 50 min of CPU, against 12,661 in 4 h 5 min at 0.2 on every
+# layer (runs/sce_engine_route.rst).
+set route_layer_adjustment {M2 0.4 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set route_setup_margin 0
 # Hold misses of up to 30 ps came back after extraction with 10 ps here.
 set route_hold_margin 25
