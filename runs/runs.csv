@@ -85,4 +85,4 @@ top-r7-signoff,e9837cd,sce_top,signoff,980.4,11.4,0.0,11.2,,0,43278,6294.0,50.4,
 engine-route-a-density050,ae92cce,sce_engine,6_1_groute,943,-26.0,-99.7,10.0,0,,37846,5670.1,55.6,runs/sce_engine_route.rst
 engine-route-b-density042,ae92cce,sce_engine,6_1_groute,943,-16.6,-53.0,9.0,0,,38509,5750.7,56.0,runs/sce_engine_route.rst
 engine-route-c-keepouts,ae92cce,sce_engine,6_1_groute,943,-21.7,-49.4,10.0,0,,38022,5713.9,55.8,runs/sce_engine_route.rst
-engine-route-f-m2derate,working tree after 6e69a41,sce_engine,6_1_groute,943,-14.2,-23.8,10.0,0,,37610,5637.2,55.4,runs/sce_engine_route.rst
+engine-route-f-m2derate,6e69a41,sce_engine,6_1_groute,943,-14.2,-23.8,10.0,0,,37610,5637.2,55.4,runs/sce_engine_route.rst

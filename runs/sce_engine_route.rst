@@ -318,6 +318,12 @@ The engine's global route after repair read -14.2 ps at 943 ps (37,610
 cells), against -8.7 ps in the fifth engine, without overflow. The gain is
 6 to 10% of the markers and 14 to 31% of the first pass's CPU, which both
 levels now take (``flow/engine/settings.tcl``, ``flow/top/settings.tcl``).
+A wider gap between the two tile buffers, for the stubborn markers at their
+junction, was tried too (``floorplan_tile_gap`` 4.32 um, which the row grid
+makes 5.04 um): the taps and end caps of the rows inside the gap fell under
+its placement blockage, and the placement stage's check stopped
+(``DPL-0033``, two runs). It was not pursued.
+
 It does not bring the engine's detailed route under an hour on 8 threads:
 at the fifth engine's pace the first three passes alone would take about
 an hour.
