@@ -314,8 +314,10 @@ that it puts less on M2 and leaves that layer's tracks to pin access.
      - 12,661 markers, 27 min on 12 threads, 4 h 5 min of CPU (0.2)
      - 11,374 markers, 30 min 8 s, 2 h 50 min of CPU
 
-The engine's global route after repair read -14.2 ps at 943 ps (37,610
-cells), against -8.7 ps in the fifth engine, without overflow. The gain is
+The engine's second pass left 2,120 markers in 25 min 48 s (3 h 14 min of
+CPU, beside a CI run), against 2,692 in 25 min 8 s; the run was stopped
+there. The engine's global route after repair read -14.2 ps at 943 ps
+(37,610 cells), against -8.7 ps in the fifth engine, without overflow. The gain is
 6 to 10% of the markers and 14 to 31% of the first pass's CPU, which both
 levels now take (``flow/engine/settings.tcl``, ``flow/top/settings.tcl``).
 A wider gap between the two tile buffers, for the stubborn markers at their

@@ -79,9 +79,10 @@ and took the seventh top through its ECO stage, GDS and sign-off.
   `e9837cd` the views extract `9_` sources too; remade, they equal the
   ECO stage's views number for number.
 
-`make ci` (15 steps) passed on a clean clone of `d97541b` with an empty
-HOME in 20 min 31 s, and on a clean clone of `751087a` in 18 min 47 s;
-later commits change records, this file and the engine's views script (not run by CI).
+`make ci` (16 steps, with the SLVT guard's failing run added) passed on a
+clean clone of `2965a24` with an empty HOME in 24 min 24 s, beside an
+8-thread routing run; on `6e69a41` it passed in 22 min 3 s. Later commits
+change this file only.
 
 Timing figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
 uncertainty. Every path through an SRAM rests on the kit's typical-only
