@@ -216,8 +216,8 @@ FORCE:
 
 # sce_top
 include flow/top.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 # Sign-off of the final top, and the whole build with every sign-off run
 .PHONY: top-signoff signoff

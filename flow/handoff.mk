@@ -23,13 +23,17 @@ $(TOP)/views.stamp: $(TOP)/$(TOP_VIEW_SOURCE) FORCE
 	@$(STAMP) $@ $< $(TOP)/scan_chains.txt flow/top/views.tcl flow/top/outline.py flow/top/engine_ports.tcl \
 		flow/common/extract.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_ENGINE_LEF) $(TOP_VIEW_ENGINE_LIBS) \
 		-- $(TOP_VIEW_VARIABLES)
+# $(call top_view_sessions,LOG,VARIABLES,VIEWS_DIR)
+define top_view_sessions
+$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),$(1)_ss,$(2) SKIP_PORT_DRIVERS=1 VIEW_CORNER=SS)
+$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),$(1)_ff,$(2) SKIP_PORT_DRIVERS=1 VIEW_CORNER=FF)
+$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),$(1)_tt,$(2) SKIP_PORT_DRIVERS=1 VIEW_CORNER=TT)
+$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),$(1)_func,$(2) VIEW_CORNER=SS VIEW_MODE=func SIGNOFF_MODE=func)
+$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),$(1)_shift,$(2) VIEW_CORNER=SS VIEW_MODE=shift SIGNOFF_MODE=shift)
+cp $(TOP)/scan_chains.txt $(3)/sce_top_scan_chains.txt
+endef
 $(TOP_VIEWS)/sce_top.lef: $(TOP)/views.stamp
-	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_ss,$(TOP_VIEW_VARIABLES) SKIP_PORT_DRIVERS=1 VIEW_CORNER=SS)
-	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_ff,$(TOP_VIEW_VARIABLES) SKIP_PORT_DRIVERS=1 VIEW_CORNER=FF)
-	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_tt,$(TOP_VIEW_VARIABLES) SKIP_PORT_DRIVERS=1 VIEW_CORNER=TT)
-	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_func,$(TOP_VIEW_VARIABLES) VIEW_CORNER=SS VIEW_MODE=func SIGNOFF_MODE=func)
-	$(call run_stage,sce_top,flow/top/views.tcl,$(TOP_SETTINGS),views_shift,$(TOP_VIEW_VARIABLES) VIEW_CORNER=SS VIEW_MODE=shift SIGNOFF_MODE=shift)
-	cp $(TOP)/scan_chains.txt $(TOP_VIEWS)/sce_top_scan_chains.txt
+	$(call top_view_sessions,views,$(TOP_VIEW_VARIABLES),$(TOP_VIEWS))
 $(TOP_VIEWS)/sce_top.lef: private NUM_THREADS = $(HANDOFF_THREADS)
 
 # Everything that chip integration receives
@@ -69,3 +73,63 @@ handoff-bad:
 	$(OUTLINE) clip tests/cases/handoff_raw.lef $(HANDOFF)/raw_clipped.lef $(CASE_NOTCH)
 	$(OUTLINE) check $(HANDOFF)/raw_clipped.lef $(CASE_NOTCH)
 	$(call expect_failure,$(BUMP_CHECK) $(BUMP_DATABASE) --config tests/cases/handoff_bad_sources.toml,is off every VDD M9 wire,$(HANDOFF)/bad_sources.log)
+
+# Hand-off sets of the base and the ECO database
+# For each level and each database: GDS, abstract LEF, Liberty at SS, TT
+# and FF (each corner written in a session of its own, without the port
+# driver in the arcs), netlist without fill and taps, SPEF, and the SDC of
+# each mode at that database's period. The engine's netlist and SDC come
+# from flow/engine/handoff.tcl, the top's from its views; the base top's
+# views read the engine's base views, the ECO top's the engine's ECO views.
+# make handoff-sets copies them into build/handoff/base/ and
+# build/handoff/eco/, one folder a level.
+.PHONY: handoff-sets handoff-base handoff-eco engine-handoff engine-eco-handoff top-eco-views
+handoff-sets: handoff-base handoff-eco
+
+# The engine's SDC of both modes and its netlist: $(call engine_handoff,VIEWS_DIR,SOURCE,PERIOD,NAME)
+define engine_handoff
+$(ENGINE)/$(4).stamp: $(ENGINE)/$(2) FORCE
+	@$$(STAMP) $$@ $$< $(ENGINE)/$(basename $(2)).spef flow/engine/handoff.tcl $$(COMMON) $$(ENGINE_SETTINGS) \
+		$$(ENGINE_SDC) -- $(1) $(3)
+$(1)/sce_engine_func.sdc: $(ENGINE)/$(4).stamp
+	$$(call run_stage,sce_engine,flow/engine/handoff.tcl,$$(ENGINE_SETTINGS),$(4)_func,VIEW_SOURCE=$(2) VIEWS_DIR=$(1) CLK_PERIOD=$(3) SIGNOFF_MODE=func)
+	$$(call run_stage,sce_engine,flow/engine/handoff.tcl,$$(ENGINE_SETTINGS),$(4)_shift,VIEW_SOURCE=$(2) VIEWS_DIR=$(1) CLK_PERIOD=$(3) SIGNOFF_MODE=shift)
+$(1)/sce_engine_func.sdc: private NUM_THREADS = 2
+endef
+$(eval $(call engine_handoff,$(ENGINE_VIEWS),$(ENGINE_VIEW_SOURCE),980.4,handoff))
+$(eval $(call engine_handoff,$(ENGINE_ECO_VIEWS),$(notdir $(ENGINE_ECO)).odb,$(ECO_PERIOD),handoff_eco))
+engine-handoff: $(ENGINE_VIEWS)/sce_engine_func.sdc
+engine-eco-handoff: $(ENGINE_ECO_VIEWS)/sce_engine_func.sdc
+
+# The top's views of its last ECO round, at the ECO period, on the engine's ECO views
+TOP_ECO_VIEWS ?= $(TOP)/views_eco
+TOP_ECO_VIEW_VARIABLES = CLK_PERIOD=$(ECO_PERIOD) VIEW_SOURCE=$(notdir $(TOP_ECO)).odb VIEWS_DIR=$(TOP_ECO_VIEWS) \
+	ABSTRACT_LEF=$(TOP)/views_eco_abstract.lef ENGINE_VIEWS=$(ENGINE_ECO_VIEWS)
+TOP_ECO_VIEW_ENGINE_LIBS = $(foreach corner,ss ff tt,$(ENGINE_ECO_VIEWS)/sce_engine_$(corner).lib)
+top-eco-views: $(TOP_ECO_VIEWS)/sce_top.lef
+$(TOP)/views_eco.stamp: $(TOP_ECO).odb $(ENGINE_ECO_VIEWS)/sce_engine.lef FORCE
+	@$(STAMP) $@ $< $(TOP_ECO).spef $(TOP)/scan_chains.txt flow/top/views.tcl flow/top/outline.py flow/top/engine_ports.tcl \
+		flow/common/extract.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(ENGINE_ECO_VIEWS)/sce_engine.lef \
+		$(TOP_ECO_VIEW_ENGINE_LIBS) -- $(TOP_ECO_VIEW_VARIABLES)
+$(TOP_ECO_VIEWS)/sce_top.lef: $(TOP)/views_eco.stamp
+	$(call top_view_sessions,views_eco,$(TOP_ECO_VIEW_VARIABLES),$(TOP_ECO_VIEWS))
+$(TOP_ECO_VIEWS)/sce_top.lef: private NUM_THREADS = $(HANDOFF_THREADS)
+
+# Copy one set: $(call handoff_set,FOLDER,ENGINE_GDS,ENGINE_VIEWS,ENGINE_SPEF,TOP_GDS,TOP_VIEWS)
+define handoff_set
+rm -rf $(1)
+mkdir -p $(1)/sce_engine $(1)/sce_top
+cp $(2) $(1)/sce_engine/sce_engine.gds
+cp $(3)/sce_engine.lef $(3)/sce_engine_ss.lib $(3)/sce_engine_tt.lib $(3)/sce_engine_ff.lib $(3)/sce_engine.v \
+	$(3)/sce_engine_func.sdc $(3)/sce_engine_shift.sdc $(1)/sce_engine/
+cp $(4) $(1)/sce_engine/sce_engine.spef
+cp $(5) $(1)/sce_top/sce_top.gds
+cp $(6)/sce_top.lef $(6)/sce_top_ss.lib $(6)/sce_top_tt.lib $(6)/sce_top_ff.lib $(6)/sce_top.v \
+	$(6)/sce_top_ss.spef $(6)/sce_top_func.sdc $(6)/sce_top_shift.sdc $(6)/sce_top_scan_chains.txt $(1)/sce_top/
+mv $(1)/sce_top/sce_top_ss.spef $(1)/sce_top/sce_top.spef
+ls -l $(1)/sce_engine $(1)/sce_top
+endef
+handoff-base: handoff engine-handoff
+	$(call handoff_set,$(HANDOFF)/base,$(ENGINE)/9_swap.gds,$(ENGINE_VIEWS),$(ENGINE)/9_swap.spef,$(TOP)/8_eco.gds,$(TOP_VIEWS))
+handoff-eco: engine-eco-views engine-eco-handoff top-eco-views $(ENGINE_ECO).gds $(TOP_ECO).gds
+	$(call handoff_set,$(HANDOFF)/eco,$(ENGINE_ECO).gds,$(ENGINE_ECO_VIEWS),$(ENGINE_ECO).spef,$(TOP_ECO).gds,$(TOP_ECO_VIEWS))

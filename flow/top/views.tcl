@@ -14,10 +14,11 @@ open_checkpoint $level_dir/$source
 read_engine_views
 file mkdir $views_dir
 
-# Extract a routed source, estimate a placed one
+# Extract a routed source (7_final, 8_eco and the ECO rounds' 9_eco*),
+# estimate a placed one
 # The constraint sessions read the slow session's SPEF.
 set spef $views_dir/${level}_[string tolower $corner].spef
-if {[file rootname $source] ni {7_final 8_eco}} {
+if {![regexp {^(7_final|8_eco|9_eco[0-9]+)$} [file rootname $source]]} {
     estimate_parasitics -placement
 } elseif {[info exists ::env(VIEW_MODE)]} {
     read_spef $spef
