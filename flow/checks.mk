@@ -21,6 +21,13 @@ scan-shift-final-engine:
 scan-shift-final-top:
 	CHECKS_BUILD=$(CHECKS)/final_top SCAN_STAGE=8_eco scripts/scan_shift.sh sce_top
 
+# The same on the last ECO round of each level (flow/eco.mk)
+.PHONY: scan-shift-eco-engine scan-shift-eco-top
+scan-shift-eco-engine:
+	CHECKS_BUILD=$(CHECKS)/eco_engine SCAN_STAGE=$(notdir $(ENGINE_ECO)) scripts/scan_shift.sh sce_engine
+scan-shift-eco-top:
+	CHECKS_BUILD=$(CHECKS)/eco_top SCAN_STAGE=$(notdir $(TOP_ECO)) scripts/scan_shift.sh sce_top
+
 # Show that each check fails on a broken input
 # The four-state run gets an APB register file whose IRQ_ENABLE has lost its
 # reset, and the shift run an engine netlist with one flop left out of chain 3.
@@ -41,6 +48,12 @@ scan-shift-bad:
 .PHONY: flat-timing flat-timing-engine flat-timing-bad
 flat-timing:
 	FLAT_BUILD=$(BUILD)/flat scripts/flat_timing.sh $(BUILD)/signoff/sce_engine $(BUILD)/signoff/sce_top
+
+# The same over the ECO databases' sign-off runs, at the ECO period
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	FLAT_BUILD=$(BUILD)/flat_eco FLAT_PERIOD=$(ECO_PERIOD) scripts/flat_timing.sh $(BUILD)/signoff/sce_engine_eco \
+		$(BUILD)/signoff/sce_top_eco
 
 # The engine alone, from its own sign-off run
 flat-timing-engine:
@@ -64,6 +77,13 @@ ir_estimate = IR_DATABASE=$(IR_DATABASE) IR_POWER=$(IR_POWER) IR_ENGINE_MW=$(IR_
 
 ir-estimate:
 	$(call ir_estimate,$(CHECKS)/ir) || { echo "make ir-estimate: FAIL, openroad exit status $$?"; exit 1; }
+
+# The same on the top's last ECO round, with the power of the ECO sign-off runs
+.PHONY: ir-estimate-eco
+ir-estimate-eco:
+	$(MAKE) ir-estimate CHECKS=$(CHECKS)/eco IR_DATABASE=$(TOP_ECO).odb \
+		IR_POWER=$(BUILD)/signoff/sce_top_eco/power/instances.tsv \
+		IR_ENGINE_MW=$$(sed -n 's/^  "power_mw": \([0-9.]*\),$$/\1/p' $(BUILD)/signoff/sce_engine_eco/report.json)
 
 # Show that the estimate fails on a drop limit of 0.01%
 ir-estimate-bad:

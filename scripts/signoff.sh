@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Full build and sign-off
 # Runs every level to GDS and its views, the sign-off command on each level,
-# and the project's own checks on the final databases. Every step runs even
-# when an earlier one fails, and the summary gives each step's result and time.
+# and the project's own checks on the final databases; then the 1.06 GHz ECO
+# rounds on copies of the routed bases (flow/eco.mk), their hand-off views,
+# sign-off runs and own checks. Every step runs even when an earlier one
+# fails, and the summary gives each step's result and time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,11 +40,11 @@ step() {
 # Floorplan, scan target and SLVT checks on a level's final database
 # The engine's final database is its threshold swap's, the top's its ECO stage's
 level_checks() {
-  local level=$1 final=$2
-  step ${level}_floorplan env LEVEL=$level CHECK_DB="$build/$level/$final" \
+  local level=$1 final=$2 tag=${3:+_$3}
+  step ${level}${tag}_floorplan env LEVEL=$level CHECK_DB="$build/$level/$final" \
     CHECK_CHAINS="$build/$level/scan_chains.txt" \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-  step ${level}_slvt env CHECK_DB="$build/$level/$final" \
+  step ${level}${tag}_slvt env CHECK_DB="$build/$level/$final" \
     openroad -no_init -no_splash -exit scripts/check_slvt.tcl
 }
 
@@ -58,11 +60,17 @@ wait $synth_job
 
 # The engine's routes, ECO stages, final views, sign-off run and own checks,
 # beside the top on the early views up to its final stage
+# The engine's ECO round follows its own checks, with its views, hand-off
+# files, sign-off run and checks.
 (
-  step engine make engine NUM_THREADS="$threads"
+  step engine make engine engine-handoff NUM_THREADS="$threads"
   step engine_signoff signoff run signoff/sce_engine.toml -j 4 --out "$build/signoff/sce_engine"
   step scan_shift_engine make scan-shift-final-engine
   level_checks sce_engine 9_swap.odb
+  step engine_eco make engine-timing-eco engine-eco-handoff NUM_THREADS=4
+  step engine_eco_signoff make engine-eco-signoff NUM_THREADS=4
+  step scan_shift_eco_engine make scan-shift-eco-engine
+  level_checks sce_engine 9_eco1.odb eco
 ) &
 engine_job=$!
 step top_routed make "$build/sce_top/7_final.odb" TOP_THREADS="$top_threads"
@@ -71,19 +79,32 @@ wait $engine_job
 # The top's ECO stage on the final views, its GDS and views
 step top make top-final top-views NUM_THREADS=14 TOP_THREADS=14
 
-# The top's sign-off run beside its own checks, then the checks that read
-# both sign-off runs
+# The top's sign-off run beside its own checks and beside its ECO round on
+# the engine's ECO views, the round's GDS, views and sign-off run; then the
+# checks that read both levels' sign-off runs
 (
   step scan_shift_top make scan-shift-final-top
   level_checks sce_top 8_eco.odb
 ) &
 top_checks_job=$!
-step top_signoff signoff run signoff/sce_top.toml -j 12 --out "$build/signoff/sce_top"
+(
+  step top_eco make top-timing-eco top-eco-views TOP_THREADS=4 HANDOFF_THREADS=4
+  step top_eco_signoff make top-eco-signoff NUM_THREADS=6
+  step scan_shift_eco_top make scan-shift-eco-top
+  level_checks sce_top 9_eco1.odb eco
+) &
+top_eco_job=$!
+step top_signoff signoff run signoff/sce_top.toml -j 8 --out "$build/signoff/sce_top"
 wait $top_checks_job
 ( step ir_estimate make ir-estimate ) &
 ir_job=$!
 step flat_timing make flat-timing
-wait $ir_job $fourstate_job
+wait $ir_job $top_eco_job
+( step ir_estimate_eco make ir-estimate-eco ) &
+ir_eco_job=$!
+step flat_timing_eco make flat-timing-eco
+step handoff_sets make handoff-sets
+wait $ir_eco_job $fourstate_job
 
 failed=$(grep -c '^[^ ]* *FAIL ' "$summary")
 echo "signoff: $failed steps failed, $(($(date +%s) - started)) s in all" | tee -a "$summary"
