@@ -78,9 +78,10 @@ $(TOP_ECO).gds: $(TOP_ECO).odb $(ENGINE_ECO).gds $(ENGINE_ECO_VIEWS)/sce_engine.
 	mv $@.part $@
 
 # Sign-off of each level's last round against its base
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 engine-eco-signoff: $(ENGINE_ECO).gds $(ENGINE_ECO_VIEWS)/sce_engine.lef
 	$(SIGNOFF) run signoff/sce_engine_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) -D base=$(ENGINE_ECO_BASE) \
-		-D synth=$(dir $(ENGINE_ECO_BASE))1_synth.v -D round=$(ENGINE_ECO_ROUND) --out $(BUILD)/signoff/sce_engine_eco
+		-D synth=$(dir $(ENGINE_ECO_BASE))1_synth.v -D round=$(ENGINE_ECO_ROUND) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sce_engine_eco
 top-eco-signoff: $(TOP_ECO).gds
 	$(SIGNOFF) run signoff/sce_top_eco.toml -j $(NUM_THREADS) -D build=$(BUILD) -D base=$(TOP_ECO_BASE) \
-		-D synth=$(dir $(TOP_ECO_BASE))1_synth.v -D round=$(TOP_ECO_ROUND) -D engine_round=$(ENGINE_ECO_ROUND) --out $(BUILD)/signoff/sce_top_eco
+		-D synth=$(dir $(TOP_ECO_BASE))1_synth.v -D round=$(TOP_ECO_ROUND) -D engine_round=$(ENGINE_ECO_ROUND) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sce_top_eco

@@ -31,6 +31,10 @@ name = "shift"
 sdc = ["constraints/sce_engine.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# the workload runs clk at the ECO's period, as the power check asks
+[power]
+workload = "test=workload +period_ns=0.9434"
+
 [[goal]]
 figure = "period_ns"
 max = 0.9434

@@ -72,6 +72,8 @@ reason = "scan chains are stitched by location after global placement"
 
 # Feed points as in signoff/sce_top.toml (scripts/bump_sources.py), since the ECO keeps the grid
 [power]
+# the workload runs clk at the ECO's period, as the power check asks
+workload = "test=workload +period_ns=0.9434"
 sources.VDD = [
     ["M9", 25.00, 17.00], ["M9", 25.00, 21.00], ["M9", 25.00, 25.00], ["M9", 25.00, 29.00], ["M9", 25.00, 33.00],
     ["M9", 25.00, 67.00], ["M9", 25.00, 71.00], ["M9", 25.00, 75.00], ["M9", 25.00, 79.00], ["M9", 25.00, 83.00],
