@@ -75,7 +75,7 @@ $(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl flow/common/port
 TOP_FINAL_ENGINE_LIBS = $(foreach corner,ss ff,$(ENGINE_VIEWS)/sce_engine_$(corner).lib)
 $(TOP)/8_eco.stamp: $(TOP)/7_final.odb $(ENGINE_VIEWS)/sce_engine.lef FORCE
 	@$(STAMP) $@ $< $(TOP)/7_final.spef flow/top/8_eco.tcl flow/top/engine_ports.tcl flow/top/hold.tcl \
-		flow/common/markers.tcl flow/common/extract.tcl flow/common/eco.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) \
+		eco/round.tcl eco/path_cells.tcl flow/common/markers.tcl flow/common/extract.tcl flow/common/eco.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) \
 		$(TOP_FINAL_ENGINE_LIBS) -- CLK_PERIOD=$(CLK_PERIOD)
 $(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
 	$(call run_stage,sce_top,flow/top/8_eco.tcl,$(TOP_SETTINGS),8_eco)

@@ -28,6 +28,26 @@ adjust_routing_layers
 report_stage 8_eco_before
 report_corners 8_eco_before
 
+# Setup: faster flavours on the failing paths
+# In the make signoff run from an empty build folder (2026-12-25, flow at
+# 69fe9c7 and after) the top's setup fell from -29.4 ps at global route to
+# -52.8 ps (TNS -898.3 ps) at 943 ps on the final stage's wires, on SRAM
+# write data of banks 0, 1 and 6, fill_data and the unload skid registers:
+# about -16 ps at the sign-off period, and no stage after global route
+# repaired setup. Cells of the failing paths take a faster flavour of the
+# same footprint (eco/path_cells.tcl, as the 1.06 GHz rounds do), so no cell
+# moves; each swap is judged on the final stage's wires and keeps the hold
+# through the cell at the ECO margin or where it was. The SDC is read again
+# first, with the clocks propagated and the wires read, so that the port
+# budgets count from the registers' clock arrival as sign-off has them. The
+# hold repair below then works on the swapped cells.
+source eco/round.tcl
+source eco/path_cells.tcl
+read_mode_constraints func
+improve_failing_paths 0.0 $eco_hold_margin [expr {int($eco_max_cell_pct / 100.0 * [eco_placed_cells])}] \
+    faster_flavours 0
+report_stage 8_eco_swapped
+
 # Repair
 # Fillers come out first so that new cells find room. Slew and capacitance
 # are repaired with the test controls released, as at global route
