@@ -13,6 +13,21 @@ sce_engine,setup_slack_ns,0.030568
 sce_engine,synth_cells,27963
 sce_engine,timed_endpoints,27648
 sce_engine,wire_length_um,239433
+sce_engine_eco,bench_mac_lanes,16
+sce_engine_eco,bench_step_cycles,2356
+sce_engine_eco,cell_area_um2,5649.08
+sce_engine_eco,core_area_um2,19360.4
+sce_engine_eco,die_area_um2,20002.4
+sce_engine_eco,eco_cells_touched_pct,0.0238828
+sce_engine_eco,excepted_endpoints,0
+sce_engine_eco,exceptions,2
+sce_engine_eco,hold_slack_ns,0.00449
+sce_engine_eco,period_ns,0.9434
+sce_engine_eco,power_mw,39.4533
+sce_engine_eco,setup_slack_ns,0.005481
+sce_engine_eco,synth_cells,27963
+sce_engine_eco,timed_endpoints,27648
+sce_engine_eco,wire_length_um,242750
 sce_top,bench_mac_lanes,16
 sce_top,bench_step_cycles,2356
 sce_top,cell_area_um2,6294.04
