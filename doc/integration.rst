@@ -162,48 +162,8 @@ partition pins and 0.4% inside each partition.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/sce_top/views/`` (the top) and ``build/sce_engine/views/`` (the
-partition's abstract and Liberty, which the top reads).
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Content
-   * - GDS
-     - ``build/sce_top/7_final.gds``
-     - layout of the block with the partitions merged (the SRAMs are empty
-       cells, since the kit has no layout for them)
-   * - LEF
-     - ``sce_top.lef``
-     - abstract with the L outline (OVERLAP), pins and obstructions clipped
-       to the L
-   * - Liberty
-     - ``sce_top_ss.lib``, ``sce_top_ff.lib``, ``sce_top_tt.lib``
-     - one timing model per corner at the base period (980.4 ps), each
-       written in a session with only that corner loaded
-   * - Netlist
-     - ``sce_top.v``
-     - final Verilog netlist with the scan chains, without fill and taps
-   * - SPEF
-     - ``sce_top_ss.spef`` and the other corners
-     - extracted parasitics (the kit's rules have one corner, so the files
-       are equal)
-   * - SDC
-     - ``sce_top_func.sdc``, ``sce_top_shift.sdc``
-     - constraints by mode, as written from the final database
-   * - Scan order
-     - ``sce_top_scan_chains.txt``
-     - the flops of each chain from ``scan_in`` to ``scan_out``
-
-The Liberty views are written without ``set_driving_cell`` in their SDC,
-because the timing model would otherwise count the driver's delay into every
-arc. Add your own drive on the block's inputs at chip level.
-
-Two databases are shipped together and share the outline, pins, macros, power
-grid and clock tree.
+Two databases are shipped for each level, and both share the outline,
+pins, macros, power grid and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -212,17 +172,62 @@ grid and clock tree.
      - ``clk``
      - Content
    * - Base
-     - 1.02 GHz
-     - frozen netlist, as built by make
+     - 1.02 GHz (980.4 ps)
+     - the frozen netlist as make builds it: ``sce_engine`` from
+       ``9_swap``, ``sce_top`` from ``8_eco``
    * - ECO
-     - 1.06 GHz
-     - the base after the timing ECO rounds, proved equivalent to the frozen
-       netlist
+     - 1.06 GHz (943.4 ps)
+     - the base after the timing ECO rounds (threshold swaps of the same
+       footprint, no cell moved, no wire changed), proved equivalent to
+       the frozen netlist: ``9_eco1`` of each level
 
-Since the LEF is the same for both, your floorplan does not change when you
-swap one database for the other. Only the GDS, Liberty, netlist and SPEF
-differ. Whether each database is signed off at every level is stated in the
-README and in ``runs/``.
+``make handoff-sets`` builds both sets from a clean checkout and copies
+them into ``build/handoff/base/`` and ``build/handoff/eco/``, one folder a
+level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``sce_top.gds``, ``sce_engine.gds``
+     - layout; the top's has the partitions' layout merged in (the SRAMs
+       are empty cells, since the kit has no layout for them)
+   * - LEF
+     - ``sce_top.lef``, ``sce_engine.lef``
+     - abstracts; the top's has the L outline (OVERLAP) with its pins and
+       obstructions clipped to the L, the engine's one obstruction over
+       the outline on each layer
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - one timing model per corner at the database's period, each written
+       in a session with only that corner loaded, with no source latency
+       and no port driver in the arcs
+   * - Netlist
+     - ``LEVEL.v``
+     - final Verilog netlist with the scan chains, without fill and taps
+   * - SPEF
+     - ``LEVEL.spef``
+     - extracted parasitics (the kit's rules have one corner, so one file
+       serves SS, TT and FF)
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints by mode at the database's period, written from the
+       routed database with the port drivers in
+   * - Scan order
+     - ``sce_top_scan_chains.txt``
+     - the flops of each chain from ``scan_in`` to ``scan_out``
+
+The Liberty views are written without ``set_driving_cell`` in their SDC,
+because the timing model would otherwise count the driver's delay into every
+arc. Add your own drive on the block's inputs at chip level.
+
+Since the LEF is the same for both databases, your floorplan does not
+change when you swap one for the other. Only the GDS, Liberty, netlist,
+SPEF and SDC differ. Whether each database is signed off at every level is
+stated in the README and in ``runs/``.
 
 SRAM estimates
 --------------
