@@ -101,9 +101,13 @@ top-report: $(TOP)/4_place.odb
 		SIGNOFF_MODE=func REPORT_SOURCE=4_place.odb CLK_PERIOD=980.4)
 
 # Pictures of the placed and routed top and of its global route's congestion
-top-picture: runs/sce_top_placed.png runs/sce_top_routed.png runs/sce_top_congestion.png
+top-picture: runs/sce_top_placed.png runs/sce_top_routed.png runs/sce_top_routed_small.png runs/sce_top_congestion.png
 runs/sce_top_routed.png: $(TOP)/8_eco.gds
 	$(PYTHON_EXE) flow/common/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 1200 1200 \
+		20/0 30/0 40/0 50/0 60/0 70/0
+# The README's small picture of the routed top
+runs/sce_top_routed_small.png: $(TOP)/8_eco.gds
+	$(PYTHON_EXE) flow/common/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 480 480 \
 		20/0 30/0 40/0 50/0 60/0 70/0
 runs/sce_top_congestion.png: $(TOP)/5_cts.odb
 	LEVEL=sce_top LEVEL_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
