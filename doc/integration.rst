@@ -229,6 +229,52 @@ change when you swap one for the other. Only the GDS, Liberty, netlist,
 SPEF and SDC differ. Whether each database is signed off at every level is
 stated in the README and in ``runs/``.
 
+Signed-off figures
+------------------
+
+The figures below come from the ``make signoff`` run from an empty build
+folder of 2026-12-25 (build folder ``build_s12``); the README names the
+commits. Each database signs off at its own period, at SS (0.63 V, 100 C)
+with 5% OCV derates, with hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (980.4 ps)
+     - ECO database (943.4 ps)
+   * - ``sce_engine`` sign-off
+     - PASS: setup +17.2 ps, hold +4.5 ps
+     - PASS: setup +5.5 ps, hold +4.5 ps
+   * - ``sce_top`` sign-off
+     - OPEN on its IR row only: setup +16.2 ps, hold +5.9 ps
+     - not signed off: setup -2.3 ps at ``unload_tready`` to the unload
+       port's clock gate enable
+   * - Flat timing over both levels
+     - fails hold by 6.9 ps (SS) and 1.6 ps (FF) at 8 partition outputs
+       (``res_data``), which the partition's Liberty view reads 19 ps too
+       late at SS; do not rely on the views' clock-to-output hold arcs
+       without that margin
+     - see the README
+
+Clock arrival at each partition's ``clk`` pin in the top's routed base,
+from the top's ``clk`` port, early and late with the derates: 228 to 293 ps
+(early) and 262 to 338 ps (late) at SS, 150 to 182 ps and 172 to 208 ps at
+FF. Each partition's own tree adds 300.2 ps (SS), 220.5 ps (TT) and
+177.4 ps (FF) from its pin to its registers, with 52.9 ps of skew; the
+top's own registers see 547.9 ps of latency at SS. The top's tree starts
+the partitions early by about their own delay, so that their registers
+and the top's are balanced; the partitions' Liberty views carry no source
+latency, and the top's none either: your tree supplies it.
+
+Static IR drop, each level's share: each partition 0.38% (base) and 0.40%
+(ECO) of 0.7 V from its pins to its cells; the top 1.11% (VDD) and 1.37%
+(VSS) from the bump feed points to the partitions' pins and its own cells,
+by the project's estimate with each partition's current spread over its
+740 supply pins. The sign-off tool puts each partition's whole current on
+one node and reads 4.2 to 4.8%; that figure is not the block's drop
+(README, ``signoff/pending``).
+
 SRAM estimates
 --------------
 

@@ -38,10 +38,80 @@ on one port path, ``load_tvalid`` to ``load_tready_reg/D``, at -9.0 ps. That
 path is SLVT from end to end, so swaps cannot serve it; sizing alone took
 it from -11.0 to -9.7 ps in a trial of round 2 stopped before routing.
 
+Rounds on the make signoff run's bases (build folder ``build_s12``)
+--------------------------------------------------------------------
+
+The bases that count are the make signoff run's: the engine's ``9_swap``
+and the top's ``8_eco``, built from an empty build folder (flow at
+``69fe9c7`` and the fixes after it, ``runs/make_signoff.rst``). Each round
+ran by ``make timing-eco`` on a copy of its base, with the SDC read again
+once the clocks are propagated and the wires read; the top's round read the
+engine round's views. Neither round moved a cell or changed a wire, so the
+rounds' SPEF is the base's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells touched
+     - Setup WNS and TNS at SS, 943.4 ps
+     - Hold FF and SS
+     - Stage time
+   * - Engine (4 threads, 2026-12-25 21:42)
+     - 9 of 37,684 swapped to SLVT (0.02%): ``_45168_``, ``_45175_``,
+       ``_45696_``, ``_46215_`` (OR3x1), ``_45179_`` (AND2x2),
+       ``_45408_`` (AO32x1), ``_45645_`` (AO22x1), ``_45733_`` (OA211x2),
+       ``hold13490`` (HB4xp67)
+     - -19.8 / -53.3 ps to +5.5 / 0.0 ps
+     - 4.5 / 8.8 ps, unchanged
+     - 6 min 19 s
+   * - Top (4 threads, 2026-12-26 00:20)
+     - 14 of 43,511 swapped to SLVT (0.03%): ``_26509_`` (OAI21x1),
+       ``_26696_``, ``_26856_``, ``_32810_`` (AO21x1), ``_32821_``
+       (AO21x2, from L), ``_26986_`` (AO32x1), ``_29111_`` (AO22x1),
+       ``_29383_``, ``_29452_`` (OA21x2), ``_37737_`` (OA211x2),
+       ``hold19716``, ``hold20503`` (HB4xp67), ``place12762`` (BUFx3,
+       from L), ``place14798`` (BUFx5, from L)
+     - +1.1 / 0.0 ps to +3.2 / 0.0 ps; one endpoint,
+       ``u_unload.u_front_gate.u_icg/ENA``, stays under the round's 5 ps
+       target at +3.2 ps
+     - 9.6 / 12.5 ps, unchanged
+     - 9 min 12 s
+
+The top's base already met 943 ps in its own ECO stage, which now gives
+the cells of failing setup paths a faster flavour before its hold repair
+(42 cells, ``67c0f27``); the round therefore had little left to do. The
+cells touched are listed by the rounds in ``reports/9_eco1_cells.txt``.
+
+Sign-off of the rounds:
+
+- Engine (``make engine-eco-signoff SIGNOFF_FLAGS=--record``, 4 jobs,
+  37 min): ``SIGNOFF PASS sce_engine_eco: 29 passed``; setup +5.5 ps at
+  943.4 ps, hold +4.5 ps (FF), 0.024% of the cells touched, equivalence
+  with the frozen netlist, frozen pins, outline and clock tree, DRC, LVS,
+  IR 0.40% and power 39.45 mW (estimates), gate simulation. Its first run
+  (FAIL) had the workload at 980.4 ps and no record row; both fixed in
+  ``eda5475``.
+- Top (``make top-eco-signoff SIGNOFF_FLAGS=--record``, 6 jobs, 1 h 33 min
+  beside the base's sign-off): ``SIGNOFF FAIL sce_top_eco: 28 passed;
+  failed: ir, slack``. Setup -2.3 ps at 943.4 ps at one endpoint of 15,204,
+  ``unload_tready`` to ``u_unload.u_front_gate.u_icg/ENA``, which the
+  round's own timing read at +3.2 ps; hold +5.9 ps (shift, FF); DRC, LVS,
+  0 router markers, equivalence and the frozen checks pass; ``ir`` failed
+  on sign-off's one-node model (4.30%, 4.75%), which had no pending row
+  under this configuration's name. Both now stand in ``signoff/pending``.
+
+The top's miss is a port path: ``unload_tready`` takes 45% of the period
+outside the block, its nine data cells after the port buffer are SLVT
+already, and the clock gate's own setup time is 72.6 ps. Round 1 cannot
+reach it; round 2 (``eco/sce_top_2.tcl``: stronger cells, legalized and
+rerouted) was not run on this base.
+
 Not run or not checked
 ----------------------
 
-- Round 2 of the top (sizing, legalization and rerouting) has not run.
+- Round 2 of the top (sizing, legalization and rerouting) has not run on
+  any base; on the make signoff run's top, round 1 met 943.4 ps.
 - ``repair_timing -setup`` stopped with RSZ-0074 on a database read from
   disk with its SPEF, so the rounds use their own search along the paths.
 - The base stages' reports read the SDC before the clocks are propagated
@@ -50,4 +120,6 @@ Not run or not checked
   rounds read the SDC again after the SPEF.
 - Shift-mode setup is not reported by the rounds: a mode read again in the
   same session keeps function mode's maximum delays.
-- ``make signoff`` does not yet run the rounds.
+- ``make signoff`` runs the rounds since ``ebf29ea``; the rounds above
+  ran by the same make targets, step by step, not inside one ``make
+  signoff``.

@@ -426,3 +426,53 @@ of 632 values at FF, by 11.1 to 14.8 ps; at SS by up to 26.9 ps). Read with
 the raised FF view, the same pin gives +3.7 ps on the seventh top. Since
 ``e0bc776`` the top's tree puts one more chain buffer beside each partition's
 clock pin. Neither has yet run in a full build with flat timing.
+
+The make signoff run (build folder ``build_s12``, 2026-12-26)
+-------------------------------------------------------------
+
+``make flat-timing`` on the engine's sign-off run (at ``4db09ea``) and the
+top's (at ``67c0f27``), both on the databases that the make signoff run
+built from an empty build folder, 10 min 45 s. It fails on hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS, TNS, endpoints
+   * - func SS
+     - +16.2 ps (``load_tvalid`` to ``_48934_/D``)
+     - -6.9 ps, -27.8 ps, 8
+   * - func FF
+     -
+     - -1.6 ps, -8.8 ps, 8
+   * - shift SS
+     - +678.2 ps
+     - -6.9 ps, -27.8 ps, 8
+   * - shift FF
+     -
+     - -1.6 ps, -8.8 ps, 8
+
+Every failing endpoint is a partition output into the top's result
+register, ``g_engine[N].u_engine/res_data*`` or ``res_tile*`` to
+``g_engine[N].u_route.res_data*_reg/D`` (worst at SS
+``g_engine[1]...res_data[26]``, at FF ``g_engine[3]...res_data[22]``). The
+top's sign-off on the partition's Liberty view reads hold +12.5 ps (SS) and
++9.6 ps (FF) on the same database, so the view is 19.4 ps (SS) and 11.2 ps
+(FF) optimistic on these paths. Setup agrees with the views (+16.2 ps both
+ways), and the partition inputs, fixed since the seventh pass (derated
+check arcs, ``flow/engine/views.tcl``), now pass flat with 38.4 ps at FF.
+
+On the worst SS path the flat analysis reaches the partition's ``clk`` pin
+at about 221 ps and the output ``res_data[26]`` at 597.3 ps, early
+derated: 376.1 ps inside the partition, 395.9 ps without the 5% early
+derate. The view's clock-to-output arc at that load is about 410 ps, which
+the top derates early to about 390 ps, 14 ps above the flat path. A probe
+that wrote the SS view again with the derates set to 1.0 gave the same arc
+values (405.06 ps at its first index), so the arc does not carry the
+derates twice; what else makes it 14 ps later than the routed path (the
+input slew that the model assumes at ``clk``, its output load) was not
+found. The fix the issue names stays open: either the views' clock-to-output
+arcs are made to match the routed paths at the early corner, or the top's
+hold repair keeps a margin of about 20 ps at the partitions' outputs. Neither
+has run.

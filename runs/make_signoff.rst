@@ -472,3 +472,130 @@ stage then changed no cell, routed the route's 2 marker nets again with
 every other wire held, and ended with 0 markers in 7 min 20 s, where a
 full reroute of the engine took 2 h 24 min to 2 h 47 min in the runs
 before.
+
+The same run taken to its end (flow at ``61e8a0e`` to ``ab8018e``, 2026-12-25 and 26)
+----------------------------------------------------------------------------------------
+
+The build folder ``build_s12`` survived, and the run was taken on from the
+top's global route by make and by a script that runs the rest of
+``scripts/signoff.sh`` step by step. Every stage before the top's detailed
+route was up to date by its inputs' hashes, except the engine's detailed
+route, whose script had since gained the 16-pass limit (``71f94cd``): it
+was held with ``make -o build/sce_engine/6_route.stamp``, so the engine on
+record is the one routed with the earlier script (56 passes, above). The top's
+ECO stage was stopped once after 4 minutes, when its first try showed that
+it would leave setup at -52.8 ps (see below), and started again with the
+setup swaps of ``67c0f27``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads or jobs
+     - Start and end (UTC)
+     - Time
+   * - Engine 1.06 GHz round 1 (9 cells swapped), GDS and ECO views
+     - 4
+     - 21:42 to 21:51
+     - 6 min 19 s for the round, 9 min in all
+   * - Engine hand-off netlist and SDC by mode, base and ECO
+     - 2
+     - 22:25 to 22:30
+     - about 5 min
+   * - Engine ECO ``signoff run`` (first, FAIL on its power workload's
+       period and the missing record row; fixed in ``eda5475``)
+     - 4
+     - 21:53 to 22:34
+     - 41 min
+   * - Engine ECO ``signoff run --record`` (``SIGNOFF PASS sce_engine_eco``)
+     - 4
+     - 22:41 to 23:18
+     - 37 min
+   * - Top detailed route (10,968, 1,613, 952, 7, 0 markers)
+     - 7
+     - 21:41 to 23:06
+     - 1 h 25 min
+   * - Top final stage (fill, extraction)
+     - 7
+     - 23:06 to 23:16
+     - 8 min 8 s
+   * - Top ECO stage (42 setup swaps, 10 slew buffers, 182 hold buffers,
+       full reroute: 1,341, 272, 260, 3, 0 markers)
+     - 14
+     - 23:24 to 00:10
+     - 45 min 15 s
+   * - Top GDS and five view sessions
+     - 14
+     - 00:10 to 00:20
+     - about 10 min
+   * - Top scan shift, floorplan and SLVT checks
+     - 1
+     - 00:20 to 00:26
+     - 6 min
+   * - Top 1.06 GHz round 1 (14 cells swapped) on the engine's ECO views
+     - 4
+     - from 00:20
+     - 9 min 12 s for the round
+   * - Top ``signoff run --record``
+     - 8
+     - 00:20 to 01:38
+     - 1 h 18 min (``SIGNOFF OPEN sce_top``, 28 passed, open only ``ir`` on
+       its ``tool:`` row)
+   * - Top 1.06 GHz round's GDS and five view sessions
+     - 4
+     - to 00:41
+     - about 12 min
+   * - Top ECO ``signoff run --record``
+     - 6
+     - 00:41 to 02:14
+     - 1 h 33 min (``SIGNOFF FAIL sce_top_eco``: setup -2.3 ps at one
+       endpoint, and ``ir``)
+   * - Flat timing over both levels (FAIL, hold at 8 partition outputs,
+       ``runs/flat_timing.rst``)
+     - 4
+     - 01:38 to 01:49
+     - 10 min 45 s
+   * - IR estimate of the top (PASS, 1.11% and 1.37%)
+     - 3
+     - 01:38 to 01:47
+     - 9 min 3 s
+   * - ``make ci`` on a clean clone of ``ab8018e`` (17 of 17 passed), at
+       low priority beside both top sign-off runs
+     - 2 to 8 by step
+     - 00:33 to 01:12
+     - 38 min 24 s
+
+Verdicts of the run: ``SIGNOFF PASS sce_engine`` (base, 980.4 ps),
+``SIGNOFF PASS sce_engine_eco`` (943.4 ps), ``SIGNOFF OPEN sce_top`` (base,
+open only on its IR ``tool:`` row), and for the top's 1.06 GHz round
+``SIGNOFF FAIL sce_top_eco`` (28 passed; setup -2.3 ps at one endpoint, and
+the IR row, which then had no pending entry under that name).
+
+The top's ECO stage first ran as committed before ``67c0f27``: it repaired
+slew and hold only, and would have left setup at -52.8 ps at 943 ps, about
+-16 ps at the sign-off period, since the top's setup fell from -29.4 ps at
+global route to -52.8 ps on the routed wires (SRAM write data of banks 0,
+1 and 6, ``fill_data`` and the unload skid registers) and no stage after
+global route repairs setup. It was stopped after 4 minutes; since
+``67c0f27`` it first gives the cells of failing setup paths a faster
+flavour of the same footprint (42 cells here), then repairs hold (182
+buffers) and slew (10 buffers) and reroutes the top in full, which ended
+at +0.2 ps setup and +9.6 ps hold at 943 ps.
+
+Six hours
+~~~~~~~~~
+
+With this run's stage times, a ``make signoff`` from an empty build folder
+has this critical path: the engine to its early views 71 min, the top's
+floorplan to placement 23 min, tree 19 min, global route 46 min, detailed
+route 85 min, final stage 8 min, ECO stage 45 min, GDS and views 10 min
+(5 h 7 min so far), then the longer of the top's sign-off (78 min) and its
+1.06 GHz round, views and sign-off (21, 12 and 93 minutes here, beside
+the base's sign-off), then flat timing at 943.4 ps (about 11 min) and the
+hand-off sets: about 6 h 40 min without the round, 7 h 25 min with it. The engine's path beside it (detailed route 2 h 35 min,
+its stages, sign-off and round) ends well before the top's ECO stage.
+The two global-route failures of this run (RSZ-3006, then the shift-mode
+hold cell on the ``unload_tready`` port net) are fixed and not counted.
+What holds the run over six hours is the top: its detailed route and its
+ECO stage's full reroute (2 h 10 min together) and its two sign-off runs,
+each over an hour, most of it in the DRC deck.
