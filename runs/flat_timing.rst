@@ -476,3 +476,9 @@ found. The fix the issue names stays open: either the views' clock-to-output
 arcs are made to match the routed paths at the early corner, or the top's
 hold repair keeps a margin of about 20 ps at the partitions' outputs. Neither
 has run.
+
+At 943.4 ps, ``make flat-timing-eco`` on the two ECO sign-off runs (10 min
+40 s) fails as well: setup -2.4 ps at one endpoint, the top's
+``unload_tready`` to ``u_unload.u_front_gate.u_icg/ENA`` (-2.3 ps in the
+top's own ECO sign-off), and the same 8 hold misses at the partition
+outputs (-6.9 ps SS, -1.6 ps FF); the rounds changed no cell on those paths.

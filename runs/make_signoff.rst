@@ -559,6 +559,23 @@ setup swaps of ``67c0f27``.
      - 3
      - 01:38 to 01:47
      - 9 min 3 s
+   * - Top ECO database: scan shift, floorplan, SLVT (4.4%) checks (PASS)
+     - 1
+     - 02:14 to 02:18
+     - 3 min 47 s
+   * - Flat timing at 943.4 ps over the ECO sign-off runs (FAIL: setup
+       -2.4 ps at the top's port path above, hold as on the base)
+     - 4
+     - 02:18 to 02:29
+     - 10 min 40 s
+   * - IR estimate of the top's ECO database (PASS, 1.14% and 1.40%)
+     - 3
+     - 02:18 to 02:27
+     - about 9 min
+   * - Hand-off sets, base and ECO (``make handoff-sets``)
+     - 1
+     - 02:28 to 02:29
+     - 20 s
    * - ``make ci`` on a clean clone of ``ab8018e`` (17 of 17 passed), at
        low priority beside both top sign-off runs
      - 2 to 8 by step
