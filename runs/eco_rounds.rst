@@ -99,7 +99,10 @@ Sign-off of the rounds:
   round's own timing read at +3.2 ps; hold +5.9 ps (shift, FF); DRC, LVS,
   0 router markers, equivalence and the frozen checks pass; ``ir`` failed
   on sign-off's one-node model (4.30%, 4.75%), which had no pending row
-  under this configuration's name. Both now stand in ``signoff/pending``.
+  under this configuration's name. Both now stand in ``signoff/pending``:
+  ``signoff run signoff/sce_top_eco.toml --only slack,ir`` on the same
+  database afterwards reads both as OPEN (``SIGNOFF PARTIAL``, 2026-12-26
+  02:33 to 03:00); a whole run with the rows in place was not made.
 
 The top's miss is a port path: ``unload_tready`` takes 45% of the period
 outside the block, its nine data cells after the port buffer are SLVT

@@ -581,6 +581,10 @@ setup swaps of ``67c0f27``.
      - 2 to 8 by step
      - 00:33 to 01:12
      - 38 min 24 s
+   * - ``make ci`` on a clean clone of ``511d796`` (17 of 17 passed)
+     - 2 to 8 by step
+     - 02:32 to 02:48
+     - 15 min 50 s
 
 Verdicts of the run: ``SIGNOFF PASS sce_engine`` (base, 980.4 ps),
 ``SIGNOFF PASS sce_engine_eco`` (943.4 ps), ``SIGNOFF OPEN sce_top`` (base,

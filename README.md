@@ -65,7 +65,8 @@ Open:
   fails setup by 2.3 ps at one endpoint of 15,204, `unload_tready` to
   `u_unload.u_front_gate.u_icg/ENA` (SLVT from end to end), and on `ir`
   (sign-off's one-node model, 4.30% and 4.75%, which had no pending row
-  under this configuration's name then and has one now):
+  under this configuration's name then and has one now; a run of only
+  those two checks afterwards reads both as open):
   `SIGNOFF FAIL sce_top_eco`, 28 passed (hold +5.9 ps, DRC, LVS, 0 router
   markers, equivalence and the frozen checks pass). Round 2 (sizing,
   rerouted) has not run on this base (`signoff/pending`). Flat timing at
