@@ -28,6 +28,9 @@ again, and the rest ran step by step by the same make targets
 (`runs/make_signoff.rst`). Release 1.0 is not tagged: the top's 1.06 GHz
 database and flat timing are still open.
 
+`make ci` passed 17 of 17 on a clean clone of `511d796` with an empty
+HOME (15 min 50 s); later commits change records and the README only.
+
 Closed:
 
 - **Engine, 1.02 GHz**: `SIGNOFF PASS sce_engine`, 29 passed (sign-off at
