@@ -62,6 +62,13 @@ unset_dont_use [get_lib_cells $cts_hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $route_hold_setup_margin \
     -max_utilization $place_max_utilization -max_buffer_percent $cts_hold_buffer_percent
 set_dont_use [get_lib_cells $cts_hold_cells]
+# Partition outputs: the views read their hold 19.4 ps (SS) and 11.2 ps (FF)
+# better than flat timing did on the build_s12 run (flow/top/hold.tcl), so
+# the paths from them keep 20 ps more than the stage's margin on the views.
+# Their setup slack was above 600 ps at 980.4 ps on that run.
+set partition_output_hold_margin 20
+mend_partition_output_hold [expr {$eco_hold_margin + $partition_output_hold_margin}] \
+    $port_hold_cell $port_hold_cells_per_pin
 set setup_nets [protect_setup_nets $route_hold_setup_margin]
 repair_shift_hold $eco_hold_margin $route_hold_setup_margin
 release_setup_nets $setup_nets

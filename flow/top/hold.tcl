@@ -1,4 +1,4 @@
-# sce_top: hold at port paths that repair_timing leaves
+# sce_top: hold at port paths and partition outputs that repair_timing leaves
 
 # repair_timing -hold stopped with RSZ-0064 on the shift-mode path from rst_n
 # to its synchronizer's first stage (-65.5 ps after the tree, -92.6 ps after
@@ -10,22 +10,71 @@
 # full period from the pin, and the scan inputs are held at 0 outside shift,
 # so a few delay cells there cost no setup that counts.
 proc mend_port_hold {margin cell max_cells_per_pin} {
+    mend_hold_paths port [list -from [all_inputs]] $margin $cell $max_cells_per_pin 200
+}
+
+# Hold at the partitions' outputs, with the margin that the views miss
+# Flat timing of the make signoff run in build_s12 (runs/flat_timing.rst)
+# failed hold at 8 partition outputs into u_route.res_data*_reg, by 6.9 ps
+# at SS and 1.6 ps at FF, where the top on the partition's views read
+# +12.5 and +9.6 ps: the views are 19.4 ps (SS) and 11.2 ps (FF) optimistic
+# there. write_timing_model writes one clock-to-output table, from the late
+# analysis, and the top reads it for hold as well. Timed alone at SS without
+# derates, the engine's res_data[26] falls 428.7 ps after clk on the late
+# analysis and 406.7 ps on the early one (OpenSTA takes each pin's smaller
+# capacitance and the slews that follow for the early analysis), so the
+# early path inside the partition is 22 ps shorter than the view says.
+# Every endpoint on a path from a partition output takes delay cells at its
+# own pin until the views give it the stage's hold margin plus this one.
+proc partition_outputs {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sce_engine"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+            lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "hold: no partition output pins found"
+    }
+    return $pins
+}
+proc mend_partition_output_hold {margin cell max_cells_per_pin} {
+    set outputs [partition_outputs]
+    puts "hold: [llength $outputs] partition outputs, margin $margin ps"
+    mend_hold_paths partition [list -through $outputs] $margin $cell $max_cells_per_pin 1000
+}
+
+# Delay cells in series at each endpoint under the margin, one at a time
+# find_args selects the paths (-from or -through); label names the cells.
+# Paths from ports must start at a port; an output port is never a target
+# of the partition paths, since a delay cell there would stand outside the
+# top's port buffer.
+proc mend_hold_paths {label find_args margin cell max_cells_per_pin rounds} {
     set inserted 0
     set left {}
     set seen {}
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    for {set round 0} {$round < 200} {incr round} {
-        set paths [find_timing_paths -from [all_inputs] -path_delay min -slack_max $margin \
+    for {set round 0} {$round < $rounds} {incr round} {
+        set paths [find_timing_paths {*}$find_args -path_delay min -slack_max $margin \
                        -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
         set target ""
         foreach path $paths {
             set start [get_property $path startpoint]
-            if {[get_property $start is_port] != 1} continue
+            if {$label eq "port" && [get_property $start is_port] != 1} continue
             set pin [get_property $path endpoint]
             set name [get_full_name $pin]
             if {[dict exists $seen $name] && [dict get $seen $name] >= $max_cells_per_pin} {
                 if {$name ni $left} {
                     lappend left $name
+                }
+                continue
+            }
+            if {$label eq "partition" && [get_property $pin is_port]} {
+                if {$name ni $left} {
+                    lappend left $name
+                    puts "hold: $name left, an output port"
                 }
                 continue
             }
@@ -51,11 +100,11 @@ proc mend_port_hold {margin cell max_cells_per_pin} {
         set count [dict get $seen $name]
         regsub -all {[^A-Za-z0-9_]} $name _ base
         insert_buffer -buffer_cell $cell -load_pins $target -location [list $x $y] \
-            -buffer_name hold_port_${base}_$count -net_name hold_port_${base}_net
+            -buffer_name hold_${label}_${base}_$count -net_name hold_${label}_${base}_net
         incr inserted
         puts [format "hold: %s at %.1f ps takes %s number %d" $name $slack $cell $count]
     }
-    puts "hold: $inserted delay cells at port paths, [llength $left] endpoints left at the limit of $max_cells_per_pin or held"
+    puts "hold: $inserted delay cells at $label paths, [llength $left] endpoints left at the limit of $max_cells_per_pin or held"
     return $inserted
 }
 
