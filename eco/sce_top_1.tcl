@@ -22,7 +22,14 @@ set before [eco_snapshot]
 # (eco_hold_margin), which covers the partition pins that flat timing reads
 # worse than the views, or its base value. Port paths may change too, since
 # sign-off judges the top's ports against the specification's budgets.
-set eco_setup_target 5.0
+# The target is 5 ps over the miss that sign-off reads alone: round 1 of the
+# build_s12 run read unload_tready to u_unload.u_front_gate.u_icg/ENA at
+# +3.2 ps and sign-off at -2.3 ps. The port budgets count from the
+# register nearest the mean clock arrival (/opt/signoff/sdc.tcl); sign-off
+# chooses it at one corner, the round with both corners loaded, and the two
+# registers' late arrivals at SS stood 5.6 ps apart (594.3 against 599.9 ps),
+# both within about 1 ps of the mean midway between early and late.
+set eco_setup_target 11.0
 set eco_max_cell_pct 3.0
 set eco_slvt_limit 32.0
 set max_cells [expr {int($eco_max_cell_pct / 100.0 * [eco_placed_cells])}]

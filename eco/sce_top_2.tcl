@@ -26,7 +26,14 @@ report_corners 9_eco2_before
 # repair is not used: on a routed database read from disk it stopped with
 # RSZ-0074, since it builds its wires from global routes that the database
 # does not hold for every net.
-set eco_setup_target 5.0
+# The target is 5 ps over the miss that sign-off reads alone: round 1 of the
+# build_s12 run read unload_tready to u_unload.u_front_gate.u_icg/ENA at
+# +3.2 ps and sign-off at -2.3 ps. The port budgets count from the
+# register nearest the mean clock arrival (/opt/signoff/sdc.tcl); sign-off
+# chooses it at one corner, the round with both corners loaded, and the two
+# registers' late arrivals at SS stood 5.6 ps apart (594.3 against 599.9 ps),
+# both within about 1 ps of the mean midway between early and late.
+set eco_setup_target 11.0
 set eco_max_cell_pct 3.0
 set eco_slvt_limit 32.0
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
