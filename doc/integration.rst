@@ -224,6 +224,17 @@ The Liberty views are written without ``set_driving_cell`` in their SDC,
 because the timing model would otherwise count the driver's delay into every
 arc. Add your own drive on the block's inputs at chip level.
 
+Each view's clock-to-output arcs hold one table per edge, taken from the late
+analysis without derates; a Liberty timing model has no separate early
+table. The early path through the same cells and wires is shorter, since
+the timer takes the smaller pin capacitances and the slews that follow for
+it: 22 ps at SS on the engine's ``res_data[26]`` (406.7 ps early against
+428.7 ps late). Hold read on the views at a block's outputs is therefore
+optimistic by about that much; the top keeps 20 ps of hold margin over its
+own on every path from a partition output for this reason
+(``runs/flat_timing.rst``). Keep the same margin on paths from the block's
+outputs at chip level, or time them flat.
+
 Since the LEF is the same for both databases, your floorplan does not
 change when you swap one for the other. Only the GDS, Liberty, netlist,
 SPEF and SDC differ. Whether each database is signed off at every level is

@@ -477,8 +477,95 @@ arcs are made to match the routed paths at the early corner, or the top's
 hold repair keeps a margin of about 20 ps at the partitions' outputs. Neither
 has run.
 
+Why the views read partition outputs 19.4 ps better
+---------------------------------------------------
+
+The engine's routed database (``9_swap``, build_s12) was timed alone in
+``sta`` at SS with its own SDC, the port drivers left out as for the views,
+and the source latency at 0, on the flow's SPEF and on sign-off's
+(``parasitics/SS.spef``); both gave the same figures. With the derates
+unset, ``res_data[26]`` arrives after ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output edge
+     - Early analysis
+     - Late analysis
+     - SS view's arc at 10.2 fF
+   * - rise
+     - 412.8 ps
+     - 434.9 ps
+     - about 434 ps
+   * - fall
+     - 406.7 ps
+     - 428.7 ps
+     - about 428 ps
+
+The view's tables are the late analysis without derates. The early one is
+22 ps shorter on the same cells and wires: OpenSTA takes each pin's smaller
+capacitance and the slews that follow from it for the early analysis (the
+clock pin loads 15.1 fF early and 16.2 fF late; the leaf buffer's net
+22.3 fF and 26.2 fF), and the clock reaches ``res_data[26]_reg`` 257.9 ps
+after ``clk`` early and 272.4 ps late. A Liberty timing model has one table
+for both, so the top reads hold from a partition output on the late delay
+less the early derate: about 406 ps, where the early path with its derate
+is 386.4 ps (SS), which is the 19.4 ps that flat timing found. The earlier
+probe with the derates at 1.0 changed nothing because the tables never held
+them.
+
+The fix is in the top's ECO stage (``flow/top/hold.tcl``,
+``mend_partition_output_hold``, since ``7492662``): every endpoint on a path
+from a partition output takes delay cells at its own pin until the views
+give it 20 ps more than the stage's hold margin (12 ps), sized from the
+measured 19.4 ps. Tried on the build_s12 top's ECO database, 144 endpoints
+took one ``HB4xp67`` each (the rest were already above 32 ps); their setup
+slack was above 600 ps at 980.4 ps.
+
 At 943.4 ps, ``make flat-timing-eco`` on the two ECO sign-off runs (10 min
 40 s) fails as well: setup -2.4 ps at one endpoint, the top's
 ``unload_tready`` to ``u_unload.u_front_gate.u_icg/ENA`` (-2.3 ps in the
 top's own ECO sign-off), and the same 8 hold misses at the partition
 outputs (-6.9 ps SS, -1.6 ps FF); the rounds changed no cell on those paths.
+
+The top's ECO stage again with the partition-output margin (build_s12, 2026-12-26)
+-----------------------------------------------------------------------------------
+
+The top's ECO stage ran again at ``7492662`` on the same build folder
+(``make build/sce_top/8_eco.odb``, 14 threads, 03:31 to 04:22 UTC): 42
+setup swaps, 10 slew buffers, 181 hold buffers from the resizer, then 142
+delay cells at partition-output endpoints (``mend_partition_output_hold``,
+margin 32 ps on the views), 334 cells added in all (0.77%), full reroute
+(1,838, 322, 294, 3, 0 markers). Every earlier stage was held as built
+(``make -o`` on the engine's route stamp and the top's tree and
+global-route stamps, whose inputs changed only by the shared mending loop
+of ``flow/top/hold.tcl``). The top's sign-off on it read ``SIGNOFF OPEN
+sce_top`` (only the IR ``tool:`` row), and ``make flat-timing`` on the
+engine's and this top's sign-off runs (11 min 56 s) passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+     - Partition outputs (engine to top), hold
+   * - func SS
+     - +15.5 ps
+     - +11.1 ps
+     - +37.8 ps (``g_engine[2]...res_data[30]``)
+   * - func FF
+     -
+     - +4.5 ps (inside each engine, ``fill_data_q[8]_reg`` to the weight
+       memory's ``wd_in[8]``, an estimate through the SRAM view; +4.5 ps
+       in the engine's own sign-off)
+     - +17.6 ps
+   * - shift SS
+     - +678.2 ps
+     - +11.1 ps
+     - +37.8 ps
+   * - shift FF
+     -
+     - +4.5 ps
+     - +17.6 ps
+
