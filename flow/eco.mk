@@ -4,13 +4,17 @@
 # extracted wires, at the sign-off period of the ECO. The engine goes first,
 # and the top reads the engine's ECO views. The base databases may come from
 # another build folder. The last round of each level is the one that the
-# GDS, the views and sign-off take: round 1 (threshold swaps, no wire
-# changes) unless TOP_ECO_ROUND=2 adds the top's rerouted round.
+# GDS, the views and sign-off take: the engine's round 1 (threshold swaps,
+# no wire changes), and the top's round 2 (stronger cells, legalized and
+# routed again) after its round 1. On the build_s12 run the top's round 1
+# left unload_tready to u_unload.u_front_gate.u_icg/ENA, SLVT from end to
+# end, at +3.2 ps against its 11 ps target, and round 2 took it to +10.0 ps
+# (runs/eco_rounds.rst). TOP_ECO_ROUND=1 stops after round 1.
 ECO_PERIOD := 943.4
 ENGINE_ECO_BASE ?= $(ENGINE)/9_swap.odb
 TOP_ECO_BASE ?= $(TOP)/8_eco.odb
 ENGINE_ECO_ROUND ?= 1
-TOP_ECO_ROUND ?= 1
+TOP_ECO_ROUND ?= 2
 ENGINE_ECO := $(ENGINE)/9_eco$(ENGINE_ECO_ROUND)
 TOP_ECO := $(TOP)/9_eco$(TOP_ECO_ROUND)
 ENGINE_ECO_VIEWS ?= $(ENGINE)/views_eco

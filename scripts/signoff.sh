@@ -91,7 +91,7 @@ top_checks_job=$!
   step top_eco make top-timing-eco top-eco-views TOP_THREADS=4 HANDOFF_THREADS=4
   step top_eco_signoff make top-eco-signoff NUM_THREADS=6
   step scan_shift_eco_top make scan-shift-eco-top
-  level_checks sce_top 9_eco1.odb eco
+  level_checks sce_top 9_eco2.odb eco
 ) &
 top_eco_job=$!
 step top_signoff signoff run signoff/sce_top.toml -j 8 --out "$build/signoff/sce_top"

@@ -8,7 +8,7 @@ design = "design.json"
 build = "build"
 base = "build/sce_top/8_eco.odb"
 synth = "build/sce_top/1_synth.v"
-round = "1"
+round = "2"
 engine_round = "1"
 
 [files]
