@@ -110,11 +110,58 @@ already, and the clock gate's own setup time is 72.6 ps. Round 1 cannot
 reach it; round 2 (``eco/sce_top_2.tcl``: stronger cells, legalized and
 rerouted) was not run on this base.
 
+Rounds on the top's ECO stage run again (build_s12, 2026-12-26)
+----------------------------------------------------------------
+
+The top's ECO stage ran again at ``7492662`` with the hold margin at
+partition outputs (``runs/flat_timing.rst``), so the top's rounds ran again
+on its new ``8_eco``, on the engine round's views as before (the engine's
+round and its sign-off stand). Round 1's setup target is 11 ps since
+``0c65b0f``: sign-off chooses the port budgets' reference register at SS
+alone, and the round, with SS and FF loaded, chose one whose late arrival
+at SS was 5.6 ps earlier, so the round had read the port path above 5.5 ps
+better than sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells touched
+     - Setup WNS and TNS at SS, 943.4 ps (the round's own timing)
+     - Hold FF and SS
+     - Stage time
+   * - Top round 1 (4 threads, 04:31)
+     - 26 of 43,653 swapped (0.06%): ``_26509_`` (OAI21x1), ``_26696_``,
+       ``_26856_``, ``_29304_``, ``_31548_``, ``_31553_``, ``_32460_``,
+       ``_32810_``, ``_47738_`` (AO21x1), ``_30946_`` (AO21x1, from L),
+       ``_32821_`` (AO21x2, from L), ``_26986_``, ``_30390_`` (AO32x1),
+       ``_29111_`` (AO22x1), ``_29163_``, ``_29383_``, ``_29452_``
+       (OA21x2), ``_29229_`` (OA211x2, from L), ``_37737_`` (OA211x2),
+       ``_38112_`` (OR3x1), ``hold19716``, ``hold20503`` (HB4xp67),
+       ``place12762`` (BUFx3, from L), ``place14798`` (BUFx5, from L),
+       ``place9217`` (BUFx6f, from L), all to SLVT; ``_29092_`` (NAND2x1,
+       R to L)
+     - +1.0 / 0.0 ps to +3.2 / 0.0 ps; ``u_unload.u_front_gate.u_icg/ENA``
+       stays at +3.2 ps, under the 11 ps target
+     - 9.7 / 23.7 ps, unchanged
+     - 7 min 31 s
+   * - Top round 2 (6 threads, 04:41)
+     - 2 resized (0.005%; 4 counted, since legalization moved both):
+       ``_48620_`` OR3x2 to OR3x4, ``_34629_`` INVx4 to INVx5 (both SLVT)
+     - +3.2 ps to +11.4 ps on the round's own wires (+10.0 ps before
+       routing)
+     - 10.1 / 23.8 ps
+     - 1 h 27 min, nearly all in the detailed router's first pass over
+       the whole top (145, 127, 127, 3, 0 markers)
+
+Round 2 changed 2 cells and 10 nets, and its detailed route still swept
+the whole top: an ECO stage costs a full detailed route here
+(``runs/eco_route.rst``), which is 1 h 27 min on 6 threads and keeps the
+1.06 GHz branch of ``make signoff`` over the six hours.
+
 Not run or not checked
 ----------------------
 
-- Round 2 of the top (sizing, legalization and rerouting) has not run on
-  any base; on the make signoff run's top, round 1 met 943.4 ps.
 - ``repair_timing -setup`` stopped with RSZ-0074 on a database read from
   disk with its SPEF, so the rounds use their own search along the paths.
 - The base stages' reports read the SDC before the clocks are propagated
