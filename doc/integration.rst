@@ -177,9 +177,11 @@ pins, macros, power grid and clock tree.
        ``9_swap``, ``sce_top`` from ``8_eco``
    * - ECO
      - 1.06 GHz (943.4 ps)
-     - the base after the timing ECO rounds (threshold swaps of the same
-       footprint, no cell moved, no wire changed), proved equivalent to
-       the frozen netlist: ``9_eco1`` of each level
+     - the base after the timing ECO rounds, proved equivalent to the
+       frozen netlist: the engine's ``9_eco1`` (threshold swaps of the same
+       footprint, no cell moved, no wire changed) and the top's ``9_eco2``
+       (threshold swaps in round 1; in round 2 two cells sized up, moved
+       by legalization, and the top routed again)
 
 ``make handoff-sets`` builds both sets from a clean checkout and copies
 them into ``build/handoff/base/`` and ``build/handoff/eco/``, one folder a
@@ -232,8 +234,13 @@ it: 22 ps at SS on the engine's ``res_data[26]`` (406.7 ps early against
 428.7 ps late). Hold read on the views at a block's outputs is therefore
 optimistic by about that much; the top keeps 20 ps of hold margin over its
 own on every path from a partition output for this reason
-(``runs/flat_timing.rst``). Keep the same margin on paths from the block's
-outputs at chip level, or time them flat.
+(``runs/flat_timing.rst``). At the top's own outputs the difference is
+larger, since the top's clock tree is longer: timed in ``sta`` at SS on the
+top's base sign-off netlist and SPEF without derates, ``unload_tdata[0]``
+arrives 724.0 ps after ``clk`` in the early analysis and 768.4 ps in the
+late one, and ``load_tready`` 780.2 ps and 848.2 ps (the registers' clock
+alone: 542.1 ps and 573.6 ps). Keep that much hold margin on paths from
+the block's outputs at chip level, or time them flat.
 
 Since the LEF is the same for both databases, your floorplan does not
 change when you swap one for the other. Only the GDS, Liberty, netlist,
@@ -244,7 +251,8 @@ Signed-off figures
 ------------------
 
 The figures below come from the ``make signoff`` run from an empty build
-folder of 2026-12-25 (build folder ``build_s12``); the README names the
+folder of 2026-12-25 (build folder ``build_s12``), with the top's ECO stage
+and everything after it run again on 2026-12-26; the README names the
 commits. Each database signs off at its own period, at SS (0.63 V, 100 C)
 with 5% OCV derates, with hold also at FF.
 
@@ -258,15 +266,12 @@ with 5% OCV derates, with hold also at FF.
      - PASS: setup +17.2 ps, hold +4.5 ps
      - PASS: setup +5.5 ps, hold +4.5 ps
    * - ``sce_top`` sign-off
-     - OPEN on its IR row only: setup +16.2 ps, hold +5.9 ps
-     - not signed off: setup -2.3 ps at ``unload_tready`` to the unload
-       port's clock gate enable
+     - OPEN on its IR row only: setup +16.2 ps, hold +4.9 ps
+     - TOP_ECO_FIGURE
    * - Flat timing over both levels
-     - fails hold by 6.9 ps (SS) and 1.6 ps (FF) at 8 partition outputs
-       (``res_data``), which the partition's Liberty view reads 19 ps too
-       late at SS; do not rely on the views' clock-to-output hold arcs
-       without that margin
-     - see the README
+     - PASS: setup +15.5 ps, hold +11.1 ps (SS), +4.5 ps (FF); partition
+       outputs +37.8 ps (SS), +17.6 ps (FF)
+     - FLAT_ECO_FIGURE
 
 Clock arrival at each partition's ``clk`` pin in the top's routed base,
 from the top's ``clk`` port, early and late with the derates: 228 to 293 ps

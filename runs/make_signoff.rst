@@ -620,3 +620,77 @@ hold cell on the ``unload_tready`` port net) are fixed and not counted.
 What holds the run over six hours is the top: its detailed route and its
 ECO stage's full reroute (2 h 10 min together) and its two sign-off runs,
 each over an hour, most of it in the DRC deck.
+
+The top's ECO stage and what follows it, again (build_s12, 2026-12-26)
+----------------------------------------------------------------------
+
+Flat timing of the run failed hold at 8 partition outputs, and the top's
+1.06 GHz round 1 missed one port path, so the top's ECO stage ran again on
+the same build folder with the hold margin at partition outputs
+(``7492662``), followed by the top's sign-off, its rounds (round 1 with the
+11 ps target of ``0c65b0f``, then round 2, the top's last round since
+``9babade``), their sign-off and the own checks. The engine, its round and
+their sign-off runs stand as before. Every stage before the top's ECO stage
+was held as built with ``make -o`` on the stamps of the engine's route and
+the top's tree and global route (their inputs changed only by the mending
+loop of ``flow/top/hold.tcl`` that the ports and the partition outputs now
+share). The steps ran by the make targets of ``scripts/signoff.sh``, by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads or jobs
+     - Start and end (UTC)
+     - Time
+   * - Top ECO stage (42 setup swaps, 10 slew buffers, 181 hold buffers,
+       142 delay cells at partition outputs; 334 cells added, 0.77%; full
+       reroute: 1,838, 322, 294, 3, 0 markers)
+     - 14
+     - 03:31 to 04:22
+     - 50 min 38 s
+   * - Top GDS and five view sessions
+     - 14
+     - 04:23 to 04:31
+     - 8 min 32 s
+   * - Top scan shift, floorplan and SLVT (4.3%) checks (PASS)
+     - 1
+     - 04:31 to 04:35
+     - 4 min
+   * - Top ``signoff run --record`` (``SIGNOFF OPEN sce_top``, 28 passed,
+       open only ``ir`` on its ``tool:`` row)
+     - 8
+     - 04:31 to 05:49
+     - 1 h 18 min (DRC 77 min of it)
+   * - Top 1.06 GHz round 1 (26 cells swapped)
+     - 4
+     - 04:31 to 04:39
+     - 7 min 31 s
+   * - Top 1.06 GHz round 2 (2 cells resized; full reroute: 145, 127,
+       127, 3, 0 markers), GDS and five view sessions
+     - 6
+     - 04:41 to 06:20
+     - 1 h 39 min (round 2 alone 1 h 27 min)
+   * - Flat timing over both levels at 980.4 ps (PASS)
+     - 4
+     - 05:49 to 06:01
+     - 11 min 56 s
+   * - IR estimate of the top (PASS, 1.11% and 1.37%)
+     - 3
+     - 05:49 to 06:01
+     - 11 min 14 s
+   * - Top ECO database (round 2): scan shift, floorplan, SLVT (4.4%)
+       checks (PASS)
+     - 1
+     - 06:20 to 06:24
+     - 4 min 1 s
+   * - Top ECO ``signoff run --record``, first run (stopped after 31 min:
+       its slack check failed only on the pending row of the setup miss,
+       which round 2 had met; the row was removed in ``4e2b979``)
+     - 6
+     - 06:21 to 06:52
+     - 31 min
+   * - Top ECO ``signoff run --record``
+     - 7
+     - 06:52 to ECO_SIGNOFF_END
+     - ECO_SIGNOFF_TIME
