@@ -267,11 +267,12 @@ with 5% OCV derates, with hold also at FF.
      - PASS: setup +5.5 ps, hold +4.5 ps
    * - ``sce_top`` sign-off
      - OPEN on its IR row only: setup +16.2 ps, hold +4.9 ps
-     - TOP_ECO_FIGURE
+     - OPEN on its IR row only: setup +12.1 ps, hold +5.8 ps
    * - Flat timing over both levels
      - PASS: setup +15.5 ps, hold +11.1 ps (SS), +4.5 ps (FF); partition
        outputs +37.8 ps (SS), +17.6 ps (FF)
-     - FLAT_ECO_FIGURE
+     - PASS: setup +5.1 ps, hold +11.1 ps (SS), +4.5 ps (FF); partition
+       outputs +37.0 ps (SS), +16.7 ps (FF)
 
 Clock arrival at each partition's ``clk`` pin in the top's routed base,
 from the top's ``clk`` port, early and late with the derates: 228 to 293 ps
@@ -285,7 +286,7 @@ latency, and the top's none either: your tree supplies it.
 
 Static IR drop, each level's share: each partition 0.38% (base) and 0.40%
 (ECO) of 0.7 V from its pins to its cells; the top 1.11% (VDD) and 1.37%
-(VSS) from the bump feed points to the partitions' pins and its own cells,
+(VSS) on the base, 1.14% and 1.40% on the ECO database, from the bump feed points to the partitions' pins and its own cells,
 by the project's estimate with each partition's current spread over its
 740 supply pins. The sign-off tool puts each partition's whole current on
 one node and reads 4.2 to 4.8%; that figure is not the block's drop

@@ -154,6 +154,23 @@ better than sign-off.
      - 1 h 27 min, nearly all in the detailed router's first pass over
        the whole top (145, 127, 127, 3, 0 markers)
 
+Sign-off of the top's round 2 (``make top-eco-signoff TOP_ECO_ROUND=2
+SIGNOFF_FLAGS=--record``, 7 jobs, 06:52 to 08:11): ``SIGNOFF OPEN
+sce_top_eco (not signed off): 29 passed; open: ir``. Setup +12.1 ps at
+943.4 ps (``unload_tready`` to ``u_unload.u_front_gate.u_icg/ENA`` is no
+longer the worst endpoint), hold +5.8 ps (shift, FF), +10.5 ps (func, FF),
++24.7 ps (SS); 28 cells resized and 2 moved (0.069% of 43,653), nothing
+added or removed; equivalence with the frozen netlist, the frozen pins,
+outline and clock tree, DRC, LVS and 0 router markers pass; power
+225.18 mW and IR 4.30% and 4.75% on sign-off's one-node model (its
+``tool:`` row; the own estimate reads 1.14% and 1.40%). A first run of the
+same (6 jobs, from 06:21) failed its slack check only on the pending row
+of round 1's setup miss, which round 2 had met, and was stopped after
+31 minutes; the row was removed (``4e2b979``). Flat timing over both
+levels at 943.4 ps passes (setup +5.1 ps on the same port path, which
+flat timing measures against the mean arrival of both levels' registers;
+hold +11.1 ps SS, +4.5 ps FF).
+
 Round 2 changed 2 cells and 10 nets, and its detailed route still swept
 the whole top: an ECO stage costs a full detailed route here
 (``runs/eco_route.rst``), which is 1 h 27 min on 6 threads and keeps the

@@ -569,3 +569,11 @@ engine's and this top's sign-off runs (11 min 56 s) passes:
      - +4.5 ps
      - +17.6 ps
 
+
+At 943.4 ps, ``make flat-timing-eco`` on the engine's ECO sign-off run and
+the top's round 2 sign-off run (10 min 9 s) passes: setup +5.1 ps
+(``unload_tready`` to ``u_unload.u_front_gate.u_icg/ENA``; the top's own
+sign-off reads +12.1 ps, since flat timing's port budgets count from the
+mean clock arrival of both levels' registers), hold +11.1 ps (SS) and
++4.5 ps (FF) in both modes, partition outputs +37.0 ps (SS) and +16.7 ps
+(FF).

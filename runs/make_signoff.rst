@@ -692,5 +692,59 @@ share). The steps ran by the make targets of ``scripts/signoff.sh``, by hand.
      - 31 min
    * - Top ECO ``signoff run --record``
      - 7
-     - 06:52 to ECO_SIGNOFF_END
-     - ECO_SIGNOFF_TIME
+     - 06:52 to 08:11
+     - 1 h 19 min (``SIGNOFF OPEN sce_top_eco``, 29 passed, open only
+       ``ir`` on its ``tool:`` row)
+   * - IR estimate of the top's ECO database (PASS, 1.14% and 1.40%)
+     - 3
+     - 08:11 to 08:20
+     - 9 min 5 s
+   * - Flat timing over both levels at 943.4 ps (PASS)
+     - 4
+     - 08:11 to 08:21
+     - 10 min 9 s
+   * - Hand-off sets, base and ECO (``make handoff-sets``)
+     - 1
+     - 08:21
+     - 14 s
+   * - ``make ci`` on a clean clone of ``be78510`` (17 of 17 passed), at
+       low priority beside the top's ECO sign-off and an engine route
+     - 2 to 8 by step
+     - 07:41 to 08:10
+     - 28 min 24 s
+
+Verdicts after these steps: ``SIGNOFF PASS sce_engine`` and ``SIGNOFF PASS
+sce_engine_eco`` (as before), ``SIGNOFF OPEN sce_top`` and ``SIGNOFF OPEN
+sce_top_eco``, each open only on its IR ``tool:`` row; flat timing passes
+at 980.4 ps and at 943.4 ps; scan shift, floorplan, SLVT and IR-estimate
+checks pass on the base and ECO databases of both levels.
+
+Six hours, with these steps' times
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To the base's verdicts the critical path is as above, with the top's ECO
+stage at 51 min: about 6 h 45 min. The top's 1.06 GHz branch now takes
+round 1 (8 min), round 2 (1 h 27 min on 6 threads), GDS and views
+(12 min) and its sign-off (1 h 19 min on 7 jobs) after the top's ECO
+stage: 3 h 6 min, against the base's sign-off of 1 h 18 min beside it, so
+``make signoff`` would end after about 8 h 30 min. Every detailed route
+of the top sweeps the whole top, whether it routes the whole netlist (1 h
+25 min), 334 new cells (the ECO stage, about 37 min of detailed route on
+14 threads) or 2 resized cells (round 2, about 1 h 20 min on 6 threads);
+each top sign-off run spends about an hour in the DRC deck.
+
+The engine's detailed route with the 16-pass limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine on record was routed before ``71f94cd``, whose limit of 16
+detailed-route passes the make signoff run did not use (56 passes, 2 h
+35 min). The same stage with the limit ran on a copy of the run's engine
+(``make build/sce_engine/6_route.odb`` in a separate worktree at
+``be78510``, every earlier stage up to date by its hashes, 8 threads,
+2026-12-26 06:06 to 08:04, beside the top's rounds, its ECO sign-off and
+``make ci``): markers 11,953 after the first pass, 2,274, 1,760, 257, 92,
+50, 33, and 2 from the 10th pass to the 16th; detailed route 1 h 53 min
+23 s (10 h 14 min of CPU), the stage 1 h 57 min 54 s. The 2 markers are
+left for the engine's ECO stage, which routes their nets again with every
+other wire held (7 min 20 s on the run's engine). Not under one hour; the
+first four passes alone took about an hour.

@@ -669,3 +669,23 @@ Verdict: ``SIGNOFF OPEN sce_top (not signed off): 28 passed; open: ir``.
 43,278 placed cells at the top, 131,463 in all levels by the run's count.
 Paths through the SRAMs and the partitions' Liberty views, and the power,
 are estimates.
+
+The make signoff run's top, its ECO stage run again (build_s12, 2026-12-26)
+---------------------------------------------------------------------------
+
+``signoff run signoff/sce_top.toml -j 8 --record`` on the top whose ECO
+stage ran again at ``7492662`` (04:31 to 05:49 UTC, DRC most of it):
+``SIGNOFF OPEN sce_top (not signed off): 28 passed; open: ir``. Setup
++16.2 ps at 980.4 ps (SS), hold +4.9 ps (shift, FF), +9.7 ps (func, FF),
++17.5 ps (SS); clock slew 51.9 ps at TT, skew 88.4 ps, latency 547.9 ps,
+port skew 43.5 ps; DRC, LVS, 0 router markers, gate simulation 20 of 20;
+power 220.76 mW (estimate); ``ir`` 4.22% (VDD) and 4.66% (VSS) on its
+``tool:`` row. 43,653 placed cells at the top, 132,478 in all levels.
+
+``make top-eco-signoff TOP_ECO_ROUND=2 SIGNOFF_FLAGS=--record`` on the
+top's round 2 (7 jobs, 06:52 to 08:11): ``SIGNOFF OPEN sce_top_eco (not
+signed off): 29 passed; open: ir``. Setup +12.1 ps at 943.4 ps, hold
++5.8 ps (shift, FF), 0.069% of the cells touched (28 resized, 2 moved),
+equivalence and frozen checks, DRC, LVS and 0 markers pass; power
+225.18 mW (estimate), ``ir`` 4.30% and 4.75% on its ``tool:`` row
+(``runs/eco_rounds.rst``).
