@@ -169,7 +169,10 @@ of round 1's setup miss, which round 2 had met, and was stopped after
 31 minutes; the row was removed (``4e2b979``). Flat timing over both
 levels at 943.4 ps passes (setup +5.1 ps on the same port path, which
 flat timing measures against the mean arrival of both levels' registers;
-hold +11.1 ps SS, +4.5 ps FF).
+hold +11.1 ps SS, +4.5 ps FF). The worst setup paths of that sign-off run
+start at ``g_bank[4].u_port.input_role_reg`` (4 of the 5 worst, +12.1 to
++12.6 ps; the fifth at ``u_scatter.job_bank[1]_reg``), the merged set-role
+flag; the RTL keeps it merged.
 
 Round 2 changed 2 cells and 10 nets, and its detailed route still swept
 the whole top: an ECO stage costs a full detailed route here
