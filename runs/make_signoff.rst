@@ -712,6 +712,10 @@ share). The steps ran by the make targets of ``scripts/signoff.sh``, by hand.
      - 2 to 8 by step
      - 07:41 to 08:10
      - 28 min 24 s
+   * - ``make ci`` on a clean clone of ``c5fc84c`` (17 of 17 passed)
+     - 2 to 8 by step
+     - 08:23 to 08:39
+     - 15 min 56 s
 
 Verdicts after these steps: ``SIGNOFF PASS sce_engine`` and ``SIGNOFF PASS
 sce_engine_eco`` (as before), ``SIGNOFF OPEN sce_top`` and ``SIGNOFF OPEN

@@ -33,9 +33,9 @@ both periods, the top's sign-off runs at both periods are open only on
 its IR `tool:` row, and flat timing passes at both, but `make signoff` has
 not run from an empty build folder within six hours.
 
-`make ci` passed 17 of 17 on a clean clone of `be78510` with an empty
-HOME (28 min 24 s at low priority beside other runs); later commits change
-records, notes and the README only.
+`make ci` passed 17 of 17 on a clean clone of `c5fc84c` with an empty
+HOME (15 min 56 s), and on `be78510` before; later commits change records and
+the README only.
 
 Closed:
 
