@@ -49,6 +49,9 @@ module sce_apb_regs
   logic is_layer;
   logic error;
   logic write;
+  logic request_kept;
+  logic clear_due;
+  logic descriptor_clear;
   logic done_event;
   logic [31:0] read_data;
 
@@ -64,8 +67,11 @@ module sce_apb_regs
   assign busy = start_req | busy_sync;
 
   // Decode the setup phase
-  // An access phase that found the port closed is answered once it opens.
-  assign access = apb_psel && !held && (!apb_penable || !apb_pready);
+  // The port closes on the synchronizer's output, a cycle before the reset
+  // reaches the registers, so an access set up at the closing edge does
+  // nothing. An access phase that found the port closed is answered once it
+  // opens.
+  assign access = apb_psel && !rst_early && !held && (!apb_penable || !apb_pready);
   assign word = apb_paddr[11:2];
   assign layer = word[3:1];
   assign is_capability = word == 10'h000;
@@ -98,13 +104,13 @@ module sce_apb_regs
     if (is_irq_status) begin
       read_data[0] = irq_done;
     end
-    if (is_layer_count) begin
+    if (is_layer_count && !clear_due) begin
       read_data[2:0] = layer_last;
     end
-    if (is_layer && !word[0]) begin
+    if (is_layer && !word[0] && !clear_due) begin
       read_data = layer_mask[layer];
     end
-    if (is_layer && word[0]) begin
+    if (is_layer && word[0] && !clear_due) begin
       read_data[0] = layer_relu[layer];
     end
   end
@@ -128,9 +134,20 @@ module sce_apb_regs
     end
   end
 
+  // Defer the descriptors' reset while a request is pending
+  // An APB reset does not drop a pending request, since the clk domain may
+  // already be taking it. The descriptors stay as written until the request
+  // ends and read as their reset value meanwhile.
+  assign request_kept = start_req && !clk_held_sync && !ack_sync;
+  assign descriptor_clear = (rst || clear_due) && !request_kept;
+
+  always_ff @(posedge apb_pclk) begin
+    clear_due <= (rst || clear_due) && request_kept;
+  end
+
   // Hold the layer descriptors
   always_ff @(posedge apb_pclk) begin
-    if (rst) begin
+    if (descriptor_clear) begin
       layer_mask <= '0;
       layer_relu <= '0;
       layer_last <= '0;
@@ -151,7 +168,7 @@ module sce_apb_regs
   // A clk domain reset drops the request, since its edge detector will not
   // take a request that is still high when it leaves reset.
   always_ff @(posedge apb_pclk) begin
-    if (rst || clk_held_sync || ack_sync) begin
+    if (clk_held_sync || ack_sync) begin
       start_req <= 1'b0;
     end else if (write && is_ctrl && apb_pwdata[0]) begin
       start_req <= 1'b1;

@@ -65,7 +65,7 @@ lib = { slow = "$build/sce_engine/views_eco/sce_engine_ss.lib", fast = "$build/s
 report = "$build/signoff/sce_engine_eco/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
