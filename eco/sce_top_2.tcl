@@ -44,11 +44,30 @@ set before [eco_snapshot]
 set max_cells [expr {int($eco_max_cell_pct / 100.0 * [eco_placed_cells])}]
 improve_failing_paths $eco_setup_target $eco_hold_margin $max_cells stronger_cells 0
 
-# Legalize, count and route what changed
+# Legalize and count what changed
 eco_legalize_and_rip $before $eco_max_cell_pct
 rip_abutting_nets $before
 report_eco_cells 9_eco2 $before $eco_max_cell_pct
-eco_route 9_eco2
+
+# Route the change with every other wire held, or the whole top
+# The full route sweeps the whole top however small the change: 1 h 27 min
+# on 6 threads for 2 resized cells on build_s12. Held routing served changes
+# spread thinly over a block and failed on dense clusters of new cells
+# (runs/eco_route.rst), so it takes up to 20 changed cells, and the whole
+# top is routed again if it leaves a marker.
+set held_route_cells 20
+if {[llength $::eco_changed] == 0} {
+    global_route -end_incremental
+    puts "eco: no cell changed; round 1's wires stand"
+} else {
+    set ::eco_route_held [expr {[llength $::eco_changed] <= $held_route_cells}]
+    eco_route 9_eco2
+    if {$::eco_route_held && [detailed_route_num_drvs] > 0} {
+        puts "eco: [detailed_route_num_drvs] markers after the held route, so the whole top is routed again"
+        global_route -congestion_report_file $level_dir/reports/9_eco2_congestion.rpt
+        route_in_detail 9_eco2
+    }
+}
 fill_rows $final_fill_cells
 check_slvt_share $eco_slvt_limit
 
