@@ -62,15 +62,15 @@ Clocks and resets
 
    * - Clock
      - Function mode
-     - Shift mode
+     - Shift and capture
    * - ``clk``
-     - 1.02 GHz (base), 1.06 GHz (ECO database)
-     - 100 MHz
+     - 980.4 ps on the base database, 943.4 to 980.4 ps on the ECO database
+     - 10 ns
    * - ``apb_pclk``
-     - 100 MHz
-     - 100 MHz
+     - 10 ns or longer
+     - 10 ns
 
-The two clocks are asynchronous to each other in both modes. Both must run
+The two clocks are asynchronous to each other in every mode. Both must run
 while either reset is asserted, because the resets are sampled by their own
 clocks.
 
@@ -89,9 +89,11 @@ clocks.
      - 4 ``apb_pclk`` cycles (40 ns)
 
 You can assert either reset at any time, without regard to its clock. The
-block's outputs still change only on edges of their own clock. The stream ports
-reopen at most 24 ``clk`` cycles after ``rst_n`` rises, and ``apb_pready``
-at most 4 ``apb_pclk`` cycles after ``apb_presetn`` rises.
+block's outputs still change only on rising edges of their own clock. The
+stream ports reopen at most 24 ``clk`` cycles after ``rst_n`` rises, and
+``apb_pready`` at most 4 ``apb_pclk`` cycles after ``apb_presetn`` rises.
+*Gooseberry-SCE interface* (Resets) gives when a ``START`` is carried out
+around each reset.
 
 Port budgets
 ------------

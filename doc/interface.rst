@@ -15,20 +15,22 @@ Clocks and resets
 
    * - Clock
      - Function mode
-     - Shift mode
+     - Shift and capture
      - Reset
    * - ``clk``
-     - 980 ps (943 ps after the timing ECO)
+     - 980.4 ps on the base database, 943.4 to 980.4 ps on the ECO database
      - 10 ns
      - ``rst_n``, active low
    * - ``apb_pclk``
-     - 10 ns
+     - 10 ns or longer
      - 10 ns
      - ``apb_presetn``, active low
 
-The two clocks are asynchronous to each other. Both must run while either
-reset is asserted. A reset is sampled by its own clock, so every output of a
-domain changes only on an edge of that domain's clock, in reset too.
+The two clocks are asynchronous to each other. The timing figures below are
+given in cycles of one or both clocks and hold over these ranges. Both clocks
+must run while either reset is asserted. A reset is sampled by its own clock,
+so every output of a domain changes only on a rising edge of that domain's
+clock, in reset too.
 
 Minimum reset lengths:
 
@@ -292,10 +294,16 @@ fails.
 the job in the ``clk`` domain.
 
 The interface answers an access with no wait state: ``apb_pready`` rises in
-the access phase's first cycle. While the APB domain is in reset, and for at
-most 4 ``apb_pclk`` cycles after ``apb_presetn`` rises, ``apb_pready`` is low,
-so an access that starts then is held in wait states and completes normally
-once the domain is out of reset.
+the access phase's first cycle. A write takes effect at the ``apb_pclk`` edge
+at which ``apb_pready`` rises for it.
+
+An APB reset closes the port at an ``apb_pclk`` edge at most 3 cycles after
+``apb_presetn`` falls, and the port stays closed until at most 4 ``apb_pclk``
+cycles after ``apb_presetn`` rises. While it is closed, ``apb_pready`` is low.
+An access whose setup phase is sampled at the closing edge or later has no
+effect then. It is held in wait states and completes once, after the reset,
+acting on the registers as the reset left them. An access whose setup phase
+was sampled before the closing edge completes normally.
 
 ``apb_prdata`` and ``apb_pslverr`` change only at the ``apb_pclk`` edge at
 which ``apb_pready`` rises, and hold that response until the next one. An APB
@@ -304,8 +312,9 @@ rises.
 
 ``BUSY`` is 1 from the access after a successful ``START`` write until the last
 unload beat has been taken and the ``clk`` domain's idle state has reached the
-APB domain. ``IRQ_STATUS.DONE`` is set when the job's completion reaches the
-APB domain, within 4 ``apb_pclk`` cycles of ``BUSY`` falling.
+APB domain, at most 4 ``apb_pclk`` cycles after that beat.
+``IRQ_STATUS.DONE`` is set when the job's completion reaches the APB domain,
+within 4 ``apb_pclk`` cycles of ``BUSY`` falling.
 
 ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` one ``apb_pclk`` cycle later. A
 done event in the same cycle as a write that clears ``IRQ_STATUS.DONE`` leaves
@@ -313,8 +322,9 @@ the bit set.
 
 ``LOAD_ERR`` is set when a beat that the load port accepts has a
 ``load_tdest`` or ``load_tlast`` that differs from what the job expects at
-that beat, and is cleared by the next ``START``. The beat is taken as the job
-expects it in either case.
+that beat. It reads 1 at most 1 ``clk`` cycle plus 4 ``apb_pclk`` cycles after
+such a beat is taken, and 0 from the next ``START`` write on. The beat is taken
+as the job expects it in either case.
 
 Running a job
 -------------
@@ -333,8 +343,9 @@ Running a job
 next. It is low while no job runs, while the clock domain is in reset, for
 weights until the previous layer has written all its results (or, for the
 first layer, until the map is complete), and after the last layer's weights.
-A source may present beats early and wait. ``unload_tvalid`` rises once the
-last layer is complete and follows the AXI4-Stream rules, so
+``load_tready`` rises for the map at most 5 ``clk`` cycles after the ``START``
+write. A source may present beats early and wait. ``unload_tvalid`` rises once
+the last layer is complete and follows the AXI4-Stream rules, so
 ``unload_tdata`` and ``unload_tlast`` hold while ``unload_tready`` is low.
 
 Layer time is measured from the cycle in which the first weight beat of a
@@ -383,27 +394,46 @@ whose last unload beat has been taken is complete. Its done event sets
 ``IRQ_STATUS.DONE`` if that beat was taken at least one ``apb_pclk`` cycle
 before ``rst_n`` falls. For a beat taken later, ``DONE`` may or may not be
 set, because the reset can clear the completion before the APB domain has
-seen it. The register file keeps its contents, and ``BUSY`` reads 0 once the
-reset has been seen in the APB domain, at most 4 ``apb_pclk`` cycles after
-``rst_n`` falls. The ports stay closed until at most 24 ``clk`` cycles after
-``rst_n`` rises, after which a new ``START`` runs a normal job. Map bank
-contents are not cleared by a reset, but every layer clears its output bank
-set before it writes, so no old data reaches a result.
+seen it. The register file keeps its contents. ``BUSY`` and ``LOAD_ERR`` read
+0 once the reset has been seen in the APB domain, at most 7 ``clk`` cycles
+plus 5 ``apb_pclk`` cycles after ``rst_n`` falls. The ports stay closed until
+at most 24 ``clk`` cycles after ``rst_n`` rises. A ``START`` written at least
+6 ``clk`` cycles plus 4 ``apb_pclk`` cycles after ``rst_n`` rises runs a
+normal job. Map bank contents are not cleared by a reset, but every layer
+clears its output bank set before it writes, so no old data reaches a result.
 
 A ``START`` written while the ``clk`` domain is in reset, or before the APB
-domain has seen that reset end, is dropped without ``apb_pslverr``, and
-``BUSY`` reads 0 afterwards. Write ``START`` again once the reset is over.
+domain has seen that reset end, is dropped, and ``BUSY`` reads 0 from the
+later of that write and the bound above. It gets ``apb_pslverr`` only if
+``BUSY`` still reads 1 when it is written, as any ``START`` does. Write
+``START`` again once the reset is over.
 
 A reset of the APB domain alone returns every register except ``STATUS`` to
-its reset value, clears ``irq`` and holds ``apb_pready`` low. A job already
-running in the ``clk`` domain goes on to completion. ``BUSY`` reads 1 until it
-ends, and ``LOAD_ERR`` still shows whether it had a load error. The job's done
-event sets ``IRQ_STATUS.DONE`` if it arrives after the APB domain has left
-reset. A ``START`` write that the ``clk`` domain has not yet taken when the APB
-reset begins is either carried out with the descriptors as written or dropped.
+its reset value as software reads it, clears ``irq`` and closes the port as
+described under Registers. A job already running in the ``clk`` domain goes on
+to completion. ``BUSY`` reads 1 until it ends, and ``LOAD_ERR`` still shows
+whether it had a load error. The job's done event sets ``IRQ_STATUS.DONE`` if
+it arrives once ``apb_pready`` can rise again, at most 4 ``apb_pclk`` cycles
+after ``apb_presetn`` rises. An event that arrives earlier is lost.
+
+A ``START`` write that took effect before the port closed is carried out with
+the descriptors as written, even if the ``clk`` domain has not yet taken it
+when the APB reset begins. Only a reset of the ``clk`` domain can drop it.
+After the APB reset, ``LAYER_COUNT``, ``LAYER_MASK`` and ``LAYER_FLAGS`` read
+0, although the job uses their written values. They are cleared once the
+``clk`` domain has taken the request, so a later ``START`` runs with their
+reset values unless you write them again. ``BUSY`` reads 1 from the write
+until the job ends or a ``clk`` reset drops it, so writes to the descriptors
+and to ``CTRL`` are refused with ``apb_pslverr`` meanwhile.
 
 With both resets asserted together, the block returns to its idle state, with
 ``STATUS`` at 0 and every other register at its reset value.
+
+From power-up, the registers of a domain hold random values until that
+domain's own reset. A reset of one domain alone then acts as described above
+and leaves the registers of the other domain as they were. ``STATUS`` shows
+the state of the ``clk`` domain, so it reads a defined value only once
+``rst_n`` has been asserted.
 
 Engine partition ``sce_engine``
 -------------------------------

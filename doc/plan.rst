@@ -314,11 +314,11 @@ Resets
 Each domain has an active-low reset (``rst_n``, ``apb_presetn``). ASAP7
 has no scan flop with an asynchronous reset, so all flops reset
 synchronously. The reset synchronizer (``sce_reset_sync``, two stages) samples
-assertion as well as release, so the outputs of a domain change only on an
-edge of that domain's clock, in reset too. A handshake output that changed
-asynchronously could otherwise move inside the neighbour's sampling window.
-``test_mode`` bypasses the synchronizer, so the tester drives the reset
-directly in scan.
+assertion as well as release, so the outputs of a domain change only on a
+rising edge of that domain's clock, in reset too. A handshake output that
+changed asynchronously could otherwise move inside the neighbour's sampling
+window. ``test_mode`` bypasses the synchronizer, so the tester drives the
+reset directly in scan.
 
 Behind each synchronizer a pipelined reset tree resets the control flops.
 Wide datapath registers have no reset where the control does not let their
@@ -335,6 +335,14 @@ before any logic behind the port is reset. They open only after the last tree
 stage has released, and ``load_tready`` also waits for the ``ready`` of all
 four engines. Static timing covers the flags like any other register.
 
+The APB tree has a single stage, and the flag that holds a waiting access
+rises with that stage at the closing edge, so an access decoded from the flag
+alone would still act at that edge. The access decode therefore closes on the
+synchronizer's output, as ``apb_pready`` and ``irq`` do, one cycle before the
+registers are reset. An access whose setup phase is sampled at the closing
+edge writes nothing and loads no response, and it is answered once, as a held
+access, after the reset.
+
 A reset of one domain alone does the following.
 
 * ``rst_n`` abandons the job in flight. The stream ports close within 3
@@ -344,10 +352,13 @@ A reset of one domain alone does the following.
   the rule for a last beat taken just before the reset). The map banks are
   not cleared, but the per-layer clear keeps old data out of later results.
 * ``apb_presetn`` returns every register except ``STATUS`` to its reset
-  value, clears ``irq`` and holds ``apb_pready`` low. ``STATUS`` keeps
-  showing the job in the ``clk`` domain. A job already running there
-  completes, and its done event sets ``IRQ_STATUS.DONE`` if it arrives after
-  the APB domain has left reset.
+  value as software reads it, clears ``irq`` and holds ``apb_pready`` low.
+  ``STATUS`` keeps showing the job in the ``clk`` domain. A job already
+  running there completes, and its done event sets ``IRQ_STATUS.DONE`` if it
+  arrives once the port has opened again. The reset does not end a pending
+  start request, because the ``clk`` domain may already be taking it. The
+  layer descriptors keep their written values until the request ends and read
+  as 0 meanwhile (see Crossings).
 
 The minimum reset lengths follow from the stages that the reset must pass.
 
@@ -394,23 +405,27 @@ descriptors cross as qualified data.
   while idle and while the acknowledge is low). The ``clk`` domain captures the
   layer descriptors when it sees the request rise and answers with the
   acknowledge, and the APB side drops the request when it sees it. The
-  descriptors cannot be written while ``BUSY`` reads 1, so they are qualified
-  data, stable from the request until the acknowledge returns. The ``clk``
-  side's edge detector resets to 1, so a request that is still high after a
-  ``clk`` reset is not taken as a new start.
+  request ends only when the acknowledge returns or the ``clk`` domain's reset
+  is seen, never on an APB reset. The descriptors cannot be written while
+  ``BUSY`` reads 1, and an APB reset that meets a pending request defers their
+  reset until the request has ended, while they read as 0. They are therefore
+  qualified data, stable from the request until the acknowledge returns,
+  through APB resets too. The ``clk`` side's edge detector resets to 1, so a
+  request that is still high after a ``clk`` reset is not taken as a new
+  start.
 * ``BUSY`` is a start-pending flag in the APB domain ORed with the
-  synchronized busy of the ``clk`` domain. The flag is set by the ``START``
-  write and held until the acknowledge returns, and the ``clk`` domain
-  acknowledges only once its busy is set, so a read in the first access after
-  ``START`` cannot show idle.
+  synchronized busy of the ``clk`` domain. The flag is the request itself. It
+  is set by the ``START`` write and held until the acknowledge returns, and the
+  ``clk`` domain acknowledges only once its busy is set, so a read in the
+  first access after ``START`` cannot show idle.
 * Completion crosses as a level that the ``clk`` domain raises at the end of
   the job and clears at the next start or reset. The APB side sets
   ``IRQ_STATUS.DONE`` on its rising edge. The register that holds the last
   value seen follows the synchronizer in reset too, so neither reset alone
   makes a spurious or a lost event.
 * The ``clk`` domain's in-reset level (its port-closed flag) is synchronized
-  into the APB domain and clears the start-pending flag and the request. A
-  ``clk`` reset of minimum length therefore cannot leave ``BUSY`` set.
+  into the APB domain and clears the request. A ``clk`` reset of minimum
+  length therefore cannot leave ``BUSY`` set.
 * ``LOAD_ERR`` crosses as a quasi-static level.
 
 Scan

@@ -214,7 +214,7 @@ reason = "apb_presetn is sampled by its own two-stage synchronizer in the apb_pc
 scheme = "qualified"
 from = ["apb_layer_mask[*]_reg", "apb_layer_relu[*]_reg", "apb_layer_last[*]_reg"]
 to = ["layer_mask[*]_reg", "layer_relu[*]_reg", "layer_last[*]_reg"]
-reason = "the descriptors stay stable from the start request until its acknowledge returns, and the clk side loads them through a clock gate enabled by the synchronized start request"
+reason = "the descriptors stay stable from the start request until its acknowledge returns, through an APB reset too, since the request and the descriptors' reset wait for the acknowledge or a clk reset; the clk side loads them through a clock gate enabled by the synchronized start request"
 
 # The register file decodes word addresses only
 [[allow]]
