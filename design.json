@@ -79,7 +79,9 @@
       "+test=reset_random",
       "+test=sweep_start",
       "+test=sweep_done",
-      "+test=capture"
+      "+test=capture",
+      "+test=reset_apb_access",
+      "+test=reset_apb_start"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,7 +25,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module sc
   tb/models/*.sv $rtl tb/sce_top_tb.sv tb/sce_top_probes.sv > "$build/logs/build.log" 2>&1 || { tail -30 "$build/logs/build.log"; exit 1; }
 
 # run
-tests=${*:-workload masks stalls apb reset_clk reset_apb reset_random sweep_start sweep_done capture}
+tests=${*:-workload masks stalls apb reset_clk reset_apb reset_random sweep_start sweep_done capture reset_apb_access reset_apb_start}
 status=0
 for test in $tests; do
   start=$(date +%s.%N)
@@ -33,9 +33,9 @@ for test in $tests; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$build/logs/$test.log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e '%Error' "$build/logs/$test.log"; then
-    printf '%-14s PASS %6.1f s\n' "$test" "$seconds"
+    printf '%-16s PASS %6.1f s\n' "$test" "$seconds"
   else
-    printf '%-14s FAIL %6.1f s\n' "$test" "$seconds"
+    printf '%-16s FAIL %6.1f s\n' "$test" "$seconds"
     grep -m 5 -e "BENCH FAIL" -e '%Error' "$build/logs/$test.log" || tail -n 3 "$build/logs/$test.log"
     status=1
   fi

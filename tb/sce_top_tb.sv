@@ -191,6 +191,115 @@ module sce_top_tb;
     return case_flags[id][layer];
   endfunction
 
+  // reference model for jobs that no case file holds
+  logic signed [7:0] model_map [8][32][64];
+  logic signed [7:0] model_next [8][32][64];
+  logic [255:0] model_beats [MAP_BEATS];
+  bit unload_model;
+
+  function automatic void model_layer(input int id, input int layer, input logic [31:0] mask, input bit relu);
+    logic [63:0] words [80];
+    logic [255:0] beat;
+    int accumulator;
+    int shift;
+    int row;
+    int column;
+    longint product;
+    longint rounding;
+    longint quotient;
+
+    // unpack the layer's weight words
+    for (int k = 0; k < WEIGHT_BEATS; k++) begin
+      beat = case_word(id, WEIGHT_BASE + WEIGHT_BEATS * layer + k);
+      for (int j = 0; j < 4; j++)
+        words[4 * k + j] = beat[64 * j +: 64];
+    end
+
+    // convolve, requantize and mask
+    for (int co = 0; co < 8 + loop_guard; co++) begin
+      for (int y = 0; y < 32 + loop_guard; y++) begin
+        for (int x = 0; x < 64 + loop_guard; x++) begin
+          model_next[co][y][x] = 8'sd0;
+          if (mask[(y / 8) * 8 + x / 8]) begin
+            accumulator = int'(words[72 + co][31:0]);
+            for (int ky = 0; ky < 3; ky++) begin
+              for (int kx = 0; kx < 3; kx++) begin
+                row = y + ky - 1;
+                column = x + kx - 1;
+                if (row >= 0 && row < 32 && column >= 0 && column < 64) begin
+                  for (int ci = 0; ci < 8; ci++)
+                    accumulator += int'($signed(words[4 * (2 * (3 * ky + kx) + ci / 4) + ci % 4][8 * co +: 8]))
+                                   * int'(model_map[ci][row][column]);
+                end
+              end
+            end
+            product = longint'(accumulator) * longint'(words[72 + co][47:32]);
+            shift = int'(words[72 + co][53:48]);
+            rounding = shift > 0 ? longint'(1) << (shift - 1) : longint'(0);
+            quotient = (product + rounding) >>> shift;
+            if (quotient > 127)
+              quotient = 127;
+            if (quotient < -128)
+              quotient = -128;
+            if (relu && quotient < 0)
+              quotient = 0;
+            model_next[co][y][x] = 8'(quotient);
+          end
+        end
+      end
+    end
+
+    // copy element by element, because the compiler expands an array assignment inline
+    for (int co = 0; co < 8 + loop_guard; co++) begin
+      for (int y = 0; y < 32 + loop_guard; y++) begin
+        for (int x = 0; x < 64 + loop_guard; x++)
+          model_map[co][y][x] = model_next[co][y][x];
+      end
+    end
+  endfunction
+
+  // run a job on the map and weights of a case, with masks and flags of its own
+  function automatic void model_job(input int id, input int layers, input logic [7:0][31:0] masks, input logic [7:0] relu);
+    logic [255:0] beat;
+    for (int b = 0; b < MAP_BEATS; b++) begin
+      beat = case_word(id, MAP_BASE + b);
+      for (int j = 0; j < 32; j++)
+        model_map[b / 64][(b / 2) % 32][32 * (b % 2) + j] = beat[8 * j +: 8];
+    end
+    for (int n = 0; n < layers; n++)
+      model_layer(id, n, masks[n], relu[n]);
+    for (int b = 0; b < MAP_BEATS; b++) begin
+      for (int j = 0; j < 32; j++)
+        model_beats[b][8 * j +: 8] = model_map[b / 64][(b / 2) % 32][32 * (b % 2) + j];
+    end
+  endfunction
+
+  // hold the model to a case file before a test relies on it
+  function automatic void check_model(input int id);
+    int differing;
+    model_job(id, case_layers(id), case_masks[id], case_flags[id][7:0]);
+    differing = 0;
+    for (int b = 0; b < MAP_BEATS; b++) begin
+      if (model_beats[b] !== case_word(id, RESULT_BASE + b))
+        differing++;
+    end
+    if (differing > 0)
+      fail($sformatf("bench model: %0d of %0d result beats of case %s differ from the case file",
+                     differing, MAP_BEATS, case_names[id]));
+    else
+      $display("bench model: %0d layers of case %s match the case file", case_layers(id), case_names[id]);
+  endfunction
+
+  function automatic int model_nonzero();
+    int count;
+    count = 0;
+    for (int b = 0; b < MAP_BEATS; b++) begin
+      for (int j = 0; j < 32; j++)
+        count += model_beats[b][8 * j +: 8] != 8'h00;
+    end
+    return count;
+  endfunction
+
   // clocks
   initial begin
     clk = 1'b0;
@@ -271,7 +380,8 @@ module sce_top_tb;
     logic [255:0] expected;
     int differing;
     int first;
-    expected = case_word(unload_case, RESULT_BASE + unload_count);
+    string label;
+    expected = unload_model ? model_beats[unload_count] : case_word(unload_case, RESULT_BASE + unload_count);
     if (data !== expected) begin
       differing = 0;
       first = -1;
@@ -283,9 +393,12 @@ module sce_top_tb;
         end
       end
       unload_mismatches++;
+      label = case_names[unload_case];
+      if (unload_model)
+        label = {label, " (bench model)"};
       if (unload_mismatches <= 8)
         fail($sformatf("case %s: unload %s: %0d pixels differ, first x=%0d tile %0d: got %0d expected %0d",
-                       case_names[unload_case], beat_place(unload_count), differing,
+                       label, beat_place(unload_count), differing,
                        32 * (unload_count % 2) + first,
                        ((unload_count / 2) % 32 / 8) * 8 + (32 * (unload_count % 2) + first) / 8,
                        $signed(data[8 * first +: 8]), $signed(expected[8 * first +: 8])));
@@ -343,6 +456,9 @@ module sce_top_tb;
         load_gap_count = weight_hold;
     end else if (load_tready && rst_n && clk_reset_edges == 0 && checks_on && !job_open && !start_in_flight && !job_maybe) begin
       fail("load_tready high with no job running or after the last weight beat");
+    end else if (load_tready && tready_watch && load_next >= load_total && !tready_again) begin
+      tready_again = 1;
+      fail($sformatf("load_tready high again after load beat %0d of the START under test", load_total));
     end
 
     // present the next load beat
@@ -359,6 +475,15 @@ module sce_top_tb;
       load_tdest <= beat[257];
     end else begin
       load_tvalid <= 1'b0;
+    end
+
+    // note the first result beat, which must follow a model job's last load beat
+    if (unload_tvalid && unload_armed && !unload_seen_valid) begin
+      unload_seen_valid = 1;
+      unload_start = cycle;
+      if (unload_model && load_next != load_total)
+        fail($sformatf("case %s (bench model): result sent after %0d load beats, expected %0d",
+                       case_names[unload_case], load_next, load_total));
     end
 
     // check unload beats
@@ -382,10 +507,6 @@ module sce_top_tb;
         fail("unload_tvalid high with no result pending");
       else if (job_open)
         fail($sformatf("unload_tvalid high before the last weight beat (load beat %0d of %0d)", load_next, load_total));
-    end
-    if (unload_tvalid && unload_armed && !unload_seen_valid) begin
-      unload_seen_valid = 1;
-      unload_start = cycle;
     end
 
     // check AXI4-Stream rules on the unload port
@@ -468,6 +589,51 @@ module sce_top_tb;
     end
     prev_pslverr = apb_pslverr;
     prev_prdata = apb_prdata;
+  end
+
+  // clock edge times, for placing one clock against the other
+  realtime clk_rise_time;
+  realtime apb_rise_time;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge apb_pclk)
+    apb_rise_time = $realtime;
+
+  function automatic realtime next_clk_rise(input realtime after);
+    return clk_rise_time + ($floor((after - clk_rise_time) / clk_period) + 1.0) * clk_period;
+  endfunction
+
+  // first load_tready since a START under test was set up
+  bit tready_watch;
+  bit tready_again;
+  realtime tready_time;
+
+  always @(posedge clk) begin
+    if (tready_watch && load_tready === 1'b1 && tready_time == 0.0)
+      tready_time = $realtime;
+  end
+
+  // response watch through an APB reset
+  // Sampled just after each edge, so that a change is judged at the edge that
+  // made it. The reset may clear the response to 0 from the first edge after
+  // apb_presetn falls to the first edge after it rises.
+  bit response_watch;
+  logic [31:0] watch_prdata;
+  logic watch_pslverr;
+  logic watch_presetn;
+
+  always @(posedge apb_pclk) begin
+    #0.5;
+    if (response_watch && apb_pready !== 1'b1
+        && (apb_prdata !== watch_prdata || apb_pslverr !== watch_pslverr)
+        && !(apb_prdata === 32'h0 && apb_pslverr === 1'b0 && (!apb_presetn || !watch_presetn)))
+      fail($sformatf("apb_prdata 0x%08h to 0x%08h, apb_pslverr %b to %b at an apb_pclk edge with apb_pready low (apb_presetn %b)",
+                     watch_prdata, apb_prdata, watch_pslverr, apb_pslverr, apb_presetn));
+    watch_prdata = apb_prdata;
+    watch_pslverr = apb_pslverr;
+    watch_presetn = apb_presetn;
   end
 
   // gather beats in flight, from the probes
@@ -752,6 +918,7 @@ module sce_top_tb;
   // expect a job's result on the unload port
   function automatic void arm_unload(input int id);
     unload_case = id;
+    unload_model = 0;
     unload_count = 0;
     unload_armed = 1;
     unload_seen_valid = 0;
@@ -904,8 +1071,9 @@ module sce_top_tb;
     end
   endtask
 
-  task automatic check_reset_values_body(input string what);
-    apb_expect(STATUS, 32'h0, what);
+  task automatic check_reset_values_body(input string what, input bit with_status);
+    if (with_status)
+      apb_expect(STATUS, 32'h0, what);
     apb_expect(IRQ_ENABLE, 32'h0, what);
     apb_expect(IRQ_STATUS, 32'h0, what);
     apb_expect(LAYER_COUNT, 32'h0, what);
@@ -922,6 +1090,202 @@ module sce_top_tb;
     wait (rst_n === 1'b1);
     arm_load(next_id);
     clk_idle(24);
+  endtask
+
+  // change the clk period, with its rising edges phase ns after those of apb_pclk
+  // One stretched cycle moves the edges. The phase holds only for a period of
+  // APB_PERIOD_NS and otherwise places the first new edge alone.
+  task automatic set_clk_period(input real period, input real phase);
+    real stretch;
+    @(posedge clk);
+    #0.1;
+    stretch = apb_rise_time + phase - ($realtime - 0.1 + clk_period / 2.0 + period / 2.0);
+    stretch = stretch - APB_PERIOD_NS * $floor(stretch / APB_PERIOD_NS) + period;
+    clk_period = stretch;
+    @(posedge clk);
+    #0.1;
+    clk_period = period;
+    clk_idle(4);
+    $display("clk period %0.4f ns, rising %0.2f ns after apb_pclk", period, next_clk_rise(apb_rise_time) - apb_rise_time);
+  endtask
+
+  // switch between function and capture with both resets long released
+  task automatic set_capture(input bit capture);
+    apb_idle(2);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    test_mode = capture;
+    scan_en = 1'b0;
+    if (capture)
+      $display("capture: test_mode 1, scan_en 0");
+    else
+      $display("function: test_mode 0, scan_en 0");
+  endtask
+
+  // An access with its setup phase sampled at edge E(setup_edge) of an APB reset.
+  // apb_presetn falls 2 ns after edge E0 and stays low for length cycles. With
+  // a phase of 0 or more, E0 is chosen so that clk rises phase to phase + 1 ns
+  // after the setup edge. The completing edge is returned in the same count.
+  realtime edge_zero;
+
+  task automatic access_at_reset(input int setup_edge, input int length, input bit write,
+                                 input logic [11:0] address, input logic [31:0] data, input real phase,
+                                 output logic [31:0] read_data, output logic error, output int done_edge);
+    realtime lead;
+    int waited;
+
+    // pick the edge before E0
+    waited = 0;
+    do begin
+      @(posedge apb_pclk);
+      lead = next_clk_rise($realtime + (setup_edge + 1) * APB_PERIOD_NS) - ($realtime + (setup_edge + 1) * APB_PERIOD_NS);
+      waited++;
+    end while (phase >= 0.0 && !(lead >= phase && lead < phase + 1.0) && waited < 30 + loop_guard);
+    if (phase >= 0.0 && !(lead >= phase && lead < phase + 1.0))
+      fail($sformatf("bench: no apb_pclk edge found with clk rising %0.1f ns after it", phase));
+    edge_zero = $realtime + APB_PERIOD_NS;
+
+    // reset and access
+    fork
+      begin
+        @(posedge apb_pclk);
+        #2.0;
+        configured_case = -1;
+        apb_presetn = 1'b0;
+        #(length * APB_PERIOD_NS);
+        apb_presetn = 1'b1;
+      end
+      begin
+        repeat (setup_edge) @(posedge apb_pclk);
+        apb_access(write, address, data, read_data, error);
+        done_edge = int'(($realtime - 0.2 - edge_zero) / APB_PERIOD_NS);
+      end
+    join
+    if (setup_time < edge_zero + setup_edge * APB_PERIOD_NS - 0.01 || setup_time > edge_zero + setup_edge * APB_PERIOD_NS + 0.01)
+      fail($sformatf("bench: setup phase sampled %0.2f ns after E0, not at E%0d", setup_time - edge_zero, setup_edge));
+    $display("E0 at %0.1f ns, clk rising %0.2f ns after the setup edge, access completed at E%0d",
+             edge_zero, lead, done_edge);
+  endtask
+
+  // Judge the job of a START written against an APB reset: it runs as the model
+  // expects, or it is dropped when may_drop is set. Every register but STATUS
+  // is read first, while that job may already run.
+  task automatic judge_start(input string what, input bit may_drop);
+    logic [31:0] status;
+    wait (apb_presetn === 1'b1);
+    apb_expect(CTRL, 32'h0, {what, ": CTRL after apb_presetn"});
+    check_reset_values({what, ": register after apb_presetn"}, 0);
+    apb_read(STATUS, status);
+    if (status[0] === 1'b1) begin
+      $display("%s: BUSY 1, expecting %0d load beats and a result with %0d nonzero pixels", what, load_total, model_nonzero());
+      job_open = load_next < load_total;
+      wait_unload(20000);
+      finish_job(0, 0);
+    end else begin
+      job_open = 0;
+      apb_idle(50);
+      $display("%s: BUSY 0, %0d load beats taken", what, load_next);
+      if (!may_drop)
+        fail({what, ": BUSY reads 0 after a START that completed after the reset"});
+      else if (tready_time > 0.0 || load_next != 0)
+        fail($sformatf("%s: START dropped (BUSY 0), but load_tready rose at %0.1f ns and %0d load beats were taken",
+                       what, tready_time, load_next));
+      apb_expect(STATUS, 32'h0, {what, ": STATUS after a dropped START"});
+      apb_expect(IRQ_STATUS, 32'h0, {what, ": done event after a dropped START"});
+      abandon_job();
+    end
+  endtask
+
+  // return to idle with both resets after a failed try, so that the next try starts clean
+  task automatic recover(input string what);
+    real length;
+    length = 17.0 * clk_period > 4.0 * APB_PERIOD_NS ? 17.0 * clk_period : 4.0 * APB_PERIOD_NS;
+    $display("%s: failed, both resets to return to idle", what);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    fork
+      pulse_clk_reset(length);
+      pulse_apb_reset(length);
+    join
+    abandon_job();
+    job_open = 0;
+    job_maybe = 0;
+    clk_idle(30);
+    apb_idle(8);
+  endtask
+
+  // A START set up at edge E(setup_edge) of an APB reset, on the map and weights
+  // of case deep. One that completes by the closing edge runs with the
+  // descriptors as written or is dropped. One held through the reset must run
+  // with the reset values (one layer, mask 0).
+  task automatic start_against_reset_body(input string mode, input int close_edge, input int setup_edge,
+                                          input int length, input int layers, input real phase);
+    logic [31:0] data;
+    logic error;
+    logic [7:0][31:0] masks;
+    logic [7:0] relu;
+    int done_edge;
+    int errors_before;
+    bit held;
+    string what;
+
+    what = $sformatf("%s, clk %0.2f ns, START set up at E%0d", mode, clk_period, setup_edge);
+    if (phase >= 0.0)
+      what = $sformatf("%s, clk %0.0f-%0.0f ns after it", what, phase, phase + 1.0);
+    $display("%s, apb_presetn low %0d cycles", what, length);
+    errors_before = errors;
+    masks = '0;
+    masks[0] = layers == 1 ? 32'h0000_0003 : 32'h0000_0303;
+    masks[1] = 32'h0000_0606;
+    relu = {6'b0, case_relu(DEEP, 1), case_relu(DEEP, 0)};
+
+    // program the job, other values in the unused layers
+    apb_write(IRQ_ENABLE, 32'h1);
+    apb_write(LAYER_COUNT, layers - 1);
+    for (int n = 0; n < 8 + loop_guard; n++) begin
+      apb_write(LAYER_MASK + 8 * n, n < layers ? masks[n] : next_random());
+      apb_write(LAYER_FLAGS + 8 * n, n < layers ? {31'b0, relu[n]} : 32'h1);
+    end
+    arm_load(DEEP);
+    load_total = MAP_BEATS + WEIGHT_BEATS * layers;
+    arm_unload(DEEP);
+    unload_model = 1;
+    job_maybe = 1;
+    tready_time = 0.0;
+    tready_again = 0;
+    tready_watch = 1;
+    response_watch = 1;
+
+    // START against the reset
+    access_at_reset(setup_edge, length, 1'b1, CTRL, 32'h1, phase, data, error, done_edge);
+    held = done_edge > length;
+    if (held)
+      $display("%s: START held through the reset, apb_pslverr %b", what, error);
+    else
+      $display("%s: START completed before the reset, apb_pslverr %b", what, error);
+    if (!held && done_edge > close_edge)
+      fail($sformatf("%s: START completed at E%0d with apb_presetn low, after the port closes at E%0d", what, done_edge, close_edge));
+    if (setup_edge == 0 && done_edge != 1)
+      fail($sformatf("%s: START completed at E%0d, expected E1 with no wait state", what, done_edge));
+    if (error !== 1'b0)
+      fail($sformatf("%s: START completed at E%0d with apb_pslverr", what, done_edge));
+    if (held && tready_time > 0.0 && tready_time < edge_zero + (done_edge - 1) * APB_PERIOD_NS)
+      fail($sformatf("%s: load_tready rose %0.1f ns after the setup edge, before apb_pready rose at E%0d for the held START",
+                     what, tready_time - setup_time, done_edge - 1));
+
+    // expect the descriptors that the START meets
+    if (held) begin
+      model_job(DEEP, 1, '0, '0);
+      load_total = MAP_BEATS + WEIGHT_BEATS;
+    end else begin
+      model_job(DEEP, layers, masks, relu);
+    end
+    judge_start(what, !held);
+    tready_watch = 0;
+    response_watch = 0;
+    if (errors != errors_before)
+      recover(what);
+    job_maybe = 0;
   endtask
 
   // tests
@@ -1550,12 +1914,7 @@ module sce_top_tb;
     int waited;
 
     // enter capture with both resets long released
-    apb_idle(2);
-    @(posedge clk);
-    #(clk_period * 0.3);
-    test_mode = 1'b1;
-    scan_en = 1'b0;
-    $display("capture: test_mode 1, scan_en 0");
+    set_capture(1);
     load_gap_percent = 0;
     ready_policy = READY_ALWAYS;
 
@@ -1665,6 +2024,90 @@ module sce_top_tb;
     if (load_next != 0)
       fail("capture: load beat taken before START");
     run_job(CORNERS);
+  endtask
+
+  // an access set up at each edge around the closing edge of apb_presetn
+  // The port closes at the third apb_pclk edge after the fall in function mode
+  // and at the first in capture.
+  task automatic test_reset_apb_access();
+    logic [31:0] capability;
+    logic [31:0] data;
+    logic error;
+    int done_edge;
+
+    check_model(DEEP);
+    apb_read(CAPABILITY, capability);
+    if (!(capability[7:0] == 8'd16 || capability[7:0] == 8'd32) || capability[31:8] != 24'h0804)
+      fail($sformatf("CAPABILITY reads 0x%08h", capability));
+    load_gap_percent = 0;
+    ready_policy = READY_ALWAYS;
+
+    for (int capture = 0; capture < 2 + loop_guard; capture++) begin
+      string mode;
+      int close_edge;
+      if (capture == 1) begin
+        set_clk_period(APB_PERIOD_NS, 3.5);
+        set_capture(1);
+      end
+      mode = "function";
+      if (capture == 1)
+        mode = "capture";
+      close_edge = capture == 1 ? 1 : 3;
+
+      for (int setup_edge = 1; setup_edge <= 5 + loop_guard; setup_edge++) begin
+        string what;
+        int length;
+        length = 4 + (setup_edge - 1) % 3;
+
+        // START with LAYER_COUNT 0 and LAYER_MASK[0] 0x3 written before the reset
+        start_against_reset(mode, close_edge, setup_edge, length, 1, -1.0);
+
+        // read of CAPABILITY, after a write that leaves the response at 0
+        what = $sformatf("%s, clk %0.2f ns, CAPABILITY read set up at E%0d", mode, clk_period, setup_edge);
+        $display("%s, apb_presetn low %0d cycles", what, length);
+        apb_write(IRQ_STATUS, 32'h1);
+        response_watch = 1;
+        access_at_reset(setup_edge, length, 1'b0, CAPABILITY, 32'h0, -1.0, data, error, done_edge);
+        $display("%s: read 0x%08h, apb_pslverr %b", what, data, error);
+        if (done_edge > close_edge && done_edge <= length)
+          fail($sformatf("%s: read completed at E%0d with apb_presetn low, after the port closes at E%0d", what, done_edge, close_edge));
+        if (error !== 1'b0 || data !== capability)
+          fail($sformatf("%s: read 0x%08h, apb_pslverr %b, expected 0x%08h and 0", what, data, error, capability));
+        wait (apb_presetn === 1'b1);
+        apb_idle(8);
+        response_watch = 0;
+      end
+    end
+
+    // a normal job after the resets
+    apb_write(IRQ_ENABLE, 32'h1);
+    run_job(CORNERS);
+  endtask
+
+  // a START that the clk domain has not taken when apb_presetn falls
+  // It is carried out with the two layers as written (552 load beats) or dropped.
+  task automatic test_reset_apb_start();
+    check_model(DEEP);
+    load_gap_percent = 0;
+    ready_policy = READY_ALWAYS;
+
+    // function mode at the rated clk, START at E0 to E2, before the port closes at E3
+    for (int setup_edge = 0; setup_edge < 3 + loop_guard; setup_edge++)
+      start_against_reset("function", 3, setup_edge, 4, 2, -1.0);
+
+    // clk at 7 ns, START at E0, then at E2 against each ns of clk phase
+    set_clk_period(7.0, 0.5);
+    start_against_reset("function", 3, 0, 4, 2, -1.0);
+    for (int lead = 0; lead < 7 + loop_guard; lead++)
+      start_against_reset("function", 3, 2, 4, 2, lead);
+
+    // capture, both clocks at 10 ns, START at E0 at three clk phases
+    for (int step = 0; step < 3 + loop_guard; step++) begin
+      set_clk_period(APB_PERIOD_NS, 1.5 + 3.0 * step);
+      if (step == 0)
+        set_capture(1);
+      start_against_reset("capture", 1, 0, 4, 2, -1.0);
+    end
   endtask
 
   // heavy tasks run in one process each and are called through a request count, because
@@ -1806,9 +2249,11 @@ module sce_top_tb;
   int check_reset_values_requested;
   int check_reset_values_served;
   string check_reset_values_what;
+  bit check_reset_values_status;
 
-  task automatic check_reset_values(input string what);
+  task automatic check_reset_values(input string what, input bit with_status = 1);
     check_reset_values_what = what;
+    check_reset_values_status = with_status;
     check_reset_values_requested++;
     wait (check_reset_values_served == check_reset_values_requested);
   endtask
@@ -1818,7 +2263,7 @@ module sce_top_tb;
     check_reset_values_served = 0;
     forever begin
       wait (check_reset_values_served != check_reset_values_requested);
-      check_reset_values_body(check_reset_values_what);
+      check_reset_values_body(check_reset_values_what, check_reset_values_status);
       check_reset_values_served++;
     end
   end
@@ -1840,6 +2285,38 @@ module sce_top_tb;
       wait (check_configuration_reset_served != check_configuration_reset_requested);
       check_configuration_reset_body(check_configuration_reset_what);
       check_configuration_reset_served++;
+    end
+  end
+
+  int start_against_reset_requested;
+  int start_against_reset_served;
+  string start_against_reset_mode;
+  int start_against_reset_close_edge;
+  int start_against_reset_setup_edge;
+  int start_against_reset_length;
+  int start_against_reset_layers;
+  real start_against_reset_phase;
+
+  task automatic start_against_reset(input string mode, input int close_edge, input int setup_edge,
+                                     input int length, input int layers, input real phase);
+    start_against_reset_mode = mode;
+    start_against_reset_close_edge = close_edge;
+    start_against_reset_setup_edge = setup_edge;
+    start_against_reset_length = length;
+    start_against_reset_layers = layers;
+    start_against_reset_phase = phase;
+    start_against_reset_requested++;
+    wait (start_against_reset_served == start_against_reset_requested);
+  endtask
+
+  initial begin
+    start_against_reset_requested = 0;
+    start_against_reset_served = 0;
+    forever begin
+      wait (start_against_reset_served != start_against_reset_requested);
+      start_against_reset_body(start_against_reset_mode, start_against_reset_close_edge, start_against_reset_setup_edge,
+                               start_against_reset_length, start_against_reset_layers, start_against_reset_phase);
+      start_against_reset_served++;
     end
   end
 
@@ -1950,6 +2427,11 @@ module sce_top_tb;
     prev_prdata = '0;
     response_held_edges = 0;
     unload_finished = 0;
+    unload_model = 0;
+    tready_watch = 0;
+    tready_again = 0;
+    tready_time = 0.0;
+    response_watch = 0;
     gather_reset_cycle = 0;
     grants_checked = 0;
     latency_best = 0;
@@ -1987,6 +2469,8 @@ module sce_top_tb;
       "sweep_start": test_sweep(0);
       "sweep_done": test_sweep(1);
       "capture": test_capture();
+      "reset_apb_access": test_reset_apb_access();
+      "reset_apb_start": test_reset_apb_start();
       default: fail({"unknown test ", test_name});
     endcase
 
