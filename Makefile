@@ -159,19 +159,16 @@ $(ENGINE)/views.stamp: $(ENGINE)/$(ENGINE_VIEW_SOURCE) FORCE
 $(ENGINE)/views/sce_engine.lef: $(ENGINE)/views.stamp
 	$(call view_corners,views,$(VIEW_VARIABLES))
 
-# Early views from the engine's tree stage
+# Early views from the engine's global-route stage
 # The top is placed, clocked and routed on them while the engine is routed
-# globally and in detail, and its ECO stage repairs it on the final views.
-# The abstract is the final one, since each obstruction covers the outline;
-# the timing views rest on placement parasitics (flow/engine/views.tcl), so
-# the global-route stage, which keeps the tree and adds a few repair
-# buffers, changes them little and would hold the top back by its hour of
-# repair. Views from the tree stage before its own hold repair had input
-# hold arcs 38 to 43 ps above the final ones at FF and 77 to 95 ps at SS.
-ENGINE_EARLY_SOURCE := 5_cts.odb
+# in detail, and its ECO stage repairs it on the final views. The abstract
+# is the final one, since each obstruction covers the outline; the timing
+# views rest on placement parasitics (flow/engine/views.tcl). Views from the
+# tree stage, before that stage's repairs, had input hold arcs 38 to 43 ps
+# above the final ones at FF and 77 to 95 ps at SS.
 ENGINE_EARLY_VIEWS := $(ENGINE)/views_early
-EARLY_VIEW_VARIABLES = SKIP_PORT_DRIVERS=1 VIEW_SOURCE=$(ENGINE_EARLY_SOURCE) VIEWS_DIR=$(ENGINE_EARLY_VIEWS)
-$(ENGINE)/views_early.stamp: $(ENGINE)/$(ENGINE_EARLY_SOURCE) FORCE
+EARLY_VIEW_VARIABLES = SKIP_PORT_DRIVERS=1 VIEW_SOURCE=6_1_groute.odb VIEWS_DIR=$(ENGINE_EARLY_VIEWS)
+$(ENGINE)/views_early.stamp: $(ENGINE)/6_1_groute.odb FORCE
 	@$(STAMP) $@ $< flow/engine/views.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC)
 $(ENGINE_EARLY_VIEWS)/sce_engine.lef: $(ENGINE)/views_early.stamp
 	$(call view_corners,views_early,$(EARLY_VIEW_VARIABLES))

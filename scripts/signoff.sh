@@ -48,7 +48,7 @@ level_checks() {
     openroad -no_init -no_splash -exit scripts/check_slvt.tcl
 }
 
-# The engine to its tree stage and its early views, beside the top's synthesis
+# The engine to global route and its early views, beside the top's synthesis
 # and the four-state run, which reads only the RTL
 top_threads=${TOP_THREADS:-7}
 ( step top_synth make top-synth NUM_THREADS=2 ) &

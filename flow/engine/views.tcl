@@ -13,8 +13,8 @@ open_checkpoint $level_dir/$source
 # A routed stage (7_, 8_, 9_) writes its SPEF after its database, and the
 # views read that file. The swap's first views fell to the placement
 # estimate here, which put 35 to 38 ps on the input hold arcs at every
-# corner. The tree stage gives the top its early views on placement
-# parasitics with the tree's wires on its own layers, as that stage
+# corner. The global-route stage gives the top its early views on placement
+# parasitics with the tree's wires on its own layers, as the tree stage
 # estimates them: the global route's parasitics put the engine's clock tree
 # about 40 ps later than the routed block has it, and the top balanced its
 # tree to that insertion delay. On the placement estimate the fifth engine's
