@@ -752,3 +752,91 @@ detailed-route passes the make signoff run did not use (56 passes, 2 h
 left for the engine's ECO stage, which routes their nets again with every
 other wire held (7 min 20 s on the run's engine). Not under one hour; the
 first four passes alone took about an hour.
+
+Run from an empty build folder on a new machine (``build_s15``, 2026-12-26 and 27)
+-----------------------------------------------------------------------------------
+
+The machine was replaced and ``/var/cache`` held no earlier build folder, so
+this run started from an empty one (``build_s15``) at 21:20 UTC, at
+``ef1ef0c`` for the engine (whose RTL and flow the APB mend did not touch)
+and, for the top, at ``d0e728e`` with the mended RTL. The steps of
+``scripts/signoff.sh`` ran by their make targets, in the same order and at
+the same thread counts, side by side as below.
+
+For about an hour and a half the top ran on early views from the engine's
+tree stage (``355db4c``), which would have started it about an hour sooner.
+Those views were compared with views from the global-route stage, written
+once that stage had ended: the global route's hold repair put about 115 ps
+on the engine's ``fill_data`` inputs, whose setup arcs at SS rose from about
+-92 ps to +16 to +37 ps (``step_tile[3]`` +129.1 ps; the 158 input arcs
++41.7 ps on average at SS, +18.1 ps at FF; hold arcs -13.4 ps on average at
+FF, -44.5 ps at most), while the clock tree paths moved by 1 to 3 ps.
+``fill_data`` was among the top's setup-critical paths on ``build_s12``, so
+the top was stopped in its global route at 23:08 and started again on the
+global-route views (``621b27e`` reverts ``355db4c``). In that first try the
+top's placement stage took 2,860 s, of which the RL repair took 164 s; a
+stack sample at 46 min showed the power-grid check (``check_power_grid``,
+sorting the grid's connections), which took 73 s and 111 s for VDD and VSS
+in a session of its own on the same database. The second try's placement
+stage took 329 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads or jobs
+     - Start and end (UTC)
+     - Time
+   * - Engine synthesis to the tree stage
+     - 8
+     - 21:20 to 21:33
+     - about 13 min
+   * - Engine global route with repair
+     - 8 (mostly one)
+     - 21:33 to 23:03
+     - 1 h 30 min (5,380 s; 56 min on ``build_s12``)
+   * - Engine early views (three sessions)
+     - 2 each
+     - 23:08 to 23:09
+     - 80 s
+   * - Top synthesis
+     - 2
+     - 21:26
+     - 19 s
+   * - Top floorplan to placement, on the global-route views
+     - 7
+     - 23:09 to 23:25
+     - 15 min 30 s
+   * - Top tree stage
+     - 7
+     - 23:25 to 23:43
+     - 17 min 52 s
+   * - Top global route with repair (-41.2 ps at 943 ps, TNS -296.8 ps,
+       hold +11.2 ps at FF)
+     - 7
+     - 23:43 to 00:27
+     - 44 min
+   * - Engine detailed route, 16-pass limit (8,969, 2,135, 1,638, 225, 92,
+       50, 26, 16, 16, 9 markers, then 2 in the last five passes)
+     - 8
+     - 23:03 to 01:32
+     - 2 h 23 min of detailed route (12 h 34 min of CPU), 2 h 29 min for
+       the stage, beside the top
+   * - Engine final stage, ECO stage (the 2 marker nets routed again with
+       every other wire held, 0 markers), threshold swap, views, hand-off
+     - 8
+     - 01:32 to 01:47
+     - about 15 min
+   * - Top detailed route (7,402, 1,116, 710, 19, 1, 1, 0 markers)
+     - 7
+     - 00:31 to 02:16
+     - 1 h 44 min for the stage, beside the engine
+   * - Engine 1.06 GHz round 1, GDS, views and hand-off
+     - 4
+     - 01:47 to 01:58
+     - 11 min
+   * - ``make ci`` on a clean clone of ``87afdeb`` (17 of 17 passed), at
+       nice 19 beside the runs
+     - 2 to 8 by step
+     - 23:34 to 23:52
+     - 17 min 51 s

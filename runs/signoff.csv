@@ -1,18 +1,18 @@
 name,figure,value
 sce_engine,bench_mac_lanes,16
 sce_engine,bench_step_cycles,2356
-sce_engine,cell_area_um2,5624.47
+sce_engine,cell_area_um2,5649.08
 sce_engine,core_area_um2,19360.4
 sce_engine,die_area_um2,20002.4
 sce_engine,excepted_endpoints,0
 sce_engine,exceptions,2
-sce_engine,hold_slack_ns,0.003266
+sce_engine,hold_slack_ns,0.00449
 sce_engine,period_ns,0.9804
-sce_engine,power_mw,38.5836
-sce_engine,setup_slack_ns,0.030568
+sce_engine,power_mw,38.6512
+sce_engine,setup_slack_ns,0.017207
 sce_engine,synth_cells,27963
 sce_engine,timed_endpoints,27648
-sce_engine,wire_length_um,239433
+sce_engine,wire_length_um,242760
 sce_engine_eco,bench_mac_lanes,16
 sce_engine_eco,bench_step_cycles,2356
 sce_engine_eco,cell_area_um2,5649.08

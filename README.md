@@ -20,86 +20,70 @@ flow in `flow/`, the 1.06 GHz ECO rounds in `eco/` and the run records in
 
 ## Status
 
-Figures come from the `make signoff` run from an empty build folder
-started on 2026-12-25 at 16:03 UTC (build folder `build_s12`, flow at
-`69fe9c7` with the fixes committed up to `67c0f27`). It did not end in one
-piece: stages that failed were fixed and started again, and the rest ran
-step by step by the same make targets. On 2026-12-26 the top's ECO stage
-ran again on the same folder with the hold margin at partition outputs
-(`7492662`), and the top's sign-off, its 1.06 GHz rounds (`0c65b0f`,
-`9babade`), their sign-off and the flat timing ran again on it
-(`runs/make_signoff.rst`). Release 1.0 is not tagged: the engine signs off at
-both periods, the top's sign-off runs at both periods are open only on
-its IR `tool:` row, and flat timing passes at both, but `make signoff` has
-not run from an empty build folder within six hours.
+The RTL changed at `d0e728e`: the APB register file closes its port on the
+reset synchronizer's output, and an APB reset no longer drops a pending
+`START` or clears the layer descriptors before the `clk` domain has taken
+them (`runs/apb_reset.rst`). No layout of this RTL has signed off yet. A
+run in the order of `scripts/signoff.sh` from an empty build folder
+(`build_s15`) started on 2026-12-26 at 21:20 UTC, step by step by the make
+targets of `scripts/signoff.sh` (`runs/make_signoff.rst`). At this commit it
+has the engine at both periods and the top routed (`7_final`), with the
+top's ECO stage running; no top sign-off run has started. The engine's
+sign-off run on it failed on one corner-spacing violation left by the
+engine's ECO stage (below).
 
-`make ci` passed 17 of 17 on a clean clone of `c5fc84c` with an empty
-HOME (15 min 56 s), and on `be78510` before; later commits change records and
-the README only.
+`make ci` passed 17 of 17 on a clean clone of `87afdeb` with an empty HOME
+(17 min 51 s, at low priority beside the run); later commits change the
+engine's ECO stage, which `make ci` does not reach, records and the README.
 
-Closed:
+Closed, on the current RTL:
 
-- **Engine, 1.02 GHz**: `SIGNOFF PASS sce_engine`, 29 passed (sign-off at
-  `4db09ea`): setup +17.2 ps at 980.4 ps, hold +4.5 ps (FF). Its floorplan,
-  SLVT (8.0%) and scan-shift checks pass.
-- **Engine, 1.06 GHz**: round 1 swapped 9 cells to SLVT (0.02%);
-  `SIGNOFF PASS sce_engine_eco`, 29 passed (at `eda5475`): setup +5.5 ps at
-  943.4 ps, hold +4.5 ps, equivalence with the frozen netlist and the
-  frozen clock tree, pins and outline. Floorplan, SLVT and scan shift pass
-  on it.
-- **Flat timing over both levels at 1.02 GHz** passes in both modes at SS
-  and FF: setup +15.5 ps, hold +11.1 ps (SS) and +4.5 ps (FF, inside each
-  engine, as in the engine's own sign-off). The partition outputs, which
-  the views read 19.4 ps too well for hold (their clock-to-output tables
-  come from the late analysis only), now keep +37.8 ps (SS) and +17.6 ps
-  (FF): the top's ECO stage gives every path from a partition output 20 ps
-  of hold margin over its own (`runs/flat_timing.rst`). At 1.06 GHz, on
-  the ECO databases, it passes as well: setup +5.1 ps, hold +11.1 ps (SS)
-  and +4.5 ps (FF), partition outputs +37.0 ps and +16.7 ps.
-- Hand-off sets of both databases and both levels (GDS, LEF, Liberty per
-  corner, netlist, SPEF, SDC by mode), built by `make handoff-sets` from
-  the databases above (`doc/integration.rst`).
 - The specification, interface, design review and integration notes in
-  `doc/`; the model, bench (coverage 100% of lines and branches, mutants
-  96.7% and 95.0% in control, in the top's sign-off run), the RTL frozen at
-  `bd181b5` with four later changes, each for a report (`92f5ef6`,
-  `2519984`, `cc71a77`, `e95dcf9`).
+  `doc/`, with the reset bounds that cross both clocks and the APB reset
+  against an access and a `START`.
+- The model and the bench, twelve runs, which pass on the RTL of `d0e728e`
+  (`reset_apb_access` and `reset_apb_start` fail on the RTL before it).
+  Sign-off's function checks on the top's sources at `bb7de65` pass:
+  coverage 3 of 3 items, bench 16 of 16, mutants 96.7% and 95.0% in control.
+  The four-state reset run passes.
 
-Not signed off, open only on sign-off's IR `tool:` row (each partition's
-current on one node; `signoff/pending`), with every other check passed:
+Not signed off:
 
-- **Top, 1.02 GHz**: `SIGNOFF OPEN sce_top`, 28 passed, open only `ir` on
-  its `tool:` row (at `7492662`): setup +16.2 ps at 980.4 ps, hold +4.9 ps
-  (shift, FF), +9.7 ps (func, FF), +17.5 ps (SS); DRC, LVS, routing, gate
-  simulation (20 of 20) pass. The own IR estimate with each partition's
-  current spread over its pins stands in: 1.11% (VDD) and 1.37% (VSS),
-  within 1.6%. Scan shift (41 chains), floorplan and SLVT (4.3%) pass on it.
-  The top was built by make on the engine's early views and repaired on its
-  final views.
-- **Top, 1.06 GHz**: round 1 swapped 26 cells to faster flavours, round 2
-  sized up 2 cells on the one path that swaps could not serve
-  (`unload_tready` to the unload port's clock gate) and routed the top
-  again; 0.07% of the cells touched. `SIGNOFF OPEN sce_top_eco`, 29
-  passed, open only `ir` on its `tool:` row (at `4e2b979`): setup +12.1 ps
-  at 943.4 ps, hold +5.8 ps (shift, FF), equivalence with the frozen
-  netlist and the frozen clock tree, pins and outline, DRC, LVS, 0 router
-  markers. Scan shift, floorplan and SLVT (4.4%) pass on it.
+- **Engine, 1.02 GHz** (its RTL unchanged by the mend): `SIGNOFF FAIL
+  sce_engine` on `build_s15` (at `87afdeb`), 26 passed, failed `routing` and
+  `drc` on one violation: M3 corner-to-corner spacing (M3.S.6, 20 nm)
+  between `_21663_` and `net14278` at (36.495, 74.573) um. The engine's
+  detailed route ended with 2 markers on `_21663_`, and its ECO stage
+  routed that net again with every other wire held; the router counted 0
+  violations. Setup +17.2 ps at 980.4 ps and hold +4.5 ps (FF), gate
+  simulation 18 of 18, LVS and equivalence pass, as on `build_s12`. The
+  ECO stage now routes every signal net within 1 um of the marker nets
+  with them (`flow/engine/8_eco.tcl`); that change had not reached a
+  sign-off run at this commit.
 
 Open:
 
-- **Six hours**: `make signoff` has not run in one piece. With this run's
-  stage times its critical path is about 6 h 45 min to the base's verdicts
-  and about 8 h 30 min with the top's 1.06 GHz rounds: the top's round 2 changed 2
-  cells and still took 1 h 27 min, since every detailed route here sweeps
-  the whole top (`runs/make_signoff.rst`, `runs/eco_route.rst`). ECO stages
-  are not under 30 minutes (top base ECO stage 51 min, round 2 87 min).
-  The engine's detailed route with the 16-pass limit (`71f94cd`) took
-  1 h 53 min on 8 threads in a trial on a copy of the run's engine
-  (2 markers left for its ECO stage), against 2 h 35 min before; not
-  under one hour.
-- The top's sign-off IR check (`tool:` row, tried again with signoff
-  1.6d on both of this run's top sign-off runs: the same one-node model)
-  and the bench items in `signoff/pending`.
+- **Top, 1.02 GHz and 1.06 GHz**: the top of the mended RTL has not been
+  laid out to sign-off. Its sign-off configurations now hold only
+  `scan_en` in their `[[inserted]]` entry, so `equiv` and `rtl` compare the
+  reset synchronizers' `test_mode` bypass; neither has run on a layout yet.
+- **Engine, 1.06 GHz**: round 1 ran on `build_s15` (11 min with its
+  views); its sign-off run was stopped, since its base carries the same
+  violation.
+- **Six hours**: `make signoff` has not run in one piece within six hours
+  (`runs/make_signoff.rst`). Round 2 of the top now routes a change of up to
+  20 cells with every other wire held (`6c3d4be`), which has not run yet.
+- The top's sign-off IR check (`tool:` row) and the bench items in
+  `signoff/pending`.
+
+The figures below come from the layout of the RTL before the mend (`make
+signoff` run started 2026-12-25 16:03 UTC, build folder `build_s12`, flow at
+`69fe9c7` with fixes up to `67c0f27`, the top's ECO stage run again at
+`7492662` and its rounds at `0c65b0f` and `9babade`). On it the engine
+signed off at both periods (`SIGNOFF PASS sce_engine`, `sce_engine_eco`),
+the top's sign-off runs at both periods were open only on the IR `tool:`
+row (`SIGNOFF OPEN sce_top`, `sce_top_eco`), and flat timing passed at both.
+They describe that layout, not one of the current RTL.
 
 ## Targets
 
