@@ -137,53 +137,6 @@ if {$::swap_worst_slew > $repair_slew || $cap_violations > 0} {
     set_case_analysis 0 $test_controls
 }
 
-# Rip the signal nets that pass near a marker net's wire
-# The router checks a rerouted net against the held wires without their
-# corner spacing: on build_s15 the marker net _21663_, routed again beside
-# held wires, met net14278 at 20 nm corner to corner on M3 (M3.S.6), which
-# the router counted clean and sign-off's deck did not. Every signal net with
-# a shape on M2 to M4 within the distance of the marker nets' old shapes is
-# routed again with them, so that they are checked against each other.
-proc rip_marker_neighbours {marker_nets distance} {
-    set block [ord::get_db_block]
-    set margin [expr {round($distance * [$block getDbUnitsPerMicron])}]
-    set boxes {}
-    foreach net $marker_nets {
-        if {[$net getWire] eq "NULL"} continue
-        foreach shape [wire_shapes [$net getWire]] {
-            if {[llength $shape] != 5} continue
-            lassign $shape layer x0 y0 x1 y1
-            if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 4} continue
-            lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
-                               [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-        }
-    }
-    set ripped {}
-    foreach net [$block getNets] {
-        if {$net in $marker_nets || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
-            || [$net getWire] eq "NULL"} continue
-        set near 0
-        foreach shape [wire_shapes [$net getWire]] {
-            if {[llength $shape] != 5} continue
-            lassign $shape layer x0 y0 x1 y1
-            if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 4} continue
-            foreach box $boxes {
-                lassign $box a0 b0 a1 b1
-                if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
-                    set near 1
-                    break
-                }
-            }
-            if {$near} break
-        }
-        if {$near} {
-            odb::dbWire_destroy [$net getWire]
-            lappend ripped [$net getName]
-        }
-    }
-    puts "eco: [llength $ripped] nets within $distance um of the marker nets routed again too"
-}
-
 # Nets of the route's last markers
 # The router can end on a few markers that it meets again in every pass
 # (2 on net _21663_ beside g_slot[0].u_tile.u_ram, passes 9 to 64 of the
@@ -206,7 +159,6 @@ if {[eco_snapshot] ne $before} {
     eco_legalize_and_rip $before $eco_max_cell_pct
     eco_route 8_eco
 } elseif {[llength $marker_nets]} {
-    rip_marker_neighbours $marker_nets 1.0
     foreach net $marker_nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
