@@ -840,3 +840,38 @@ stage took 329 s in all.
      - 2 to 8 by step
      - 23:34 to 23:52
      - 17 min 51 s
+   * - Engine ``signoff run --record`` (``SIGNOFF FAIL sce_engine``, 26
+       passed; routing and drc: one M3.S.6 violation)
+     - 4
+     - 01:47 to 02:29
+     - 41 min
+   * - Top final stage (-18.8 ps at 943 ps on the early views, FF hold
+       -20.5 ps)
+     - 7
+     - 02:12 to 02:19
+     - 7 min
+   * - Top ECO stage on the engine's final views (455 cells added, 2
+       resized, 1.04%; 229 hold cells on partition paths; full reroute)
+     - 10
+     - from 02:19
+     - not ended when the run was landed
+   * - Engine ECO stage with the marker nets' neighbours ripped (675 nets,
+       7,560 markers after the first pass)
+     - 4
+     - 02:37 to 02:51
+     - stopped
+
+The engine's sign-off run failed on one violation of M3.S.6 (20 nm corner
+to corner) between ``_21663_`` and ``net14278`` at (36.495, 74.573) um,
+in routing and drc. Its detailed route had left 2 markers on ``_21663_``
+beside ``g_slot[0].u_tile.u_ram``, as in the trial of the 16-pass limit,
+and the engine's ECO stage routed that net again with every other wire
+held: the router counted 0 violations, but it checks the rerouted net
+against the held wires without their corner spacing. On ``build_s12`` the
+same net, routed after 56 passes and held the same way, passed. Every
+other check passed, with the figures of ``build_s12``'s engine (setup
++17.2 ps at 980.4 ps, hold +4.5 ps at FF, power 38.65 mW). A try that
+ripped every signal net within 1 um of the marker nets' old shapes with
+them (``e7c0ed7``, 675 nets) had 7,560 markers after the router's first
+pass and was stopped and reverted (``a7d3799``). The engine's 1.06 GHz
+sign-off run was stopped, since its base carries the violation.

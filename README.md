@@ -56,10 +56,10 @@ Not signed off:
   detailed route ended with 2 markers on `_21663_`, and its ECO stage
   routed that net again with every other wire held; the router counted 0
   violations. Setup +17.2 ps at 980.4 ps and hold +4.5 ps (FF), gate
-  simulation 18 of 18, LVS and equivalence pass, as on `build_s12`. The
-  ECO stage now routes every signal net within 1 um of the marker nets
-  with them (`flow/engine/8_eco.tcl`); that change had not reached a
-  sign-off run at this commit.
+  simulation 18 of 18, LVS and equivalence pass, as on `build_s12`. A
+  try that routed every signal net within 1 um of the marker nets with
+  them (675 nets) had 7,560 markers after the router's first pass and was
+  reverted (`a7d3799`); the violation is not mended.
 
 Open:
 
