@@ -449,6 +449,7 @@ stage held with the do-not-touch flag); the stage was started again at
    * - ``make ci`` on a clean clone of ``4db09ea`` (17 steps), beside the
        engine's ECO stage, sign-off and the top's global route
      - 2 to 8 by step
+     - not recorded
      - 20 min 7 s
 
 The top's second global route ended at -163.0 ps (TNS -29,794 ps) at
