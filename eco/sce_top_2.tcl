@@ -54,16 +54,21 @@ report_eco_cells 9_eco2 $before $eco_max_cell_pct
 # on 6 threads for 2 resized cells on build_s12. Held routing served changes
 # spread thinly over a block and failed on dense clusters of new cells
 # (runs/eco_route.rst), so it takes up to 20 changed cells, and the whole
-# top is routed again if it leaves a marker.
+# top is routed again if the router or its checker still finds a marker at
+# the rerouted nets after the held rounds (flow/common/eco.tcl).
 set held_route_cells 20
 if {[llength $::eco_changed] == 0} {
     global_route -end_incremental
     puts "eco: no cell changed; round 1's wires stand"
 } else {
     set ::eco_route_held [expr {[llength $::eco_changed] <= $held_route_cells}]
-    eco_route 9_eco2
-    if {$::eco_route_held && [detailed_route_num_drvs] > 0} {
-        puts "eco: [detailed_route_num_drvs] markers after the held route, so the whole top is routed again"
+    if {!$::eco_route_held} {
+        eco_route 9_eco2
+    } elseif {[catch {eco_route 9_eco2} message] || [detailed_route_num_drvs] > 0} {
+        if {[info exists message] && $message ne ""} {
+            puts "eco: the held route stopped: $message"
+        }
+        puts "eco: markers after the held route, so the whole top is routed again"
         global_route -congestion_report_file $level_dir/reports/9_eco2_congestion.rpt
         route_in_detail 9_eco2
     }

@@ -92,6 +92,14 @@ proc eco_legalize_and_rip {before max_pct} {
 # spread over the engine (0 markers in 17 minutes) but not the ECO stages'
 # own changes, which it left with thousands of markers after the first pass
 # (runs/eco_route.rst), so the stages route in full by default.
+# The router counted 0 markers after the held route of the engine of
+# build_s15, and sign-off's deck then found an M3 corner-to-corner spacing
+# of 20 nm between the rerouted net and a held one. So once the held wires
+# are back, the router's own checker reads the box of each rerouted net;
+# the nets of every marker that it finds there lose their wires and are
+# routed again, held as before, for up to eco_held_rounds rounds, and a
+# marker left after the last round stops the stage.
+set ::eco_held_rounds 3
 proc eco_route {stage} {
     global level_dir
     if {!([info exists ::eco_route_held] && $::eco_route_held)} {
@@ -99,12 +107,44 @@ proc eco_route {stage} {
         route_in_detail $stage
         return
     }
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+    global_route -end_incremental
+    set bins [changed_cell_bins $::eco_changed]
+    for {set round 1} {1} {incr round} {
+        set name [expr {$round == 1 ? $stage : "${stage}_held$round"}]
+        set routed [eco_route_held_once $name $bins]
+        set bins [dict create]
+        set markers [check_rerouted $name $routed]
+        if {![llength $markers]} {
+            puts "eco: round $round of the held route: the router's checker finds no marker at\
+                  [llength $routed] rerouted nets"
+            return
+        }
+        if {$round >= $::eco_held_rounds} {
+            error "eco: [llength $markers] markers at the rerouted nets after $round rounds of the held route"
+        }
+        set ripped 0
+        foreach marker $markers {
+            foreach {match net_name} [regexp -all -inline {net:(\S+)} [lindex $marker 6]] {
+                set net [[ord::get_db_block] findNet $net_name]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                puts "eco: $net_name routed again for a checker marker"
+                incr ripped
+            }
+        }
+        if {!$ripped} {
+            error "eco: the checker's markers at the rerouted nets name no routed net"
+        }
+    }
+}
+
+# Bins of 5 um holding the boxes of the changed cells, grown by 1 um
+proc changed_cell_bins {cells} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set bin [expr {5 * $dbu}]
     set margin [expr {round(1.0 * $dbu)}]
     set bins [dict create]
-    foreach inst $::eco_changed {
+    foreach inst $cells {
         set box [$inst getBBox]
         set x0 [expr {[$box xMin] - $margin}]
         set y0 [expr {[$box yMin] - $margin}]
@@ -116,7 +156,14 @@ proc eco_route {stage} {
             }
         }
     }
-    global_route -end_incremental
+    return $bins
+}
+
+# One held route of every net without wires; returns the nets it routed
+proc eco_route_held_once {stage bins} {
+    global level_dir
+    set block [ord::get_db_block]
+    set bin [expr {5 * [$block getDbUnitsPerMicron]}]
     set held {}
     set pins {}
     set crossing 0
@@ -142,8 +189,14 @@ proc eco_route {stage} {
         $net setSpecial
         lappend held $net [$wire getId]
     }
+    set open {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend open $net
+        }
+    }
     puts "eco: [expr {[llength $held] / 2}] routed nets held, $crossing more ripped where they cross\
-          a changed cell, in [expr {[clock seconds] - $start}] s"
+          a changed cell, [llength $open] nets to route, in [expr {[clock seconds] - $start}] s"
     global_route -congestion_iterations 50 -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
 
     # Drop the held nets' guides, which the detailed router would read as
@@ -163,6 +216,82 @@ proc eco_route {stage} {
         $term connect $net
     }
     puts "eco: [expr {[llength $held] / 2}] held wires restored"
+    return $open
+}
+
+# The router's own check of the boxes of the rerouted nets, grown by 1 um,
+# with every wire in place; returns the markers that name a rerouted net
+# Markers that name none of them were there before and are listed only.
+proc check_rerouted {stage nets} {
+    global level_dir
+    set block [ord::get_db_block]
+    set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    set names {}
+    set markers {}
+    set others 0
+    set index 0
+    foreach net $nets {
+        lappend names [$net getName]
+    }
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} {
+            error "eco: [$net getName] has no wire after the held route"
+        }
+        set box [wire_box [$net getWire]]
+        lassign $box x0 y0 x1 y1
+        set report $level_dir/reports/${stage}_check_[incr index].rpt
+        file delete -force $report
+        drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                                 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] -output_file $report
+        if {![file exists $report]} {
+            error "eco: the router's checker wrote no report $report"
+        }
+        foreach marker [read_markers $report] {
+            set mine 0
+            foreach {match name} [regexp -all -inline {net:(\S+)} [lindex $marker 6]] {
+                if {$name in $names} {
+                    set mine 1
+                }
+            }
+            if {$mine} {
+                if {$marker ni $markers} {
+                    lappend markers $marker
+                }
+            } else {
+                incr others
+            }
+        }
+    }
+    list_markers $markers $level_dir/reports/${stage}_check_markers.txt "at the rerouted nets, by the router's checker"
+    puts "eco: the router's checker finds [llength $markers] markers at [llength $nets] rerouted nets\
+          and $others elsewhere in their boxes"
+    return $markers
+}
+
+# Bounding box of a wire's shapes in database units; a via counts as its
+# origin
+proc wire_box {wire} {
+    set x0 {}
+    foreach shape [wire_shapes $wire] {
+        if {[llength $shape] == 5} {
+            lassign $shape layer a0 b0 a1 b1
+        } else {
+            lassign $shape via a0 b0
+            set a1 $a0
+            set b1 $b0
+        }
+        if {$x0 eq {}} {
+            lassign [list $a0 $b0 $a1 $b1] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, $a0)}]
+        set y0 [expr {min($y0, $b0)}]
+        set x1 [expr {max($x1, $a1)}]
+        set y1 [expr {max($y1, $b1)}]
+    }
+    if {$x0 eq {}} {
+        error "eco: a wire without shapes"
+    }
+    return [list $x0 $y0 $x1 $y1]
 }
 
 # Shapes of a wire as arguments of dbSBox_create: a layer and a rectangle,

@@ -39,7 +39,7 @@ proc read_markers {report} {
 }
 
 # Write the markers one a line to a file and to the log
-proc list_markers {markers path} {
+proc list_markers {markers path {source "left by the detailed route"}} {
     set file [open $path w]
     foreach marker $markers {
         lassign $marker type layer x0 y0 x1 y1 sources
@@ -48,5 +48,5 @@ proc list_markers {markers path} {
         puts "route: marker $line"
     }
     close $file
-    puts "route: [llength $markers] markers left by the detailed route"
+    puts "route: [llength $markers] markers $source"
 }

@@ -141,7 +141,9 @@ if {$::swap_worst_slew > $repair_slew || $cap_violations > 0} {
 # The router can end on a few markers that it meets again in every pass
 # (2 on net _21663_ beside g_slot[0].u_tile.u_ram, passes 9 to 64 of the
 # build of 69fe9c7). Their nets lose their wires and are routed again with
-# every other wire held, which served 40 nets spread over the engine.
+# every other wire held, which served 40 nets spread over the engine; the
+# router's checker then reads the rerouted nets' boxes with every wire in
+# place (flow/common/eco.tcl).
 set marker_nets {}
 foreach marker [read_markers $level_dir/reports/6_route_drc.rpt] {
     foreach {match name} [regexp -all -inline {net:(\S+)} [lindex $marker 6]] {
