@@ -115,7 +115,7 @@ $(ENGINE)/7_final.odb: $(ENGINE)/7_final.stamp
 
 # ECO on the routed database: clock drivers of slow leaves
 $(ENGINE)/8_eco.stamp: $(ENGINE)/7_final.odb FORCE
-	@$(STAMP) $@ $< $(ENGINE)/7_final.spef flow/engine/8_eco.tcl flow/common/eco.tcl flow/common/swap.tcl flow/common/markers.tcl \
+	@$(STAMP) $@ $< $(ENGINE)/7_final.spef flow/engine/8_eco.tcl flow/common/eco.tcl flow/common/eco_check.tcl flow/common/swap.tcl flow/common/markers.tcl \
 		flow/common/extract.tcl $(COMMON) $(ENGINE_SETTINGS) $(ENGINE_SDC) -- CLK_PERIOD=$(CLK_PERIOD)
 $(ENGINE)/8_eco.odb: $(ENGINE)/8_eco.stamp
 	$(call run_stage,sce_engine,flow/engine/8_eco.tcl,$(ENGINE_SETTINGS),8_eco)

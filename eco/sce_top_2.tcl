@@ -4,6 +4,7 @@ source flow/common/open.tcl
 source flow/common/markers.tcl
 source flow/common/extract.tcl
 source flow/common/eco.tcl
+source flow/common/eco_check.tcl
 source flow/top/engine_ports.tcl
 source eco/round.tcl
 source eco/path_cells.tcl

@@ -63,7 +63,7 @@ $(TOP)/9_eco1.odb: $(TOP)/9_eco1.stamp
 
 # sce_top round 2: stronger cells on the paths left, legalized and routed again
 $(TOP)/9_eco2.stamp: $(TOP)/9_eco1.odb FORCE
-	@$(STAMP) $@ $< $(TOP)/9_eco1.spef eco/sce_top_2.tcl eco/round.tcl eco/path_cells.tcl \
+	@$(STAMP) $@ $< $(TOP)/9_eco1.spef eco/sce_top_2.tcl flow/common/eco_check.tcl eco/round.tcl eco/path_cells.tcl \
 		flow/top/engine_ports.tcl flow/common/eco.tcl flow/common/markers.tcl flow/common/extract.tcl $(COMMON) \
 		$(TOP_SETTINGS) $(TOP_SDC) $(TOP_ECO_ENGINE_LIBS) -- CLK_PERIOD=$(ECO_PERIOD)
 $(TOP)/9_eco2.odb: $(TOP)/9_eco2.stamp

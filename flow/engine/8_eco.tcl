@@ -18,6 +18,7 @@ source flow/common/open.tcl
 source flow/common/markers.tcl
 source flow/common/extract.tcl
 source flow/common/eco.tcl
+source flow/common/eco_check.tcl
 source flow/common/swap.tcl
 set ::clock_tree_built 1
 set flow_corners {TT SS}
