@@ -1,4 +1,4 @@
-# Check of a held route's rerouted nets, in a session of its own
+# Held route and the check of its rerouted nets, in a session of its own
 
 # The router's own check of the boxes of the rerouted nets, grown by 1 um,
 # with every wire in place; returns the markers that name a rerouted net
@@ -73,4 +73,77 @@ proc check_rerouted {stage nets} {
     puts "eco: the router's checker finds [llength $markers] markers at [llength $nets] rerouted nets\
           and $others elsewhere in their boxes"
     return $markers
+}
+
+# Held route with the check, replacing eco_route of flow/common/eco.tcl
+# On the engine of build_s16 the checker's marker lay between the rerouted
+# net _21663_ and a net held in the first round (net14278); routed again
+# with it in a second round, the latter stopped the router at once with
+# DRT-0218 (its guides covered none of its pins), so a net held once is not
+# routed again in this session. A later round routes again only the
+# rerouted nets that the markers name, and each marker's box, grown by one
+# track pitch of its layer, stands on that layer as the shape of a special
+# net of its own for the round. The router did not see a block obstruction
+# made in the same session (the same route came back in five rounds), and
+# did see the special net (the engine's second round came back clean).
+set ::eco_held_rounds 5
+proc eco_route {stage} {
+    global level_dir
+    if {!([info exists ::eco_route_held] && $::eco_route_held)} {
+        global_route -end_incremental -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
+        route_in_detail $stage
+        return
+    }
+    global_route -end_incremental
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set bins [changed_cell_bins $::eco_changed]
+    set keepouts {}
+    for {set round 1} {1} {incr round} {
+        set name [expr {$round == 1 ? $stage : "${stage}_held$round"}]
+        set routed [eco_route_held_once $name $bins]
+        set bins [dict create]
+        foreach keepout $keepouts {
+            odb::dbNet_destroy $keepout
+        }
+        set keepouts {}
+        set markers [check_rerouted $name $routed]
+        if {![llength $markers]} {
+            puts "eco: round $round of the held route: the router's checker finds no marker at\
+                  [llength $routed] rerouted nets"
+            return
+        }
+        if {$round >= $::eco_held_rounds} {
+            error "eco: [llength $markers] markers at the rerouted nets after $round rounds of the held route"
+        }
+        set names {}
+        foreach net $routed {
+            lappend names [$net getName]
+        }
+        set ripped {}
+        foreach marker $markers {
+            lassign $marker type layer_name x0 y0 x1 y1 sources
+            foreach {match net_name} [regexp -all -inline {net:(\S+)} $sources] {
+                if {$net_name ni $names || $net_name in $ripped} continue
+                set net [$block findNet $net_name]
+                odb::dbWire_destroy [$net getWire]
+                lappend ripped $net_name
+                puts "eco: $net_name routed again for a checker marker"
+            }
+            set layer [$tech findLayer $layer_name]
+            if {$layer eq "NULL"} {
+                error "eco: marker layer $layer_name is not in the technology"
+            }
+            set grow [$layer getPitch]
+            set box [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+                         [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+            set keepout [odb::dbNet_create $block eco_keepout_[llength $keepouts]]
+            $keepout setSpecial
+            set swire [odb::dbSWire_create $keepout ROUTED]
+            odb::dbSBox_create $swire $layer {*}$box NONE
+            lappend keepouts $keepout
+            puts "eco: keep-out on $layer_name at $box for the next round"
+        }
+    }
 }
