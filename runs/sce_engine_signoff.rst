@@ -703,3 +703,42 @@ arrivals). The own checks on the same database pass: floorplan and scan
 targets (55.5%, aspect 0.507, no signal pin off the south edge), SLVT
 8.0% (``scripts/check_slvt.tcl``) and the scan shift through its 8
 chains (``make scan-shift-final-engine``).
+
+Sign-off on ``build_s16``
+-------------------------
+
+The engine of the run from an empty build folder on 2026-12-27
+(``build_s16``, ``runs/make_signoff.rst``), with the ECO stage's held route
+checked by the router's checker (``b51780a``, ``d87e7d7``): its detailed
+route left the same 2 markers on ``_21663_`` as on ``build_s15``; the held
+route of that net came back with the corner-spacing marker against
+``net14278`` at (36.486, 74.573) um that sign-off's deck had found on
+``build_s15``, and the second round, with a keep-out over that marker,
+came back clean. ``signoff run signoff/sce_engine.toml -j 4 --record``
+(06:19 to 06:45 UTC, beside the top's ECO stage): ``SIGNOFF PASS
+sce_engine``, 28 passed (not applicable: frozen, antenna, rebuilt, levels,
+faults, record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup +17.2 ps at 980.4 ps (SS), hold +4.5 ps (FF); 27,648 endpoints
+   * - ``routing``, ``drc``, ``lvs``
+     - pass; DRC on 44 of the die's 220 windows (16,495 markers in the 12
+       rules that stock blocks break too, not judged)
+   * - ``power``
+     - 38.65 mW (estimate: the SRAM views are typical only)
+   * - ``gatesim``, ``bench``, ``equiv``, ``rtl``
+     - 18 of 18, 12 of 12, pass (function mode: ``scan_en`` and
+       ``test_mode`` at 0, which the engine leaves unread; 264 of 20,525
+       compare points of ``rtl`` rest on 20,000 random cycles)
+   * - ``mutants``
+     - pass, with the four survivors listed in the run's notes
+
+The figures equal ``build_s12``'s engine; the wire length is 242,758 um
+(2 um less than ``build_s15``'s, where the held route took another path).
+The own checks on the same database pass: floorplan and scan targets, SLVT
+8.0%, and the scan shift through its 8 chains.

@@ -12,7 +12,7 @@ sce_engine,power_mw,38.6512
 sce_engine,setup_slack_ns,0.017207
 sce_engine,synth_cells,27963
 sce_engine,timed_endpoints,27648
-sce_engine,wire_length_um,242760
+sce_engine,wire_length_um,242758
 sce_engine_eco,bench_mac_lanes,16
 sce_engine_eco,bench_step_cycles,2356
 sce_engine_eco,cell_area_um2,5649.08
