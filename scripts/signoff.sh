@@ -58,12 +58,17 @@ fourstate_job=$!
 step engine_early make engine-early-views NUM_THREADS="$threads"
 wait $synth_job
 
-# The engine's routes, ECO stages, final views, sign-off run and own checks,
-# beside the top on the early views up to its final stage
-# The engine's ECO round follows its own checks, with its views, hand-off
-# files, sign-off run and checks.
+# The engine's routes, final views and hand-off files, beside the top on
+# the early views up to its final stage
+( step engine make engine engine-handoff NUM_THREADS="$threads" ) &
+engine_job=$!
+step top_routed make "$build/sce_top/7_final.odb" TOP_THREADS="$top_threads"
+wait $engine_job
+
+# The engine's sign-off run, own checks and ECO round, with its views,
+# hand-off files, sign-off run and checks, beside the top's ECO stage on the
+# engine's final views, its GDS and views
 (
-  step engine make engine engine-handoff NUM_THREADS="$threads"
   step engine_signoff signoff run signoff/sce_engine.toml -j 4 --out "$build/signoff/sce_engine"
   step scan_shift_engine make scan-shift-final-engine
   level_checks sce_engine 9_swap.odb
@@ -73,11 +78,9 @@ wait $synth_job
   level_checks sce_engine 9_eco1.odb eco
 ) &
 engine_job=$!
-step top_routed make "$build/sce_top/7_final.odb" TOP_THREADS="$top_threads"
+step top make top-final top-views NUM_THREADS=10 TOP_THREADS=10
+# The top's ECO round reads the engine's ECO views
 wait $engine_job
-
-# The top's ECO stage on the final views, its GDS and views
-step top make top-final top-views NUM_THREADS=14 TOP_THREADS=14
 
 # The top's sign-off run beside its own checks and beside its ECO round on
 # the engine's ECO views, the round's GDS, views and sign-off run; then the
