@@ -74,11 +74,15 @@ $(eval $(call top_stage,7_final,6_route,flow/common/extract.tcl flow/common/port
 # The ECO stage reads the engine's final views
 TOP_FINAL_ENGINE_LIBS = $(foreach corner,ss ff,$(ENGINE_VIEWS)/sce_engine_$(corner).lib)
 $(TOP)/8_eco.stamp: $(TOP)/7_final.odb $(ENGINE_VIEWS)/sce_engine.lef FORCE
-	@$(STAMP) $@ $< $(TOP)/7_final.spef flow/top/8_eco.tcl flow/top/engine_ports.tcl flow/top/hold.tcl \
-		eco/round.tcl eco/path_cells.tcl flow/common/markers.tcl flow/common/extract.tcl flow/common/eco.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) \
+	@$(STAMP) $@ $< $(TOP)/7_final.spef flow/top/8_eco.tcl flow/top/8_eco_route.tcl flow/top/route_eco.sh \
+		flow/top/access.tcl flow/top/engine_ports.tcl flow/top/hold.tcl eco/round.tcl eco/path_cells.tcl flow/common/markers.tcl flow/common/extract.tcl flow/common/eco.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC) \
 		$(TOP_FINAL_ENGINE_LIBS) -- CLK_PERIOD=$(CLK_PERIOD)
+# Its changes and global route run in one session, and its detailed route,
+# fill and extraction in another, run again past DRT-1231 (flow/top/route_eco.sh).
 $(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
 	$(call run_stage,sce_top,flow/top/8_eco.tcl,$(TOP_SETTINGS),8_eco)
+	@echo "stage: sce_top 8_eco_route"
+	LEVEL_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) NUM_THREADS=$(NUM_THREADS) flow/top/route_eco.sh
 
 # Stream the top with the partition's own layout
 # The top's final database is its ECO stage's (flow/top/8_eco.tcl).

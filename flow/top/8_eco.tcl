@@ -9,15 +9,19 @@
 # shift mode, legalizes only the cells it added or resized, rips up the wires
 # of the nets whose pins changed, and routes them again with the incremental
 # global route and the detailed router. Fill and supplies follow, then
-# extraction and the stage's report.
+# extraction and the stage's report, in a session of their own
+# (flow/top/8_eco_route.tcl), which the build runs again when the router
+# stops on a pin without an access point (flow/top/route_eco.sh).
 source flow/common/open.tcl
 source flow/common/markers.tcl
 source flow/common/extract.tcl
 source flow/common/eco.tcl
 source flow/top/engine_ports.tcl
 source flow/top/hold.tcl
+source flow/top/access.tcl
 set ::clock_tree_built 1
 open_checkpoint $level_dir/7_final.odb
+set access_before [record_access_points]
 read_engine_views
 set_propagated_clock [all_clocks]
 foreach corner [sta::scenes] {
@@ -80,15 +84,19 @@ hold_clock_tree 0
 # has no access point) on a net that the stage had not ripped up, although
 # the router's pin access found a point for every pin. The error ends the
 # process: catch does not see it, so the stage cannot retry in its own
-# session. The router chooses access points for each run of abutting cells
-# in a row together, so a cell placed or resized beside a routed cell can
-# move that cell's points away from its old wires (the cause as far as the
-# router's documentation and this stage's logs go; not proven). The signal
-# nets of every cell that abuts a changed cell therefore lose their wires
-# as well and are routed again from their new access points, and so does
-# the net of each pin that the router has already named in a DRT-1231.
-# Clock nets keep their wires, so that the tree stays as built: a clock
-# pin beside a changed cell could still meet the error.
+# session, and flow/top/route_eco.sh runs the route again in a new one. The
+# router chooses access points for each run of abutting cells in a row
+# together, so a cell placed or resized beside a routed cell can move that
+# cell's points away from its old wires (the cause as far as the router's
+# documentation and this stage's logs go; not proven). The signal nets of
+# every cell that abuts a changed cell therefore lose their wires as well
+# and are routed again from their new access points, and so does the net
+# of each pin that the router has already named in a DRT-1231. Clock nets
+# keep their wires, so that the tree stays as built: a clock pin beside a
+# changed cell could still meet the error. The ECO stage of build_s16,
+# with this in place, still stopped on u_scatter.buffer[2326]_reg/SI: the
+# stage now also rips up the nets whose pins' preferred access points a new
+# pin access moves (flow/top/access.tcl).
 # Pins as the database and DRT-1231 spell them, brackets escaped
 set eco_access_pins [list {u_scatter.buffer\[867\]_reg/SI}]
 proc rip_eco_neighbours {before pins} {
@@ -131,18 +139,7 @@ proc rip_eco_neighbours {before pins} {
             }
         }
     }
-    foreach pin $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no instance for $pin"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco: no net on $pin"
-        }
-        lappend nets [$iterm getNet]
-    }
+    lappend nets {*}[pin_nets $pins]
     foreach net $nets {
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
@@ -152,20 +149,20 @@ proc rip_eco_neighbours {before pins} {
           $ripped more nets ripped up, with those of [llength $pins] named pins"
 }
 
-# Legalize and route what the repair changed
+# Legalize what the repair changed and route it globally
 # A repair that changes no cell leaves the wires of the final stage as they
 # are: the detailed router would otherwise run its first pass over the whole
-# top (35 minutes and 1,009 violations on the fifth top) for nothing.
+# top (35 minutes and 1,009 violations on the fifth top) for nothing. The
+# pin access runs after the global route: run between its incremental start
+# and end, it made the global router take every net again, and every wire
+# went.
 if {[eco_snapshot] eq $before} {
     global_route -end_incremental
     puts "eco: no cell added, resized or moved; the final stage's wires stand"
 } else {
     eco_legalize_and_rip $before $eco_max_cell_pct
     rip_eco_neighbours $before $eco_access_pins
-    eco_route 8_eco
+    global_route -end_incremental -congestion_report_file $level_dir/reports/8_eco_congestion.rpt
+    rip_moved_access_points $access_before
 }
-fill_rows $final_fill_cells
-check_slvt_share $place_slvt_budget
-
-# Write the database, the DEF and the netlist, extract and report
-close_routed_stage 8_eco
+write_checkpoint 8_eco_unrouted.odb
