@@ -876,3 +876,88 @@ ripped every signal net within 1 um of the marker nets' old shapes with
 them (``e7c0ed7``, 675 nets) had 7,560 markers after the router's first
 pass and was stopped and reverted (``a7d3799``). The engine's 1.06 GHz
 sign-off run was stopped, since its base carries the violation.
+
+Run from an empty build folder on a new machine (``build_s16``, 2026-12-27)
+---------------------------------------------------------------------------
+
+The machine was replaced again, with no earlier build folder, and about 1.6
+times as fast as the one of ``build_s15``. The run started at 03:28 UTC at
+``ba66313``; the engine's ECO stage ran again at ``a140370`` and
+``d87e7d7`` (the held route's check and second round, below). The steps ran
+by their make targets, side by side as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads or jobs
+     - Start and end (UTC)
+     - Time
+   * - Engine synthesis to the tree stage
+     - 14
+     - 03:28 to 03:36
+     - 8 min
+   * - Engine global route with repair (-14.2 ps at 943 ps, 37,684 cells)
+     - 14
+     - 03:36 to 04:03
+     - 1,595 s
+   * - Top floorplan to the tree stage (-40.3 ps at 943 ps)
+     - 7
+     - 04:03 to 04:21
+     - 18 min
+   * - Top global route (-41.0 ps at 943 ps, TNS -84 ps; FF hold +16 ps)
+     - 7
+     - 04:21 to 04:46
+     - 25 min
+   * - Engine detailed route, 16-pass limit (11,953, 2,274, 1,760, 257,
+       92, 50, 33, 16, 16, 9 markers, then 2)
+     - 8
+     - 04:03 to 05:16
+     - 1 h 13 min
+   * - Top detailed route (10,575, 1,477, 1,081, 37, 7, 7, 0 markers)
+     - 7
+     - 04:46 to 05:37
+     - 3,054 s
+   * - Top final stage (-9.9 ps at 943 ps on the early views, FF hold
+       -13.2 ps)
+     - 7
+     - 05:37 to 05:40
+     - 3 min
+   * - Engine ECO stage, threshold swap and views (last run; the held
+       route's second round cleared the checker's one marker)
+     - 8
+     - 06:10 to 06:19
+     - 9 min
+   * - Engine ``signoff run --record`` (``SIGNOFF PASS sce_engine``, 28
+       passed)
+     - 4
+     - 06:19 to 06:45
+     - 26 min
+   * - Top ECO stage on the engine's final views (418 cells added, 2
+       resized, 0.96%)
+     - 14
+     - 06:19 to 06:58
+     - stopped by DRT-1231 in the router's second pass
+   * - Engine 1.06 GHz round 1, GDS, views and hand-off
+     - 4
+     - to 06:54
+     -
+
+The engine's held route of ``_21663_`` left, as on ``build_s15``, a corner
+spacing on M3 at (36.486, 74.573) um against ``net14278``, which the
+router's own count did not show. The ECO stage now runs the router's
+checker in a session of its own on the written database over each rerouted
+net's box, grown by 1 um (``b51780a``), and routes the nets of its markers
+again with a keep-out on each marker (``d87e7d7``): the second round came
+back clean, and the engine signed off (``runs/sce_engine_signoff.rst``).
+
+The top's ECO stage stopped in the detailed router's second pass with
+``[ERROR DRT-1231] Pin u_scatter.buffer\[2326\]_reg/SI does not have access
+point`` (1,954 and 309 markers before it), although the stage rips up the
+nets of the cells beside each changed cell. In ``7_final.odb`` that pin has
+a preferred access point, as have all 140,898 routed pins. The error ends
+the process, so the stage now routes in a session of its own that the build
+runs again with the named pin's net ripped up (``flow/top/route_eco.sh``),
+and first rips up the nets whose preferred access points a new pin access
+moves (``flow/top/access.tcl``). The machine was replaced before the stage
+ran again.
