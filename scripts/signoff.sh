@@ -58,17 +58,15 @@ fourstate_job=$!
 step engine_early make engine-early-views NUM_THREADS="$threads"
 wait $synth_job
 
-# The engine's routes, final views and hand-off files, beside the top on
-# the early views up to its final stage
-( step engine make engine engine-handoff NUM_THREADS="$threads" ) &
-engine_job=$!
-step top_routed make "$build/sce_top/7_final.odb" TOP_THREADS="$top_threads"
-wait $engine_job
-
-# The engine's sign-off run, own checks and ECO round, with its views,
-# hand-off files, sign-off run and checks, beside the top's ECO stage on the
-# engine's final views, its GDS and views
+# The engine's routes, final views and hand-off files, then its sign-off
+# run, own checks and ECO round (with its views, hand-off files, sign-off
+# run and checks), beside the top on the early views up to its final stage
+# and then its ECO stage, which starts once the engine's final views are in
+done_flag=$logs/engine_views.done
+rm -f "$done_flag"
 (
+  step engine make engine engine-handoff NUM_THREADS="$threads"
+  touch "$done_flag"
   step engine_signoff signoff run signoff/sce_engine.toml -j 4 --out "$build/signoff/sce_engine"
   step scan_shift_engine make scan-shift-final-engine
   level_checks sce_engine 9_swap.odb
@@ -78,6 +76,10 @@ wait $engine_job
   level_checks sce_engine 9_eco1.odb eco
 ) &
 engine_job=$!
+step top_routed make "$build/sce_top/7_final.odb" TOP_THREADS="$top_threads"
+while [ ! -e "$done_flag" ] && kill -0 $engine_job 2>/dev/null; do
+  sleep 20
+done
 step top make top-final top-views NUM_THREADS=10 TOP_THREADS=10
 # The top's ECO round reads the engine's ECO views
 wait $engine_job
