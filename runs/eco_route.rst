@@ -93,6 +93,42 @@ stopped there. The router of this OpenROAD build keeps the wires' shape but
 not their cost: every call sweeps the whole block, whether the design comes
 from a checkpoint or from an earlier call in the session.
 
+Held route checked by the router's checker (``build_s15`` to ``build_s17``)
+--------------------------------------------------------------------------
+
+On ``build_s15`` the engine's ECO stage routed the one net with markers
+left by its detailed route, ``_21663_``, with every other wire held, and
+the router counted 0 violations; sign-off's deck then found an M3 corner
+spacing of 20 nm between it and the held ``net14278`` at (36.495, 74.573)
+um. The router checks a held route against the held wires, which stand as
+special shapes, without that rule. Since ``b51780a`` the stage writes the
+database, runs ``drt::check_drc`` in a session of its own over each
+rerouted net's box grown by 1 um, and counts the markers that name a
+rerouted net; since ``d87e7d7`` the nets of those markers are routed again,
+held as before, with a keep-out (a special net's shape) over each marker
+grown by one track pitch, for up to five rounds. On ``build_s16`` and
+``build_s17`` the first round came back with the same corner spacing at
+(36.486, 74.573) um and the second with none; the checker also finds 4
+markers in the grown boxes that name no rerouted net (the self-spacing of
+``g_slot[0].u_tile.wdata[74]``, from the detailed route), which the stage
+does not count and which sign-off's routing check, which leaves out the
+checker's false markers at tile edges, passed.
+
+The top's ECO stage on ``build_s16`` routed in full and stopped in the
+router's second pass with DRT-1231 on ``u_scatter.buffer\[2326\]_reg/SI``,
+a pin that had a preferred access point in the final stage's database. In
+the router's source the error stands where none of a pin's access points
+lies inside the worker's box while the worker holds a wire of the pin's
+net. On the kit's small example design, a probe showed that ``pin_access``
+run between ``global_route -start_incremental`` and ``-end_incremental``
+makes the global router take every net again (431 of 431 nets lost their
+wires), and that run after ``-end_incremental`` it leaves them. The top's
+ECO stage now records each routed pin's preferred access point, runs
+``pin_access`` after its global route and rips up the nets whose pins' points
+moved (``flow/top/access.tcl``), and routes in a session of its own
+(``flow/top/8_eco_route.tcl``) that ``flow/top/route_eco.sh`` runs again,
+up to four times, with the net of each pin that DRT-1231 names ripped up.
+
 Not run or not checked
 ----------------------
 

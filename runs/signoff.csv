@@ -27,7 +27,7 @@ sce_engine_eco,power_mw,39.4533
 sce_engine_eco,setup_slack_ns,0.005481
 sce_engine_eco,synth_cells,27963
 sce_engine_eco,timed_endpoints,27648
-sce_engine_eco,wire_length_um,242750
+sce_engine_eco,wire_length_um,242758
 sce_top,bench_mac_lanes,16
 sce_top,bench_step_cycles,2356
 sce_top,cell_area_um2,6287.68

@@ -36,6 +36,25 @@ foreach net [pin_nets $pins] {
 }
 puts "eco: [llength $pins] pins named by DRT-1231 in earlier sessions; $ripped of their nets ripped up"
 
+# From the second pin named by DRT-1231 on, route the whole top from the guides
+# On build_s16 and build_s17 the error named the SI pin of a scan flop in
+# the column of u_scatter.buffer registers at x = 196.1 um, each time on a
+# net whose wire the final stage had left, and build_s17's first session
+# stopped on another such pin than build_s16's. The top's detailed route
+# from the guides (6_route) met no such error on the same cells. From the
+# second named pin on, every net therefore loses its wires, and the router
+# takes the whole top from the guides of the final stage's and the ECO's
+# global routes.
+if {[llength $pins] >= 2} {
+    set ripped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+    }
+    puts "eco: [llength $pins] pins named by DRT-1231; every net's wires ripped up ($ripped nets)"
+}
+
 # Route only when a net lacks its wires
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
