@@ -742,3 +742,21 @@ The figures equal ``build_s12``'s engine; the wire length is 242,758 um
 (2 um less than ``build_s15``'s, where the held route took another path).
 The own checks on the same database pass: floorplan and scan targets, SLVT
 8.0%, and the scan shift through its 8 chains.
+
+Sign-off on ``build_s17``
+-------------------------
+
+The engine of the run from an empty build folder on 2026-12-27
+(``build_s17``, ``runs/make_signoff.rst``), at ``f6c40ea``: the same
+global route (-14.2 ps at 943 ps, 37,684 cells), the same 2 markers on
+``_21663_`` after the detailed route, and the same two rounds of the ECO
+stage's held route as on ``build_s16``. ``signoff run
+signoff/sce_engine.toml -j 4 --record`` (09:16 to 09:44 UTC): ``SIGNOFF
+PASS sce_engine``, 28 passed, with every figure of ``build_s16``'s engine
+above (setup +17.2 ps at 980.4 ps, hold +4.5 ps at FF, 38.65 mW, 242,758
+um of wire). Its 1.06 GHz round 1 (9 cells swapped, 0.02%) and ``make
+engine-eco-signoff SIGNOFF_FLAGS=--record`` (09:24 to 09:52): ``SIGNOFF
+PASS sce_engine_eco``, 29 passed (not applicable: antenna, rebuilt,
+levels, faults, record), setup +5.5 ps at 943.4 ps, hold +4.5 ps, 39.45
+mW (estimate). The run's own steps ran both sign-off runs again without
+``--record``.

@@ -23,18 +23,15 @@ flow in `flow/`, the 1.06 GHz ECO rounds in `eco/` and the run records in
 The RTL changed at `d0e728e`: the APB register file closes its port on the
 reset synchronizer's output, and an APB reset no longer drops a pending
 `START` or clears the layer descriptors before the `clk` domain has taken
-them (`runs/apb_reset.rst`). No layout of this RTL has signed off yet. A
-run in the order of `scripts/signoff.sh` from an empty build folder
-(`build_s15`) started on 2026-12-26 at 21:20 UTC, step by step by the make
-targets of `scripts/signoff.sh` (`runs/make_signoff.rst`). At this commit it
-has the engine at both periods and the top routed (`7_final`), with the
-top's ECO stage running; no top sign-off run has started. The engine's
-sign-off run on it failed on one corner-spacing violation left by the
-engine's ECO stage (below).
+them (`runs/apb_reset.rst`). A `make signoff` run from an empty build
+folder (`build_s17`, `scripts/signoff.sh` at `f6c40ea`) started on
+2026-12-27 at 07:11 UTC; the engine's sign-off runs with `--record` ran
+beside it by hand (`runs/make_signoff.rst`).
 
-`make ci` passed 17 of 17 on a clean clone of `87afdeb` with an empty HOME
-(17 min 51 s, at low priority beside the run); later commits change the
-engine's ECO stage, which `make ci` does not reach, records and the README.
+`make ci` passed 17 of 17 on a clean clone of `1d9b209` with an empty HOME
+(10 min 16 s); later commits change the top's ECO stage and the order of
+`scripts/signoff.sh`, which `make ci` does not reach, records and the
+README.
 
 Closed, on the current RTL:
 
@@ -46,33 +43,28 @@ Closed, on the current RTL:
   Sign-off's function checks on the top's sources at `bb7de65` pass:
   coverage 3 of 3 items, bench 16 of 16, mutants 96.7% and 95.0% in control.
   The four-state reset run passes.
-
-Not signed off:
-
-- **Engine, 1.02 GHz** (its RTL unchanged by the mend): `SIGNOFF FAIL
-  sce_engine` on `build_s15` (at `87afdeb`), 26 passed, failed `routing` and
-  `drc` on one violation: M3 corner-to-corner spacing (M3.S.6, 20 nm)
-  between `_21663_` and `net14278` at (36.495, 74.573) um. The engine's
-  detailed route ended with 2 markers on `_21663_`, and its ECO stage
-  routed that net again with every other wire held; the router counted 0
-  violations. Setup +17.2 ps at 980.4 ps and hold +4.5 ps (FF), gate
-  simulation 18 of 18, LVS and equivalence pass, as on `build_s12`. A
-  try that routed every signal net within 1 um of the marker nets with
-  them (675 nets) had 7,560 markers after the router's first pass and was
-  reverted (`a7d3799`); the violation is not mended.
+- **Engine, 1.02 GHz and 1.06 GHz** (its RTL unchanged by the mend):
+  `SIGNOFF PASS sce_engine` (28 passed) and `SIGNOFF PASS sce_engine_eco`
+  (29 passed) on `build_s17`, as on `build_s16`: setup +17.2 ps at 980.4
+  ps and +5.5 ps at 943.4 ps, hold +4.5 ps (FF), 38.65 and 39.45 mW
+  (estimates), gate simulation, LVS, equivalence and the router's and the
+  deck's DRC pass (`runs/sce_engine_signoff.rst`). The ECO stage's held
+  route of the one net that the detailed route left with markers is checked
+  by the router's checker in a session of its own, and a marker that the
+  router's own count missed is routed again under a keep-out
+  (`runs/eco_route.rst`).
 
 Open:
 
-- **Top, 1.02 GHz and 1.06 GHz**: the top of the mended RTL has not been
-  laid out to sign-off. Its sign-off configurations now hold only
+- **Top, 1.02 GHz and 1.06 GHz**: on `build_s17` the top's ECO stage
+  stopped twice with DRT-1231 in the detailed router's third pass, on pins
+  whose nets kept the final stage's wires; its third session routes the
+  whole top from the guides (`flow/top/8_eco_route.tcl`). No top sign-off
+  run of the mended RTL has run yet. Its sign-off configurations hold only
   `scan_en` in their `[[inserted]]` entry, so `equiv` and `rtl` compare the
-  reset synchronizers' `test_mode` bypass; neither has run on a layout yet.
-- **Engine, 1.06 GHz**: round 1 ran on `build_s15` (11 min with its
-  views); its sign-off run was stopped, since its base carries the same
-  violation.
+  reset synchronizers' `test_mode` bypass.
 - **Six hours**: `make signoff` has not run in one piece within six hours
-  (`runs/make_signoff.rst`). Round 2 of the top now routes a change of up to
-  20 cells with every other wire held (`6c3d4be`), which has not run yet.
+  (`runs/make_signoff.rst`).
 - The top's sign-off IR check (`tool:` row) and the bench items in
   `signoff/pending`.
 
