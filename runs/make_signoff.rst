@@ -961,3 +961,97 @@ runs again with the named pin's net ripped up (``flow/top/route_eco.sh``),
 and first rips up the nets whose preferred access points a new pin access
 moves (``flow/top/access.tcl``). The machine was replaced before the stage
 ran again.
+
+Run from an empty build folder on a new machine (``build_s17``, 2026-12-27)
+---------------------------------------------------------------------------
+
+The machine was replaced again, with no earlier build folder. ``make
+signoff`` (``scripts/signoff.sh`` at ``f6c40ea``, ``NUM_THREADS=8``,
+``TOP_THREADS=7``) started at 07:11 UTC. The engine's sign-off runs with
+``--record`` and its ECO round ran by hand beside it as soon as the engine's
+final views were in, since the script at that commit started them only after
+the top's routes (``96707c6`` starts them there); the script's own steps
+then found the ECO round up to date and ran both sign-off runs again. The
+top's ECO stage ran at ``fd864c0`` and ``1a3e8dd`` (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads or jobs
+     - Start and end (UTC)
+     - Time
+   * - Four-state run; top synthesis (30,140 cells)
+     - 1; 2
+     - 07:11
+     - 5 s; 19 s
+   * - Engine synthesis to the tree stage
+     - 8
+     - 07:11 to 07:19
+     - 8 min
+   * - Engine global route with repair (-14.2 ps at 943 ps, 37,684 cells)
+       and early views
+     - 8 (mostly one); 2 each
+     - 07:19 to 07:50
+     - 1,780 s for the stage; 2,344 s for the step
+   * - ``make ci`` on a clean clone of ``1d9b209`` (17 of 17 passed), at
+       nice 19 beside the run
+     - 2 to 8 by step
+     - 07:23 to 07:33
+     - 10 min 16 s
+   * - Engine detailed route, 16-pass limit (11,953, 2,274, 1,760, 257,
+       92, 50, 33, 16, 16, 9 markers, then 2), final stage, ECO stage (two
+       rounds of the held route, as on ``build_s16``), threshold swap,
+       views and hand-off files
+     - 8
+     - 07:50 to 09:16
+     - 1 h 9 min of detailed route; 5,034 s for the step
+   * - Top floorplan to final stage (tree stage -40.3 ps, global route
+       -40.9 ps at 943 ps; detailed route 10,512, 1,496, 1,012, 24, 0
+       markers in 49 min 32 s; final stage -3.0 ps at 943 ps on the early
+       views, FF hold -16.5 ps)
+     - 7
+     - 07:50 to 09:39
+     - 6,528 s
+   * - Engine ``signoff run --record`` by hand (``SIGNOFF PASS
+       sce_engine``, 28 passed)
+     - 4
+     - 09:16 to 09:44
+     - 28 min
+   * - Engine 1.06 GHz round 1, views and hand-off files, by hand
+     - 4
+     - 09:16 to 09:24
+     - 8 min
+   * - Engine ``make engine-eco-signoff SIGNOFF_FLAGS=--record`` by hand
+       (``SIGNOFF PASS sce_engine_eco``, 29 passed)
+     - 4
+     - 09:24 to 09:52
+     - 28 min
+   * - The script's engine sign-off run, scan shift, floorplan and SLVT
+       checks, ECO round (up to date), ECO sign-off run and checks, all
+       passed (``SIGNOFF PASS`` both, 29 and 30 passed with the record
+       check)
+     - 4
+     - 09:39 to 10:46
+     - 1 h 7 min
+   * - Top ECO stage, first session (1 cell swapped for setup; 497 cells
+       added, 3 resized, 1.14%; 265 delay cells on partition paths; 992
+       nets ripped with the changed cells, 495 beside them; the new pin
+       access moved no routed pin's preferred point)
+     - 10
+     - 09:39 to 09:45
+     - 6 min
+   * - Top ECO route, session 1 (1,979 and 301 markers, then DRT-1231 on
+       ``u_scatter.buffer\[2158\]_reg/SI``)
+     - 10
+     - 09:45 to 10:16
+     - 31 min
+   * - Top ECO route, session 2, that pin's net ripped as well (1,979 and
+       301 markers, then DRT-1231 on ``u_scatter.buffer\[1312\]_reg/D``)
+     - 10
+     - 10:16 to 10:50
+     - 34 min
+   * - Top ECO route, session 3, the whole top from the guides
+     - 10
+     - from 10:50
+     -
