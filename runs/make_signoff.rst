@@ -1051,7 +1051,20 @@ top's ECO stage ran at ``fd864c0`` and ``1a3e8dd`` (below).
      - 10
      - 10:16 to 10:50
      - 34 min
-   * - Top ECO route, session 3, the whole top from the guides
+   * - Top ECO route, session 3, every net's wires ripped and the whole
+       top routed from the guides (10,529, 1,528, 986, 23, 4, 4, 0 markers in 46 min 14 s),
+       fill, extraction (+0.4 ps at 943 ps on the final views, FF hold
+       +7.7 ps, 44,434 cells), GDS and the top's views
      - 10
-     - from 10:50
-     -
+     - 10:50 to 11:53
+     - 55 min for the session
+
+The script's main process was ended at 11:39, while the make of the top's
+ECO stage and views went on, so that the top's sign-off runs could write
+their figures with ``--record`` (the record check compares each run's main
+figures with ``runs/signoff.csv`` within 2%, and the top's rows there came
+from ``build_s12``). A driver outside the repository then ran the script's
+remaining steps in the same order from 11:53: the top's sign-off run (8
+jobs, ``--record``) beside its scan shift, floorplan and SLVT checks and its
+1.06 GHz rounds, views and sign-off run (``SIGNOFF_FLAGS=--record``), then
+the IR estimates, flat timing and the hand-off sets.
