@@ -193,3 +193,28 @@ Not run or not checked
 - ``make signoff`` runs the rounds since ``ebf29ea``; the rounds above
   ran by the same make targets, step by step, not inside one ``make
   signoff``.
+
+Rounds on ``build_s17`` (2026-12-27, not signed off)
+----------------------------------------------------
+
+The engine's round 1 on ``build_s17`` swapped 9 cells (0.02%) and signed off
+at 943.4 ps (+5.5 ps; ``runs/sce_engine_signoff.rst``).
+
+The top's base came out of its ECO stage at +0.4 ps at 943 ps on the
+engine's final views. Round 1 (``eco/sce_top_1.tcl``, at ``155fa68``)
+read it at -11.3 ps at 943.4 ps on the engine's ECO views and swapped 5
+cells (0.01%); the path from ``unload_tready`` to
+``u_unload.u_front_gate.u_icg/ENA`` stayed at -11.3 ps. It runs from the
+input port (its external delay ends 1,015.6 ps after the edge, counted
+from the registers' clock arrival of 591.1 ps) through ten SLVT stages,
+two of them BUFx12f repair buffers (41 ps), to the clock gate, whose clock
+arrives at 386.2 ps and whose setup time is 66.7 ps. Round 2 resized
+``_34737_`` (INVx4 to INVx5, -11.0 ps) and ``_43543_``; no other cell of the
+path had a master that helped within the hold margin. Its held route came
+back with 4 corner-spacing markers from the router's checker, and the held
+route's second round, with a keep-out over each, stopped the process with
+``[ERROR DRT-0049] initTrackCoords invalid routing direction`` (12:37 UTC),
+so round 2 wrote no database and the top's 1.06 GHz sign-off run did not
+start. Not tried: moving the OR3's input past the repair buffers (the
+frozen logic allows buffers to differ), and the cause of DRT-0049 with
+more than one keep-out.
