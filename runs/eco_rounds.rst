@@ -201,7 +201,7 @@ The engine's round 1 on ``build_s17`` swapped 9 cells (0.02%) and signed off
 at 943.4 ps (+5.5 ps; ``runs/sce_engine_signoff.rst``).
 
 The top's base came out of its ECO stage at +0.4 ps at 943 ps on the
-engine's final views. Round 1 (``eco/sce_top_1.tcl``, at ``155fa68``)
+engine's final views. Round 1 (``eco/sce_top_1.tcl``)
 read it at -11.3 ps at 943.4 ps on the engine's ECO views and swapped 5
 cells (0.01%); the path from ``unload_tready`` to
 ``u_unload.u_front_gate.u_icg/ENA`` stayed at -11.3 ps. It runs from the

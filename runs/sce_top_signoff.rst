@@ -689,3 +689,42 @@ signed off): 29 passed; open: ir``. Setup +12.1 ps at 943.4 ps, hold
 equivalence and frozen checks, DRC, LVS and 0 markers pass; power
 225.18 mW (estimate), ``ir`` 4.30% and 4.75% on its ``tool:`` row
 (``runs/eco_rounds.rst``).
+
+Sign-off on ``build_s17``
+-------------------------
+
+The top of the mended RTL (``d0e728e``) from the run of 2026-12-27
+(``build_s17``, ``runs/make_signoff.rst``), its ECO stage routed from the
+guides in its third session. ``signoff run signoff/sce_top.toml -j 8
+--record`` (11:53 to 12:55 UTC): ``SIGNOFF OPEN sce_top`` (not signed
+off), 28 passed, open: ``ir`` (the ``tool:`` row, 4.2151% on VDD and
+4.6571% on VSS at the one node of ``g_engine[3].u_engine``); not
+applicable: frozen, antenna, rebuilt, faults, record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup +13.8 ps at 980.4 ps (SS), hold +4.7 ps; 31,080 endpoints;
+       timed on the partition's Liberty views (estimate)
+   * - ``equiv``, ``rtl``
+     - 6 of 6 each, with only ``scan_en`` held at 0: the reset
+       synchronizers' ``test_mode`` bypass is compared
+   * - ``routing``, ``drc``, ``lvs``
+     - pass; the deck on 396 of the die's 1,980 windows (208,030 markers
+       in the 17 rules that stock blocks break too, not judged)
+   * - ``power``
+     - 220.94 mW (estimate: typical-only SRAM views; each engine at its
+       own run's 38.65 mW)
+   * - ``gatesim``, ``bench``, ``coverage``, ``crossings``
+     - 24 of 24, 16 of 16, 3 of 3, 6 of 6
+   * - ``levels``
+     - 132,495 cells on all levels, 44,434 placed in the top
+   * - clock
+     - slew 49.1 ps at TT, latency 539.4 ps, skew 123.4 ps
+
+The top's scan shift through its chains, floorplan check and SLVT share
+(3.9%) passed on ``8_eco.odb`` (``scripts/scan_shift.sh``,
+``scripts/check_floorplan.tcl``, ``scripts/check_slvt.tcl``).

@@ -30,20 +30,20 @@ sce_engine_eco,timed_endpoints,27648
 sce_engine_eco,wire_length_um,242758
 sce_top,bench_mac_lanes,16
 sce_top,bench_step_cycles,2356
-sce_top,cell_area_um2,6287.68
+sce_top,cell_area_um2,6366.74
 sce_top,core_area_um2,194621
 sce_top,die_area_um2,196532
 sce_top,excepted_endpoints,1100
 sce_top,exceptions,10
-sce_top,hold_slack_ns,0.004922
+sce_top,hold_slack_ns,0.004721
 sce_top,max_delays_ns,0.9804
 sce_top,period_ns,0.9804
-sce_top,power_mw,220.757
-sce_top,setup_slack_ns,0.016191
+sce_top,power_mw,220.944
+sce_top,setup_slack_ns,0.01378
 sce_top,step_ratio,1.02257
-sce_top,synth_cells,30084
-sce_top,timed_endpoints,31076
-sce_top,wire_length_um,611854
+sce_top,synth_cells,30140
+sce_top,timed_endpoints,31080
+sce_top,wire_length_um,619038
 sce_top_eco,bench_mac_lanes,16
 sce_top_eco,bench_step_cycles,2356
 sce_top_eco,cell_area_um2,6287.73

@@ -56,13 +56,22 @@ Closed, on the current RTL:
 
 Open:
 
-- **Top, 1.02 GHz and 1.06 GHz**: on `build_s17` the top's ECO stage
-  stopped twice with DRT-1231 in the detailed router's third pass, on pins
-  whose nets kept the final stage's wires; its third session routes the
-  whole top from the guides (`flow/top/8_eco_route.tcl`). No top sign-off
-  run of the mended RTL has run yet. Its sign-off configurations hold only
-  `scan_en` in their `[[inserted]]` entry, so `equiv` and `rtl` compare the
-  reset synchronizers' `test_mode` bypass.
+- **Top, 1.02 GHz** (estimate on the partition's view): `SIGNOFF OPEN
+  sce_top` on `build_s17`, 28 passed, open only on the IR `tool:` row
+  (`signoff/pending`): setup +13.8 ps at 980.4 ps, hold +4.7 ps, clock
+  slew 49.1 ps, 220.94 mW (estimate), 132,495 cells on all levels (44,434
+  placed in the top), router and deck DRC, LVS and gate simulation pass.
+  `equiv` and `rtl` pass with only `scan_en` held, so they compare the
+  reset synchronizers' `test_mode` bypass (`runs/sce_top_signoff.rst`).
+  The top's ECO stage stopped twice with DRT-1231 in the detailed router's
+  third pass, on pins whose nets kept the final stage's wires, and its third
+  session routed the whole top from the guides, clean
+  (`flow/top/8_eco_route.tcl`, `runs/make_signoff.rst`).
+- **Top, 1.06 GHz**: round 1 left `unload_tready` to
+  `u_unload.u_front_gate.u_icg/ENA` at -11.3 ps at 943.4 ps and round 2's
+  sizes at -11.0 ps; round 2's held route then stopped with DRT-0049 in its
+  second round, so no 1.06 GHz database of the mended RTL exists and its
+  sign-off run has not run (`runs/eco_rounds.rst`).
 - **Six hours**: `make signoff` has not run in one piece within six hours
   (`runs/make_signoff.rst`).
 - The top's sign-off IR check (`tool:` row) and the bench items in
@@ -75,7 +84,8 @@ signoff` run started 2026-12-25 16:03 UTC, build folder `build_s12`, flow at
 signed off at both periods (`SIGNOFF PASS sce_engine`, `sce_engine_eco`),
 the top's sign-off runs at both periods were open only on the IR `tool:`
 row (`SIGNOFF OPEN sce_top`, `sce_top_eco`), and flat timing passed at both.
-They describe that layout, not one of the current RTL.
+They describe that layout, not one of the current RTL. The engine's figures
+are the same on `build_s17`; the top's on `build_s17` are those above.
 
 ## Targets
 
