@@ -96,7 +96,7 @@ hold_clock_tree 0
 # changed cell could still meet the error. The ECO stage of build_s16,
 # with this in place, still stopped on u_scatter.buffer[2326]_reg/SI: the
 # stage now also rips up the nets whose pins' preferred access points a new
-# pin access moves (flow/top/access.tcl).
+# pin access moves (flow/top/access.tcl); on build_s17 it moved none.
 # Pins as the database and DRT-1231 spell them, brackets escaped
 set eco_access_pins [list {u_scatter.buffer\[867\]_reg/SI}]
 proc rip_eco_neighbours {before pins} {

@@ -13,7 +13,10 @@
 # every routed net with a pin whose preferred point moved, so that the
 # router takes it again from the new points. The router's preferred point
 # stands for the point that the wire meets; a wire that met another of the
-# pin's points, which then went, is not seen here.
+# pin's points, which then went, is not seen here. On build_s17 this moved
+# no routed pin's point, and the router still stopped with DRT-1231 twice,
+# on a scan flop's SI and D pins: the cause lies elsewhere, and the stage
+# rests on the later sessions of flow/top/route_eco.sh.
 
 # Each routed signal pin's preferred access points, by pin name
 proc record_access_points {} {
