@@ -1068,3 +1068,14 @@ remaining steps in the same order from 11:53: the top's sign-off run (8
 jobs, ``--record``) beside its scan shift, floorplan and SLVT checks and its
 1.06 GHz rounds, views and sign-off run (``SIGNOFF_FLAGS=--record``), then
 the IR estimates, flat timing and the hand-off sets.
+
+From the driver: the top's sign-off run ``SIGNOFF OPEN sce_top`` (11:53 to
+12:55, 28 passed, open only on the IR ``tool:`` row;
+``runs/sce_top_signoff.rst``); its scan shift (71 s), floorplan (103 s) and
+SLVT (12 s) checks passed. The 1.06 GHz round 1 (11:53 to about 12:00)
+and round 2 (to 12:37) ended with DRT-0049 in round 2's held route
+(``runs/eco_rounds.rst``); ``make top-eco-signoff`` then began round 2 again
+and was stopped at 12:50, with the driver, since no ECO database could
+follow. ``make ir-estimate`` passed (12:55 to 13:04; estimates);
+``make flat-timing`` started at 12:55 and had not ended when the run was
+landed.
