@@ -1077,5 +1077,5 @@ and round 2 (to 12:37) ended with DRT-0049 in round 2's held route
 (``runs/eco_rounds.rst``); ``make top-eco-signoff`` then began round 2 again
 and was stopped at 12:50, with the driver, since no ECO database could
 follow. ``make ir-estimate`` passed (12:55 to 13:04; estimates);
-``make flat-timing`` started at 12:55 and had not ended when the run was
-landed.
+``make flat-timing`` passed (12:55 to 13:06: setup +16.5 ps at SS, hold
++11.1 ps at SS and +4.5 ps at FF, partition outputs +19.0 and +19.1 ps).

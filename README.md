@@ -64,8 +64,10 @@ Open:
   `equiv` and `rtl` pass with only `scan_en` held, so they compare the
   reset synchronizers' `test_mode` bypass (`runs/sce_top_signoff.rst`).
   The own IR estimate (`make ir-estimate`) reads 8.8 mV (1.26%) on VDD and
-  9.6 mV (1.37%) on VSS, within the 1.6% limit (an estimate); flat timing
-  over both levels had not ended when this was written.
+  9.6 mV (1.37%) on VSS, within the 1.6% limit (an estimate). Flat timing
+  over both levels (`make flat-timing`) passes: setup +16.5 ps at SS, hold
+  +11.1 ps (SS) and +4.5 ps (FF); partition outputs into the top +19.0 ps
+  (SS) and +19.1 ps (FF) of hold.
   The top's ECO stage stopped twice with DRT-1231 in the detailed router's
   third pass, on pins whose nets kept the final stage's wires, and its third
   session routed the whole top from the guides, clean
