@@ -61,13 +61,18 @@ $(TOP)/9_eco1.stamp: $(TOP)/9_eco_base.odb $(ENGINE_ECO_VIEWS)/sce_engine.lef FO
 $(TOP)/9_eco1.odb: $(TOP)/9_eco1.stamp
 	$(call run_stage,sce_top,eco/sce_top_1.tcl,$(TOP_SETTINGS),9_eco1,CLK_PERIOD=$(ECO_PERIOD) ENGINE_VIEWS=$(ENGINE_ECO_VIEWS))
 
-# sce_top round 2: stronger cells on the paths left, legalized and routed again
+# sce_top round 2: loads past repair buffers and stronger cells on the paths
+# left, legalized and routed again (eco/sce_top_2.sh)
 $(TOP)/9_eco2.stamp: $(TOP)/9_eco1.odb FORCE
-	@$(STAMP) $@ $< $(TOP)/9_eco1.spef eco/sce_top_2.tcl flow/common/eco_check.tcl eco/round.tcl eco/path_cells.tcl \
+	@$(STAMP) $@ $< $(TOP)/9_eco1.spef eco/sce_top_2.sh eco/sce_top_2.tcl eco/sce_top_2_full.tcl eco/bypass.tcl \
+		flow/common/eco_check.tcl eco/round.tcl eco/path_cells.tcl \
 		flow/top/engine_ports.tcl flow/common/eco.tcl flow/common/markers.tcl flow/common/extract.tcl $(COMMON) \
 		$(TOP_SETTINGS) $(TOP_SDC) $(TOP_ECO_ENGINE_LIBS) -- CLK_PERIOD=$(ECO_PERIOD)
 $(TOP)/9_eco2.odb: $(TOP)/9_eco2.stamp
-	$(call run_stage,sce_top,eco/sce_top_2.tcl,$(TOP_SETTINGS),9_eco2,CLK_PERIOD=$(ECO_PERIOD) ENGINE_VIEWS=$(ENGINE_ECO_VIEWS))
+	@mkdir -p $(TOP)/logs
+	@echo "stage: sce_top 9_eco2"
+	LEVEL_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) CLK_PERIOD=$(ECO_PERIOD) ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) \
+		NUM_THREADS=$(NUM_THREADS) eco/sce_top_2.sh
 $(TOP)/9_eco1.odb $(TOP)/9_eco2.odb: private NUM_THREADS = $(TOP_THREADS)
 
 # Stream the top's last round with the engine's
