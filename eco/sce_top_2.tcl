@@ -1,4 +1,6 @@
-# sce_top timing ECO round 2: loads past repair buffers, stronger cells, routed again
+# sce_top timing ECO round 2: loads past repair buffers and stronger cells
+
+# The first session: the edits. eco/sce_top_2_route.tcl routes them.
 
 source flow/common/open.tcl
 source flow/common/markers.tcl
@@ -37,7 +39,6 @@ report_corners 9_eco2_before
 # both within about 1 ps of the mean midway between early and late.
 set eco_setup_target 11.0
 set eco_max_cell_pct 3.0
-set eco_slvt_limit 32.0
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
 adjust_routing_layers
 remove_fillers
@@ -79,52 +80,16 @@ foreach move $bypassed {
 }
 close $file
 
-# Keep the edited database for a route from the guides in a session of its own
-# The held route's second round stopped the process on build_s17 with
-# DRT-0049 (initTrackCoords invalid routing direction), which no catch
-# sees. eco/sce_top_2.sh then routes this database in full
-# (eco/sce_top_2_full.tcl), with the timing before the round read back
-# from 9_eco2_timing_before.tcl.
+# Write the edited database; eco/sce_top_2_route.tcl routes it
+# The held route's second round in the same session stopped the process on
+# build_s17 with DRT-0049 (initTrackCoords invalid routing direction), and
+# a route of the whole top after one held round in the same session with
+# a segmentation fault in dbITerm::setAccessPoint. Each held route
+# therefore runs in a session of its own (eco/sce_top_2.sh), which reads
+# this database, the changed cells and the timing before the round.
 write_db $level_dir/9_eco2_edited.odb
-set file [open $level_dir/reports/9_eco2_timing_before.tcl w]
+set file [open $level_dir/reports/9_eco2_edited.tcl w]
+puts $file "# Written by eco/sce_top_2.tcl"
 puts $file [list set timing_before $timing_before]
+puts $file [list set changed_cells [lmap inst $::eco_changed {$inst getName}]]
 close $file
-set flag [open $level_dir/9_eco2_routing.flag w]
-close $flag
-
-# Route the change with every other wire held, or the whole top
-# The full route sweeps the whole top however small the change: 1 h 27 min
-# on 6 threads for 2 resized cells on build_s12. Held routing served changes
-# spread thinly over a block and failed on dense clusters of new cells
-# (runs/eco_route.rst), so it takes up to 20 changed cells, and the whole
-# top is routed again if the router or its checker still finds a marker at
-# the rerouted nets after the held rounds (flow/common/eco.tcl).
-set held_route_cells 20
-# One held round, then the route from the guides: the held route's second
-# round, with its keep-outs, stopped the process on build_s17 (DRT-0049).
-set ::eco_held_rounds 1
-if {[llength $::eco_changed] == 0 && [llength $bypassed] == 0} {
-    global_route -end_incremental
-    puts "eco: no cell or pin changed; round 1's wires stand"
-} else {
-    set ::eco_route_held [expr {[llength $::eco_changed] <= $held_route_cells}]
-    if {!$::eco_route_held} {
-        eco_route 9_eco2
-    } elseif {[catch {eco_route 9_eco2} message] || [detailed_route_num_drvs] > 0} {
-        if {[info exists message] && $message ne ""} {
-            puts "eco: the held route stopped: $message"
-        }
-        puts "eco: markers after the held route, so the whole top is routed again"
-        global_route -congestion_report_file $level_dir/reports/9_eco2_congestion.rpt
-        route_in_detail 9_eco2
-    }
-}
-file delete $level_dir/9_eco2_routing.flag
-fill_rows $final_fill_cells
-check_slvt_share $eco_slvt_limit
-
-# Write, extract and judge the round on its own wires
-close_routed_stage 9_eco2
-set timing_after [eco_timing]
-report_eco_timing 9_eco2 $timing_before $timing_after
-check_eco_hold $timing_before $timing_after $eco_hold_margin

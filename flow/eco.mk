@@ -64,7 +64,7 @@ $(TOP)/9_eco1.odb: $(TOP)/9_eco1.stamp
 # sce_top round 2: loads past repair buffers and stronger cells on the paths
 # left, legalized and routed again (eco/sce_top_2.sh)
 $(TOP)/9_eco2.stamp: $(TOP)/9_eco1.odb FORCE
-	@$(STAMP) $@ $< $(TOP)/9_eco1.spef eco/sce_top_2.sh eco/sce_top_2.tcl eco/sce_top_2_full.tcl eco/bypass.tcl \
+	@$(STAMP) $@ $< $(TOP)/9_eco1.spef eco/sce_top_2.sh eco/sce_top_2.tcl eco/sce_top_2_route.tcl eco/bypass.tcl \
 		flow/common/eco_check.tcl eco/round.tcl eco/path_cells.tcl \
 		flow/top/engine_ports.tcl flow/common/eco.tcl flow/common/markers.tcl flow/common/extract.tcl $(COMMON) \
 		$(TOP_SETTINGS) $(TOP_SDC) $(TOP_ECO_ENGINE_LIBS) -- CLK_PERIOD=$(ECO_PERIOD)
