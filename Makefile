@@ -131,8 +131,15 @@ $(ENGINE)/9_swap.odb: $(ENGINE)/9_swap.stamp
 
 # Stream a final DEF with the kit's layer map and cell layouts, read in place
 # The fakeram macros have no layout in the kit and stay empty black boxes.
+# Each GDS follows the content of flow/common/gds.py through a stamp, not
+# its date, which a new checkout renews: on 2026-12-27 a new checkout
+# streamed the engine's ECO GDS again, and the top's sign-off run then
+# failed its levels check, since no engine run had judged the new file.
+GDS_STAMP := $(BUILD)/gds.stamp
+$(GDS_STAMP): FORCE
+	@$(STAMP) $@ flow/common/gds.py
 KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(ENGINE)/%.gds: $(ENGINE)/%.odb flow/common/gds.py
+$(ENGINE)/%.gds: $(ENGINE)/%.odb $(GDS_STAMP)
 	@echo "gds: sce_engine $*"
 	$(PYTHON_EXE) flow/common/gds.py sce_engine $(ENGINE)/$*.def $@.part \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(ENGINE_LEFS) --gds $(KIT_GDS) \
@@ -177,7 +184,7 @@ engine-early-views: $(ENGINE_EARLY_VIEWS)/sce_engine.lef
 
 # Sign-off of the final engine
 engine-signoff: $(ENGINE)/9_swap.gds $(ENGINE)/views/sce_engine.lef
-	$(SIGNOFF) run signoff/sce_engine.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_engine
+	$(SIGNOFF) run signoff/sce_engine.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sce_engine
 
 # Timing of the placed engine in both modes at the sign-off period
 engine-report: $(ENGINE)/4_place.odb
@@ -220,9 +227,10 @@ include flow/eco.mk
 include flow/handoff.mk
 
 # Sign-off of the final top, and the whole build with every sign-off run
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 .PHONY: top-signoff signoff
 top-signoff: $(TOP)/8_eco.gds
-	$(SIGNOFF) run signoff/sce_top.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/sce_top
+	$(SIGNOFF) run signoff/sce_top.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sce_top
 signoff:
 	scripts/signoff.sh
 

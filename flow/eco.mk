@@ -5,11 +5,12 @@
 # and the top reads the engine's ECO views. The base databases may come from
 # another build folder. The last round of each level is the one that the
 # GDS, the views and sign-off take: the engine's round 1 (threshold swaps,
-# no wire changes), and the top's round 2 (stronger cells, legalized and
-# routed again) after its round 1. On the build_s12 run the top's round 1
-# left unload_tready to u_unload.u_front_gate.u_icg/ENA, SLVT from end to
-# end, at +3.2 ps against its 11 ps target, and round 2 took it to +10.0 ps
-# (runs/eco_rounds.rst). TOP_ECO_ROUND=1 stops after round 1.
+# no wire changes), and the top's round 2 (loads past repair buffers and
+# stronger cells, routed again with every other wire held) after its round
+# 1. On build_s17 the top's round 1 left unload_tready to
+# u_unload.u_front_gate.u_icg/ENA, SLVT from end to end, at -11.3 ps, and
+# round 2 took the top to +11.5 ps on its own wires (runs/eco_rounds.rst).
+# TOP_ECO_ROUND=1 stops after round 1.
 ECO_PERIOD := 943.4
 ENGINE_ECO_BASE ?= $(ENGINE)/9_swap.odb
 TOP_ECO_BASE ?= $(TOP)/8_eco.odb
@@ -76,7 +77,7 @@ $(TOP)/9_eco2.odb: $(TOP)/9_eco2.stamp
 $(TOP)/9_eco1.odb $(TOP)/9_eco2.odb: private NUM_THREADS = $(TOP_THREADS)
 
 # Stream the top's last round with the engine's
-$(TOP_ECO).gds: $(TOP_ECO).odb $(ENGINE_ECO).gds $(ENGINE_ECO_VIEWS)/sce_engine.lef flow/common/gds.py
+$(TOP_ECO).gds: $(TOP_ECO).odb $(ENGINE_ECO).gds $(ENGINE_ECO_VIEWS)/sce_engine.lef $(GDS_STAMP)
 	@echo "gds: sce_top $(notdir $(TOP_ECO))"
 	$(PYTHON_EXE) flow/common/gds.py sce_top $(TOP_ECO).def $@.part \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

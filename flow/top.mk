@@ -88,7 +88,7 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
 # The top's final database is its ECO stage's (flow/top/8_eco.tcl).
 ENGINE_GDS ?= $(ENGINE)/9_swap.gds
 TOP_LEFS := $(ENGINE_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef $(ENGINE_VIEWS)/sce_engine.lef
-$(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(ENGINE_GDS) $(ENGINE_VIEWS)/sce_engine.lef flow/common/gds.py
+$(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(ENGINE_GDS) $(ENGINE_VIEWS)/sce_engine.lef $(GDS_STAMP)
 	@echo "gds: sce_top"
 	$(PYTHON_EXE) flow/common/gds.py sce_top $(TOP)/8_eco.def $@.part \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(KIT_GDS) $(ENGINE_GDS) \

@@ -59,8 +59,12 @@ for cell in out.each_cell():
 if errors:
     sys.exit(f"gds: {errors} faults, nothing written")
 
-# Name the format, since the caller writes to a temporary name
+# Name the format, since the caller writes to a temporary name, and leave
+# the dates out, so that the same layout streams to the same bytes: a
+# level's sign-off run judges its GDS by content, and the top's run checks
+# that a partition's GDS is the one its own run judged.
 save_options = db.SaveLayoutOptions()
 save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
 out.write(out_path, save_options)
 print(f"gds: wrote {out_path}, {sum(1 for _ in out.each_cell())} cells")
