@@ -194,8 +194,8 @@ Not run or not checked
   ran by the same make targets, step by step, not inside one ``make
   signoff``.
 
-Rounds on ``build_s17`` (2026-12-27, not signed off)
-----------------------------------------------------
+Rounds on ``build_s17`` (2026-12-27)
+------------------------------------
 
 The engine's round 1 on ``build_s17`` swapped 9 cells (0.02%) and signed off
 at 943.4 ps (+5.5 ps; ``runs/sce_engine_signoff.rst``).
@@ -215,6 +215,49 @@ back with 4 corner-spacing markers from the router's checker, and the held
 route's second round, with a keep-out over each, stopped the process with
 ``[ERROR DRT-0049] initTrackCoords invalid routing direction`` (12:37 UTC),
 so round 2 wrote no database and the top's 1.06 GHz sign-off run did not
-start. Not tried: moving the OR3's input past the repair buffers (the
-frozen logic allows buffers to differ), and the cause of DRT-0049 with
-more than one keep-out.
+start.
+
+Round 2 again, with the scripts of ``6e6c195`` and then ``0c90bfc``
+(13:57 to 15:03 UTC, 10 threads). The OR3 ``_47999_`` at (37.2, 62.9) um took its input from the
+two repair buffers ``place12650`` and ``place12634``, 16 um to the north,
+which the AND3 ``_34747_`` at (38.1, 62.1) um drives; they serve six other
+loads up there. ``eco/bypass.tcl`` moved ``_47999_/C`` onto the AND3's own
+net ``_14111_``: on round 1's wires the path read +28.3 ps, hold through
+the pin 117.3 ps, and the AND3's other paths +19.7 ps. No cell was added,
+resized or moved, so the stronger-cell search that follows found nothing
+under the 11 ps target. The first held route of ``_14111_`` and
+``net12634`` left one M2 corner-spacing marker at ``_34747_/Y`` against
+the held ``net19774``; the route of the whole top that followed in the
+same session ended the process (``runs/eco_route.rst``), and a route from
+the guides in a second session came out at -15.2 ps (``fill_data[434]_reg/D``)
+and FF hold 3.0 ps on paths the round had not touched, so the round
+stopped on its hold check. With the held routes each in a session of their
+own, the second session routed ``_14111_``, ``net12634`` and ``net19774``
+with no marker at them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 2 on ``build_s17``
+     - Before (round 1)
+     - After, on its own wires
+   * - setup WNS / TNS, SS, 943.4 ps (function mode)
+     - -11.3 / -11.3 ps
+     - +11.5 / 0.0 ps
+   * - hold WNS, FF and SS (function mode)
+     - 7.7 / 23.4 ps
+     - 7.7 / 23.4 ps
+   * - hold WNS, FF and SS (shift mode)
+     - 13.1 / 28.2 ps
+     - 13.1 / 28.2 ps
+   * - cells touched
+     - 5 swapped (round 1)
+     - none; 1 pin moved, 3 nets routed again
+   * - time
+     -
+     - edits 5 min, two held-route sessions 5 min each
+
+The round's stage report reads +13.8 ps on
+``g_bank[5].u_port.u_sram.u_ram/wd_in[101]`` with the SDC as first read;
+``reports/9_eco2_timing.txt`` reads +11.5 ps with the port budgets counted
+after the wires are read (``eco/round.tcl``).

@@ -129,6 +129,29 @@ moved (``flow/top/access.tcl``), and routes in a session of its own
 (``flow/top/8_eco_route.tcl``) that ``flow/top/route_eco.sh`` runs again,
 up to four times, with the net of each pin that DRT-1231 names ripped up.
 
+The top's 1.06 GHz round 2 on ``build_s17`` (2026-12-27) moved one pin:
+``_47999_/C`` from ``net12634`` to ``_14111_``, past two repair buffers
+(``eco/bypass.tcl``). Its first held route of the two nets, in the round's
+own session, came back with one M2 corner-spacing marker at ``_34747_/Y``
+(38.188, 62.298 um) between ``_14111_`` and the held ``net19774``. With one
+held round allowed, the session went on to route the whole top again in
+the same process, which ended at the end of the detailed route with a
+segmentation fault in ``dbITerm::setAccessPoint``, as the held route did
+when the held nets kept their cell pins. A second session then routed the
+whole top from the guides of the database written after the edits
+(45 min, 10 threads, 0 markers): setup moved from -11.3 to -15.2 ps on
+``fill_data[434]_reg/D``, a path that the round never touched, and FF hold
+from 7.7 to 3.0 ps, so the round stopped on its hold check. Since
+``0c90bfc`` the round's edits run in one session
+(``eco/sce_top_2.tcl``), and each held route in a session of its own
+(``eco/sce_top_2_route.tcl``) from the edited database: a marker's nets on
+both sides lose their wires in the next session and are routed together,
+as regular nets (``eco/sce_top_2.sh``, up to four sessions). On
+``build_s17`` the first route session found the same marker, and the second
+routed ``_14111_``, ``net12634`` and ``net19774`` with no marker at them by
+the router's checker (5 markers elsewhere in their boxes, which name no
+rerouted net); each session took about 5 minutes on 10 threads.
+
 Not run or not checked
 ----------------------
 

@@ -760,3 +760,19 @@ PASS sce_engine_eco``, 29 passed (not applicable: antenna, rebuilt,
 levels, faults, record), setup +5.5 ps at 943.4 ps, hold +4.5 ps, 39.45
 mW (estimate). The run's own steps ran both sign-off runs again without
 ``--record``.
+
+Both runs again on ``build_s17``, on GDS without dates
+-----------------------------------------------------
+
+A new checkout renewed the date of ``flow/common/gds.py``, and make then
+streamed the engine's ECO GDS again from its unchanged database, with new
+dates in the file; the top's 1.06 GHz sign-off run failed its ``levels``
+check on it (no engine run had judged that GDS). Since ``9f3a1d3`` the GDS
+is written without dates and follows the content of ``gds.py``; both
+engine GDS files were streamed again (two streams of ``9_eco1`` gave the
+same bytes) and both runs repeated with ``--record`` (16:03 to 16:20 UTC,
+6 jobs each, side by side): ``SIGNOFF PASS sce_engine`` (28 passed) and
+``SIGNOFF PASS sce_engine_eco`` (29 passed), with the same figures as the
+runs above (setup +17.2 and +5.5 ps, hold +4.5 ps, 38.65 and 39.45 mW,
+gate simulation 18 of 18, bench 12 of 12). The scan shift through the 8
+chains of the ECO netlist passes (``make scan-shift-eco-engine``).

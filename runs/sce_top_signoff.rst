@@ -728,3 +728,62 @@ applicable: frozen, antenna, rebuilt, faults, record.
 The top's scan shift through its chains, floorplan check and SLVT share
 (3.9%) passed on ``8_eco.odb`` (``scripts/scan_shift.sh``,
 ``scripts/check_floorplan.tcl``, ``scripts/check_slvt.tcl``).
+
+Both top runs on ``build_s17``, after the 1.06 GHz round 2
+----------------------------------------------------------
+
+At ``9f3a1d3``, with every GDS streamed again without dates and both
+engine runs repeated on them (``runs/sce_engine_signoff.rst``), ``make
+top-signoff`` and ``make top-eco-signoff``, each with ``NUM_THREADS=7
+SIGNOFF_FLAGS=--record``, ran side by side (16:29 to 17:17 UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``sce_top`` (1.02 GHz base, ``8_eco``)
+     - ``sce_top_eco`` (1.06 GHz, round 2)
+   * - verdict
+     - ``SIGNOFF OPEN``, 28 passed, open: ``ir``
+     - ``SIGNOFF OPEN``, 29 passed, open: ``ir``
+   * - ``slack`` (estimates on the partition's Liberty view)
+     - setup +13.8 ps at 980.4 ps (``unload_tready`` to
+       ``u_unload.u_front_gate.u_icg/ENA``), hold +4.7 ps (shift, FF)
+     - setup +13.8 ps at 943.4 ps
+       (``g_bank[0].u_port.map_addr[1]_reg`` to the write data of
+       ``g_bank[5]``'s SRAM), hold +4.7 ps (shift, FF)
+   * - ``equiv``, ``rtl``
+     - 6 of 6 each, only ``scan_en`` held
+     - 6 of 6 each, only ``scan_en`` held
+   * - ``frozen``, ECO cells
+     - not applicable
+     - 6 of 6; 5 cells resized (round 1's swaps), 3 nets rerouted, 0.011%
+   * - ``ir`` (``tool:`` row)
+     - 4.2151% (29.5 mV, VDD), 4.6571% (32.6 mV, VSS)
+     - 4.3026% (30.1 mV), 4.7537% (33.3 mV)
+   * - ``power``
+     - 220.94 mW
+     - 225.38 mW
+   * - ``gatesim``, ``bench``, ``coverage``, ``crossings``
+     - 24 of 24, 16 of 16, 3 of 3, 6 of 6
+     - the same
+   * - ``drc``, ``lvs``, ``routing``
+     - pass (396 of 1,980 windows)
+     - pass (396 of 1,980 windows)
+
+The worst IR node of both lies at (381.1, 134.4) um on
+``g_engine[3].u_engine``, where the analysis puts the partition's current.
+An earlier 1.06 GHz run of the same database (15:09 to 15:56 UTC) failed
+its ``levels`` check, since a new checkout had streamed the engine's ECO
+GDS again with new dates, and counted the partitions at their Liberty
+view's power (67.56 mW in all); its IR check read 1.31% and 1.39% at that
+power and passed. A base run started at 15:55 with the IR rows taken out
+of ``signoff/pending`` was stopped after 10 minutes once that cause was
+seen, and the rows were kept.
+
+Own checks on the same databases: flat timing passes at both periods
+(setup +16.5 and +5.5 ps at SS, hold +11.1 ps at SS and +4.5 ps at FF,
+partition outputs +19.0 and +19.1 ps), the IR estimate reads 8.8 and
+9.6 mV on the base and 9.0 and 9.8 mV on the ECO database (estimates),
+and every scan chain of the ECO netlists shifts (41 in the top, 8 in the
+engine).

@@ -46,18 +46,18 @@ sce_top,timed_endpoints,31080
 sce_top,wire_length_um,619038
 sce_top_eco,bench_mac_lanes,16
 sce_top_eco,bench_step_cycles,2356
-sce_top_eco,cell_area_um2,6287.73
+sce_top_eco,cell_area_um2,6366.74
 sce_top_eco,core_area_um2,194621
 sce_top_eco,die_area_um2,196532
-sce_top_eco,eco_cells_touched_pct,0.0687238
+sce_top_eco,eco_cells_touched_pct,0.0112526
 sce_top_eco,excepted_endpoints,1100
 sce_top_eco,exceptions,10
-sce_top_eco,hold_slack_ns,0.005773
+sce_top_eco,hold_slack_ns,0.004721
 sce_top_eco,max_delays_ns,1.9238
 sce_top_eco,period_ns,0.9434
-sce_top_eco,power_mw,225.181
-sce_top_eco,setup_slack_ns,0.012088
+sce_top_eco,power_mw,225.376
+sce_top_eco,setup_slack_ns,0.013819
 sce_top_eco,step_ratio,1.02257
-sce_top_eco,synth_cells,30084
-sce_top_eco,timed_endpoints,31076
-sce_top_eco,wire_length_um,611855
+sce_top_eco,synth_cells,30140
+sce_top_eco,timed_endpoints,31080
+sce_top_eco,wire_length_um,619021
