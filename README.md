@@ -33,10 +33,8 @@ GDS files were streamed without dates (`runs/sce_top_signoff.rst`, `runs/sce_eng
 and every figure in this README comes from those runs and from the own
 checks on the same databases, unless a row names another run.
 
-`make ci` passed 17 of 17 on a clean clone of `6e6c195` with an empty HOME
-(13 min 10 s, on 5 cores beside a route); later commits change the top's
-1.06 GHz round 2, the GDS streaming and the sign-off targets' flags, which
-`make ci` does not reach, records and the README. @@CI2@@
+`make ci` passed 17 of 17 on a clean clone of `cc54b96` with an empty HOME
+(7 min 45 s); later commits change only the README.
 
 Closed, on the current RTL:
 
